@@ -89,31 +89,66 @@ def _broadcast_twiddle(twiddle, ndim):
 # Points run along axis 0 (256 positions); any further axes (polarization,
 # batch) come before the final (re, im) axis.
 
+def forward_stage(data, stage):
+    """One radix-4 DIF stage (0 to 3) of the forward transform, in place order."""
+    data = np.array(data, dtype=np.int64)
+    span = POINTS >> (2 * stage)
+    quarter = span // 4
+    stride = POINTS // span
+    group, offset = np.meshgrid(np.arange(0, POINTS, span), np.arange(quarter), indexing="ij")
+    first = (group + offset).ravel()
+    offset = offset.ravel()
+
+    a = data[first]
+    b = data[first + quarter]
+    c = data[first + 2 * quarter]
+    d = data[first + 3 * quarter]
+
+    t0 = a + c
+    t1 = a - c
+    t2 = b + d
+    t3 = b - d
+    outputs = (t0 + t2, t1 - times_j(t3), t0 - t2, t1 + times_j(t3))
+
+    for m, y in enumerate(outputs):
+        twiddle = _broadcast_twiddle(TWIDDLE[(m * offset * stride) % POINTS], data.ndim)
+        data[first + m * quarter] = sat(rnd(cmul(y, twiddle), 15), 16)
+    return data
+
+
 def forward_transform(points):
     """Radix-4 DIF, natural input; position p holds bin digrev4(p), scale DFT/16."""
     data = np.array(points, dtype=np.int64)
     for stage in range(4):
-        span = POINTS >> (2 * stage)
-        quarter = span // 4
-        stride = POINTS // span
-        group, offset = np.meshgrid(np.arange(0, POINTS, span), np.arange(quarter), indexing="ij")
-        first = (group + offset).ravel()
-        offset = offset.ravel()
+        data = forward_stage(data, stage)
+    return data
 
-        a = data[first]
-        b = data[first + quarter]
-        c = data[first + 2 * quarter]
-        d = data[first + 3 * quarter]
 
-        t0 = a + c
-        t1 = a - c
-        t2 = b + d
-        t3 = b - d
-        outputs = (t0 + t2, t1 - times_j(t3), t0 - t2, t1 + times_j(t3))
+def inverse_stage(data, stage):
+    """One radix-4 DIT stage (0 to 3) of the inverse transform, in place order."""
+    data = np.array(data, dtype=np.int64)
+    span = 4 << (2 * stage)
+    quarter = span // 4
+    stride = POINTS // span
+    group, offset = np.meshgrid(np.arange(0, POINTS, span), np.arange(quarter), indexing="ij")
+    first = (group + offset).ravel()
+    offset = offset.ravel()
 
-        for m, y in enumerate(outputs):
-            twiddle = _broadcast_twiddle(TWIDDLE[(m * offset * stride) % POINTS], data.ndim)
-            data[first + m * quarter] = sat(rnd(cmul(y, twiddle), 15), 16)
+    rotated = []
+    for m in range(1, 4):
+        twiddle = conj(_broadcast_twiddle(TWIDDLE[(m * offset * stride) % POINTS], data.ndim))
+        rotated.append(rnd(cmul(data[first + m * quarter], twiddle), 14))
+    a = data[first]
+    b, c, d = rotated
+
+    t0 = a + c
+    t1 = a - c
+    t2 = b + d
+    t3 = b - d
+    outputs = (t0 + t2, t1 + times_j(t3), t0 - t2, t1 - times_j(t3))
+
+    for m, y in enumerate(outputs):
+        data[first + m * quarter] = sat(rnd(y, 1), 16)
     return data
 
 
@@ -121,28 +156,7 @@ def inverse_transform(points):
     """Radix-4 DIT, digit-reversed input, natural output, scale IDFT/16."""
     data = np.array(points, dtype=np.int64)
     for stage in range(4):
-        span = 4 << (2 * stage)
-        quarter = span // 4
-        stride = POINTS // span
-        group, offset = np.meshgrid(np.arange(0, POINTS, span), np.arange(quarter), indexing="ij")
-        first = (group + offset).ravel()
-        offset = offset.ravel()
-
-        rotated = []
-        for m in range(1, 4):
-            twiddle = conj(_broadcast_twiddle(TWIDDLE[(m * offset * stride) % POINTS], data.ndim))
-            rotated.append(rnd(cmul(data[first + m * quarter], twiddle), 14))
-        a = data[first]
-        b, c, d = rotated
-
-        t0 = a + c
-        t1 = a - c
-        t2 = b + d
-        t3 = b - d
-        outputs = (t0 + t2, t1 + times_j(t3), t0 - t2, t1 - times_j(t3))
-
-        for m, y in enumerate(outputs):
-            data[first + m * quarter] = sat(rnd(y, 1), 16)
+        data = inverse_stage(data, stage)
     return data
 
 
@@ -345,6 +359,16 @@ def pack_word(pair):
     for index, component in enumerate(np.asarray(pair, dtype=np.int64).reshape(-1)):
         value |= (int(component) & 0xFFFF) << (16 * index)
     return value
+
+
+def bank_words(points):
+    """Block (256, 2, 2) in position order to the words of one slot, [bank][row]."""
+    points = np.asarray(points, dtype=np.int64)
+    banks = [[0] * (POINTS // 8) for _ in range(4)]
+    for word in range(POINTS // 2):
+        bank, row = bank_and_row(word)
+        banks[bank][row] = pack_word(points[2 * word:2 * word + 2])
+    return banks
 
 
 def unpack_word(value, points=2):

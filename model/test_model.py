@@ -109,6 +109,14 @@ def test_bank_mapping_is_conflict_free():
     assert len(places) == model.POINTS // 2
 
 
+def test_bank_words_hold_every_point():
+    block = random_block(4)
+    banks = model.bank_words(block)
+    for word in range(model.POINTS // 2):
+        bank, row = model.bank_and_row(word)
+        assert np.array_equal(model.unpack_word(banks[bank][row]), block[2 * word:2 * word + 2])
+
+
 # Saturation after rounding (review case M3)
 
 def test_merge_rounding_saturates_at_the_top():
