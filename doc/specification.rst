@@ -578,4 +578,6 @@ Case                 Contents
 ``train``            training on from identity taps, QPSK, step 9, one training block
 ``partition_basic``  one lane, partition port words for the basic stream
 ``partition_disp``   one lane, partition port words for the disp stream
+``front``            front end alone, full-range inputs and large weights
+``train_update``     one update of the training unit from master taps at the limits
 ===================  ==================================================================

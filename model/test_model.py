@@ -202,8 +202,10 @@ def test_equalizer_restores_symbols():
     rng = np.random.default_rng(11)
     settings = model.Settings(**gen_cases.DISP_SETTINGS)
     jones = model.jones_rotation(0.3, 0.4)
-    stokes, sent = model.stokes_stimulus(rng, 6, 512, settings, beta=gen_cases.BETA, jones=jones, qam16=True)
-    cluster = model.run_cluster(settings, model.rotation_taps(jones), model.dispersion_response(gen_cases.BETA), stokes)
+    stokes, sent = model.stokes_stimulus(rng, 6, 512, settings, beta=gen_cases.BETA, jones=jones,
+                                         qam16=True)
+    disp = model.dispersion_response(gen_cases.BETA)
+    cluster = model.run_cluster(settings, model.rotation_taps(jones), disp, stokes)
     assert gen_cases.symbol_errors(cluster, sent, 512, 3) == 0
 
 
