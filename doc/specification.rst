@@ -388,8 +388,8 @@ Sizes and margins
 Throughput
 ~~~~~~~~~~
 
-Each partition finishes a block in at most 1,100 cycles, and a block brings 128
-new samples per polarization. Four partitions give 512 new samples per 1,100
+Each partition completes one block every 1,100 cycles at full load, and a
+block brings 128 new samples per polarization. Four partitions give 512 new samples per 1,100
 cycles, which is 0.465 samples a cycle, 0.524 GS/s per polarization at
 1.125 GHz, and 50.3 GS/s over 96 clusters. The engine needs 1,024 of the 1,100
 cycles, which leaves 76 cycles (7%) for losses, and the sustained workload
