@@ -1,0 +1,921 @@
+// Decision-directed block LMS of the cluster. The errors of a training block go into E0
+// and its spectrum into E1, the error transform runs in E0, and the gradient then updates
+// the master taps one bin every two cycles while the rounded taps are broadcast to the
+// enabled partitions over the tap bus. The same bus carries register loads of taps and
+// dispersion coefficients and the master-tap copy into a lane that is being enabled.
+module svr_train #(
+  parameter int FRONT_LATENCY = 0
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // configuration
+  input  logic          train_enable,
+  input  logic [4:0]    step_shift,
+  input  logic [15:0]   slicer_spacing,
+  input  logic          slicer_qam16,
+  input  logic [3:0]    lane_enable,
+
+  // training block results
+  input  logic          result_valid,
+  input  logic [63:0]   result_data,
+  input  logic          train_sample_done,
+
+  // register loads and master reads
+  input  logic          load_valid,
+  input  logic [7:0]    load_bin,
+  input  logic [4:0]    load_mask,
+  input  logic          load_all,
+  input  logic [127:0]  load_data,
+  output logic          load_done,
+  input  logic          master_read_valid,
+  input  logic [7:0]    master_read_bin,
+  output logic          master_read_done,
+  output logic [127:0]  master_read_data,
+
+  // partitions
+  output logic [3:0]    tap_req,
+  output logic [3:0]    tap_valid,
+  output logic [31:0]   tap_bin,
+  output logic [19:0]   tap_mask,
+  output logic [511:0]  tap_data,
+  input  logic [3:0]    tap_grant,
+  input  logic [3:0]    spec_valid,
+  input  logic [255:0]  spec_data,
+
+  // status
+  output logic          update_busy,
+  output logic          copy_busy,
+  output logic [3:0]    lane_ready,
+  output logic [15:0]   update_count,
+  output logic [15:0]   train_latency,
+  output logic [3:0]    tap_wake,
+  output logic          train_idle,
+  output logic          clock_request,
+
+  // memory test
+  input  logic          bist_active,
+  input  logic [7:0]    bist_addr,
+  input  logic          bist_op,
+  input  logic          bist_pattern,
+  output logic [2:0]    bist_fail
+);
+
+  localparam int WAKE_CYCLES = 4;
+
+  function automatic logic [7:0] digit_reverse(input logic [7:0] index);
+    digit_reverse = {index[1:0], index[3:2], index[5:4], index[7:6]};
+  endfunction
+
+  function automatic logic [11:0] round12(input logic [15:0] value);
+    logic signed [16:0] sum;
+    logic signed [12:0] shifted;
+    sum = 17'($signed(value)) + 17'sd8;
+    shifted = 13'(sum >>> 4);
+    if (shifted > 13'sd2047) begin
+      round12 = 12'h7ff;
+    end else if (shifted < -13'sd2048) begin
+      round12 = 12'h800;
+    end else begin
+      round12 = shifted[11:0];
+    end
+  endfunction
+
+  function automatic logic [127:0] broadcast_word(input logic [127:0] master);
+    broadcast_word = '0;
+    for (int i = 0; i < 8; i++) begin
+      broadcast_word[12*i +: 12] = round12(master[16*i +: 16]);
+    end
+  endfunction
+
+  function automatic logic [15:0] update_tap(
+    input logic [15:0] tap,
+    input logic [33:0] gradient,
+    input logic [4:0]  shift
+  );
+    logic signed [33:0] step;
+    logic signed [34:0] sum;
+    step = $signed(gradient) >>> shift;
+    sum = 35'($signed(tap)) + 35'(step);
+    if (sum > 35'sd32767) begin
+      update_tap = 16'h7fff;
+    end else if (sum < -35'sd32768) begin
+      update_tap = 16'h8000;
+    end else begin
+      update_tap = sum[15:0];
+    end
+  endfunction
+
+  // partition pins
+  logic [3:0]   grant_q;
+  logic [3:0]   spec_valid_q;
+  logic [63:0]  spec_data_q [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q <= '0;
+      spec_valid_q <= '0;
+    end else begin
+      grant_q <= tap_grant;
+      spec_valid_q <= spec_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (spec_valid[p]) begin
+        spec_data_q[p] <= spec_data[64*p +: 64];
+      end
+    end
+  end
+
+  // configuration copies
+  logic [17:0]  spacing_triple;
+  logic [4:0]   step_latched;
+  logic [33:0]  gradient_round;
+
+  always_ff @(posedge clk) begin
+    spacing_triple <= 18'(slicer_spacing) + 18'({slicer_spacing, 1'b0});
+  end
+
+  // memories
+  logic         e0_ce_q;
+  logic         e0_we_q;
+  logic [7:0]   e0_addr_q;
+  logic [63:0]  e0_wdata_q;
+  logic [63:0]  e0_rdata;
+  logic         e1_ce_q;
+  logic         e1_we_q;
+  logic [7:0]   e1_addr_q;
+  logic [63:0]  e1_wdata_q;
+  logic [63:0]  e1_rdata;
+  logic         master_ce_q;
+  logic         master_we_q;
+  logic [7:0]   master_addr_q;
+  logic [127:0] master_wdata_q;
+  logic [127:0] master_rdata;
+
+  svr_sram_256x128 u_master_ram (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ce          (master_ce_q),
+    .we          (master_we_q),
+    .addr        (master_addr_q),
+    .wdata       (master_wdata_q),
+    .rdata       (master_rdata),
+    .bist_active (bist_active),
+    .bist_addr   (bist_addr),
+    .bist_op     (bist_op),
+    .bist_pattern(bist_pattern),
+    .bist_fail   (bist_fail[0])
+  );
+
+  svr_sram_256x64 u_e0_ram (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ce          (e0_ce_q),
+    .we          (e0_we_q),
+    .addr        (e0_addr_q),
+    .wdata       (e0_wdata_q),
+    .rdata       (e0_rdata),
+    .bist_active (bist_active),
+    .bist_addr   (bist_addr),
+    .bist_op     (bist_op),
+    .bist_pattern(bist_pattern),
+    .bist_fail   (bist_fail[1])
+  );
+
+  svr_sram_256x64 u_e1_ram (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ce          (e1_ce_q),
+    .we          (e1_we_q),
+    .addr        (e1_addr_q),
+    .wdata       (e1_wdata_q),
+    .rdata       (e1_rdata),
+    .bist_active (bist_active),
+    .bist_addr   (bist_addr),
+    .bist_op     (bist_op),
+    .bist_pattern(bist_pattern),
+    .bist_fail   (bist_fail[2])
+  );
+
+  // training block progress
+  logic         result_valid_q;
+  logic [63:0]  result_data_q;
+  logic [63:0]  error_point;
+  logic [7:0]   error_count;
+  logic         errors_done;
+  logic [7:0]   spectrum_count;
+  logic         spectrum_done;
+  logic         spectrum_beat;
+  logic [63:0]  spectrum_point;
+  logic         transform_started;
+  logic         transform_busy;
+  logic         transform_done;
+  logic         transform_finishing;
+  logic         transform_complete;
+  logic         update_complete;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid_q <= 1'b0;
+    end else begin
+      result_valid_q <= result_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      result_data_q <= result_data;
+    end
+  end
+
+  svr_train_slicer u_slicer (
+    .sample        (result_data_q),
+    .spacing       (slicer_spacing),
+    .spacing_triple(spacing_triple),
+    .qam16         (slicer_qam16),
+    .error         (error_point)
+  );
+
+  always_comb begin
+    spectrum_beat = |spec_valid_q;
+    spectrum_point = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (spec_valid_q[p]) begin
+        spectrum_point = spectrum_point | spec_data_q[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_count <= '0;
+      errors_done <= 1'b0;
+      spectrum_count <= '0;
+      spectrum_done <= 1'b0;
+      transform_started <= 1'b0;
+      transform_complete <= 1'b0;
+    end else if (update_complete) begin
+      error_count <= '0;
+      errors_done <= 1'b0;
+      spectrum_count <= '0;
+      spectrum_done <= 1'b0;
+      transform_started <= 1'b0;
+      transform_complete <= 1'b0;
+    end else begin
+      if (result_valid_q && !errors_done) begin
+        error_count <= error_count + 8'd1;
+        if (error_count == 8'd127) begin
+          errors_done <= 1'b1;
+        end
+      end
+      if (spectrum_beat && !spectrum_done) begin
+        spectrum_count <= spectrum_count + 8'd1;
+        if (spectrum_count == 8'd255) begin
+          spectrum_done <= 1'b1;
+        end
+      end
+      if (errors_done && !transform_started) begin
+        transform_started <= 1'b1;
+      end
+      if (transform_done) begin
+        transform_complete <= 1'b1;
+      end
+    end
+  end
+
+  // error transform
+  logic         transform_e0_ce;
+  logic         transform_e0_we;
+  logic [7:0]   transform_e0_addr;
+  logic [63:0]  transform_e0_wdata;
+  logic         butterfly_valid;
+  logic [31:0]  point_a;
+  logic [31:0]  point_b;
+  logic [31:0]  point_c;
+  logic [31:0]  point_d;
+  logic [23:0]  twiddle_index;
+  logic [4:0]   butterfly_tag;
+  logic         gradient_valid;
+  logic [31:0]  gradient_error;
+  logic         gradient_half;
+  logic         arith_valid;
+  logic         arith_gradient;
+  logic [4:0]   arith_tag;
+  logic [127:0] arith_points;
+  logic [33:0]  arith_x_re;
+  logic [33:0]  arith_x_im;
+  logic [33:0]  arith_y_re;
+  logic [33:0]  arith_y_im;
+  logic [63:0]  gradient_spectrum;
+
+  svr_train_transform u_transform (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (errors_done && !transform_started),
+    .busy           (transform_busy),
+    .done           (transform_done),
+    .finishing      (transform_finishing),
+    .e0_ce_next     (transform_e0_ce),
+    .e0_we_next     (transform_e0_we),
+    .e0_addr_next   (transform_e0_addr),
+    .e0_wdata_next  (transform_e0_wdata),
+    .e0_rdata       (e0_rdata),
+    .butterfly_valid(butterfly_valid),
+    .point_a        (point_a),
+    .point_b        (point_b),
+    .point_c        (point_c),
+    .point_d        (point_d),
+    .twiddle_index  (twiddle_index),
+    .butterfly_tag  (butterfly_tag),
+    .result_valid   (arith_valid),
+    .result_gradient(arith_gradient),
+    .result_tag     (arith_tag),
+    .result_points  (arith_points)
+  );
+
+  svr_train_arith #(
+    .TAG_WIDTH(5)
+  ) u_arith (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .butterfly_valid(butterfly_valid),
+    .point_a        (point_a),
+    .point_b        (point_b),
+    .point_c        (point_c),
+    .point_d        (point_d),
+    .twiddle_index  (twiddle_index),
+    .gradient_valid (gradient_valid),
+    .error_point    (gradient_error),
+    .spectrum_x     (gradient_spectrum[31:0]),
+    .spectrum_y     (gradient_spectrum[63:32]),
+    .gradient_round (gradient_round),
+    .tag            (gradient_valid ? {4'd0, gradient_half} : butterfly_tag),
+    .result_valid   (arith_valid),
+    .result_gradient(arith_gradient),
+    .result_tag     (arith_tag),
+    .result_points  (arith_points),
+    .gradient_x_re  (arith_x_re),
+    .gradient_x_im  (arith_x_im),
+    .gradient_y_re  (arith_y_re),
+    .gradient_y_im  (arith_y_im)
+  );
+
+  // jobs on the master taps and the tap bus
+  typedef enum logic [2:0] {
+    JOB_NONE,
+    JOB_UPDATE,
+    JOB_LOAD,
+    JOB_READ,
+    JOB_COPY
+  } job_t;
+
+  typedef enum logic [2:0] {
+    BUS_IDLE,
+    BUS_WAKE,
+    BUS_REQUEST,
+    BUS_STREAM,
+    BUS_RELEASE
+  } bus_t;
+
+  job_t         job;
+  bus_t         bus;
+  logic [3:0]   targets;
+  logic [2:0]   wake_count;
+  logic         stream_finished;
+  logic         all_granted;
+  logic         all_released;
+  logic         job_finished;
+
+  logic         load_pending;
+  logic [7:0]   load_bin_q;
+  logic [4:0]   load_mask_q;
+  logic         load_all_q;
+  logic [127:0] load_data_q;
+  logic         read_pending;
+  logic [7:0]   read_bin_q;
+  logic [3:0]   copy_lanes;
+  logic         update_ready;
+
+  assign all_granted = &(grant_q | ~targets);
+  assign all_released = ~|(grant_q & targets);
+  assign copy_lanes = lane_enable & ~lane_ready;
+  assign update_ready = spectrum_done && (transform_finishing || transform_complete);
+
+  // request capture
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_pending <= 1'b0;
+      read_pending <= 1'b0;
+    end else begin
+      if (load_valid) begin
+        load_pending <= 1'b1;
+      end else if (job == JOB_LOAD && job_finished) begin
+        load_pending <= 1'b0;
+      end
+      if (master_read_valid) begin
+        read_pending <= 1'b1;
+      end else if (job == JOB_READ && job_finished) begin
+        read_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_valid) begin
+      load_bin_q <= load_bin;
+      load_mask_q <= load_mask;
+      load_all_q <= load_all;
+      load_data_q <= load_data;
+    end
+    if (master_read_valid) begin
+      read_bin_q <= master_read_bin;
+    end
+  end
+
+  // Updates go first, then loads, reads and copies. An update claims the bus some
+  // cycles before its transform ends, so that the grants come in while it finishes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job <= JOB_NONE;
+      bus <= BUS_IDLE;
+      targets <= '0;
+      wake_count <= '0;
+      tap_req <= '0;
+      tap_wake <= '0;
+    end else begin
+      case (bus)
+        BUS_IDLE: begin
+          if (job == JOB_NONE) begin
+            if (update_ready) begin
+              job <= JOB_UPDATE;
+              targets <= lane_enable & lane_ready;
+              tap_wake <= lane_enable & lane_ready;
+              bus <= (|(lane_enable & lane_ready)) ? BUS_WAKE : BUS_STREAM;
+            end else if (load_pending) begin
+              job <= JOB_LOAD;
+              targets <= 4'b1111;
+              tap_wake <= 4'b1111;
+              bus <= BUS_WAKE;
+            end else if (read_pending) begin
+              job <= JOB_READ;
+              targets <= '0;
+              bus <= BUS_STREAM;
+            end else if (|copy_lanes) begin
+              job <= JOB_COPY;
+              targets <= copy_lanes;
+              tap_wake <= copy_lanes;
+              bus <= BUS_WAKE;
+            end
+            wake_count <= '0;
+          end
+        end
+        BUS_WAKE: begin
+          wake_count <= wake_count + 3'd1;
+          if (wake_count == 3'(WAKE_CYCLES - 1)) begin
+            tap_req <= targets;
+            bus <= BUS_REQUEST;
+          end
+        end
+        BUS_REQUEST: begin
+          if (all_granted) begin
+            bus <= BUS_STREAM;
+          end
+        end
+        BUS_STREAM: begin
+          if (stream_finished) begin
+            tap_req <= '0;
+            bus <= BUS_RELEASE;
+          end
+        end
+        default: begin
+          if (all_released) begin
+            tap_wake <= '0;
+            job <= JOB_NONE;
+            bus <= BUS_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign job_finished = (bus == BUS_RELEASE) && all_released;
+  assign update_complete = (job == JOB_UPDATE) && job_finished;
+
+  // gradient sequence: E0 and E1 reads, products, master read, update, master write, beat
+  logic         gradient_active;
+  logic         gradient_phase;
+  logic [7:0]   gradient_bin;
+  logic         gradient_issue;
+  logic [7:0]   stage_valid;
+  logic [7:0]   stage_bin [8];
+  logic [63:0]  gradient_error_point;
+  logic [33:0]  gradient_xx_re;
+  logic [33:0]  gradient_xx_im;
+  logic [33:0]  gradient_xy_re;
+  logic [33:0]  gradient_xy_im;
+  logic [33:0]  gradient_yx_re;
+  logic [33:0]  gradient_yx_im;
+  logic [33:0]  gradient_yy_re;
+  logic [33:0]  gradient_yy_im;
+  logic [127:0] master_capture;
+  logic [127:0] updated_master;
+  logic         gradient_started;
+
+  assign gradient_issue = gradient_active && !gradient_phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gradient_active <= 1'b0;
+      gradient_started <= 1'b0;
+      gradient_phase <= 1'b0;
+      gradient_bin <= '0;
+      stage_valid <= '0;
+    end else begin
+      if (job == JOB_UPDATE && bus == BUS_STREAM && transform_complete && !gradient_started) begin
+        gradient_active <= 1'b1;
+        gradient_started <= 1'b1;
+        gradient_phase <= 1'b0;
+        gradient_bin <= '0;
+      end else if (gradient_active) begin
+        gradient_phase <= !gradient_phase;
+        if (gradient_phase) begin
+          gradient_bin <= gradient_bin + 8'd1;
+          if (gradient_bin == 8'd255) begin
+            gradient_active <= 1'b0;
+          end
+        end
+      end
+      if (update_complete) begin
+        gradient_started <= 1'b0;
+      end
+      stage_valid <= {stage_valid[6:0], gradient_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_bin[0] <= gradient_bin;
+    for (int s = 1; s < 8; s++) begin
+      stage_bin[s] <= stage_bin[s-1];
+    end
+  end
+
+  logic claim_update;
+
+  assign claim_update = (bus == BUS_IDLE) && (job == JOB_NONE) && update_ready;
+
+  always_ff @(posedge clk) begin
+    if (claim_update) begin
+      step_latched <= step_shift;
+      gradient_round <= (step_shift == 5'd0) ? 34'd0 : (34'd1 << (step_shift - 5'd1));
+    end
+  end
+
+  // error and spectrum captures, one register beside each memory
+  always_ff @(posedge clk) begin
+    if (stage_valid[1]) begin
+      gradient_error_point <= e0_rdata;
+      gradient_spectrum <= e1_rdata;
+    end
+  end
+
+  assign gradient_valid = stage_valid[2] | stage_valid[3];
+  assign gradient_half = stage_valid[3];
+  assign gradient_error = stage_valid[3] ? gradient_error_point[63:32] : gradient_error_point[31:0];
+
+  always_ff @(posedge clk) begin
+    if (arith_valid && arith_gradient && !arith_tag[0]) begin
+      gradient_xx_re <= arith_x_re;
+      gradient_xx_im <= arith_x_im;
+      gradient_xy_re <= arith_y_re;
+      gradient_xy_im <= arith_y_im;
+    end
+    if (arith_valid && arith_gradient && arith_tag[0]) begin
+      gradient_yx_re <= arith_x_re;
+      gradient_yx_im <= arith_x_im;
+      gradient_yy_re <= arith_y_re;
+      gradient_yy_im <= arith_y_im;
+    end
+  end
+
+  assign updated_master[15:0] = update_tap(master_capture[15:0], gradient_xx_re, step_latched);
+  assign updated_master[31:16] = update_tap(master_capture[31:16], gradient_xx_im, step_latched);
+  assign updated_master[47:32] = update_tap(master_capture[47:32], gradient_xy_re, step_latched);
+  assign updated_master[63:48] = update_tap(master_capture[63:48], gradient_xy_im, step_latched);
+  assign updated_master[79:64] = update_tap(master_capture[79:64], gradient_yx_re, step_latched);
+  assign updated_master[95:80] = update_tap(master_capture[95:80], gradient_yx_im, step_latched);
+  assign updated_master[111:96] = update_tap(master_capture[111:96], gradient_yy_re, step_latched);
+  assign updated_master[127:112] = update_tap(master_capture[127:112], gradient_yy_im, step_latched);
+
+  // load sequence: master read, merge, master write, and one beat a bin
+  logic         load_active;
+  logic         load_phase;
+  logic [7:0]   load_counter;
+  logic         load_issue;
+  logic         load_master;
+  logic [2:0]   load_stage_valid;
+  logic [7:0]   load_stage_bin [3];
+  logic [127:0] merged_master;
+
+  assign load_issue = load_active && !load_phase;
+  assign load_master = |load_mask_q[3:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_active <= 1'b0;
+      load_phase <= 1'b0;
+      load_counter <= '0;
+      load_stage_valid <= '0;
+    end else begin
+      if (job == JOB_LOAD && bus == BUS_REQUEST && all_granted) begin
+        load_active <= 1'b1;
+        load_phase <= 1'b0;
+        load_counter <= load_all_q ? 8'd0 : load_bin_q;
+      end else if (load_active) begin
+        load_phase <= !load_phase;
+        if (load_phase) begin
+          load_counter <= load_counter + 8'd1;
+          if (!load_all_q || load_counter == 8'd255) begin
+            load_active <= 1'b0;
+          end
+        end
+      end
+      load_stage_valid <= {load_stage_valid[1:0], load_issue && load_master};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_stage_bin[0] <= load_counter;
+    load_stage_bin[1] <= load_stage_bin[0];
+    load_stage_bin[2] <= load_stage_bin[1];
+  end
+
+  // A loaded 12-bit tap enters the master shifted left by four.
+  always_comb begin
+    merged_master = master_capture;
+    for (int i = 0; i < 4; i++) begin
+      if (load_mask_q[i]) begin
+        merged_master[32*i +: 16] = {load_data_q[24*i +: 12], 4'd0};
+        merged_master[32*i + 16 +: 16] = {load_data_q[24*i + 12 +: 12], 4'd0};
+      end
+    end
+  end
+
+  // copy sequence: master read, rounding, beat
+  logic         copy_active;
+  logic         copy_phase;
+  logic [7:0]   copy_counter;
+  logic         copy_issue;
+  logic [2:0]   copy_stage_valid;
+  logic [7:0]   copy_stage_bin [3];
+
+  assign copy_issue = copy_active && !copy_phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_active <= 1'b0;
+      copy_phase <= 1'b0;
+      copy_counter <= '0;
+      copy_stage_valid <= '0;
+    end else begin
+      if (job == JOB_COPY && bus == BUS_REQUEST && all_granted) begin
+        copy_active <= 1'b1;
+        copy_phase <= 1'b0;
+        copy_counter <= '0;
+      end else if (copy_active) begin
+        copy_phase <= !copy_phase;
+        if (copy_phase) begin
+          copy_counter <= copy_counter + 8'd1;
+          if (copy_counter == 8'd255) begin
+            copy_active <= 1'b0;
+          end
+        end
+      end
+      copy_stage_valid <= {copy_stage_valid[1:0], copy_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_stage_bin[0] <= copy_counter;
+    copy_stage_bin[1] <= copy_stage_bin[0];
+    copy_stage_bin[2] <= copy_stage_bin[1];
+  end
+
+  // register read of the master taps
+  logic         read_issue;
+  logic [2:0]   read_stage_valid;
+
+  assign read_issue = (job == JOB_READ) && (bus == BUS_STREAM) && !(|read_stage_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_stage_valid <= '0;
+    end else begin
+      read_stage_valid <= {read_stage_valid[1:0], read_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_stage_valid[1]) begin
+      master_read_data <= master_rdata;
+    end
+  end
+
+  // end of each stream
+  always_comb begin
+    case (job)
+      JOB_UPDATE: stream_finished = gradient_started && !gradient_active && !(|stage_valid);
+      JOB_LOAD: stream_finished = !load_active && !(|load_stage_valid) && (bus == BUS_STREAM);
+      JOB_COPY: stream_finished = !copy_active && !(|copy_stage_valid) && (bus == BUS_STREAM);
+      JOB_READ: stream_finished = read_stage_valid[2];
+      default: stream_finished = 1'b0;
+    endcase
+  end
+
+  // master capture
+  always_ff @(posedge clk) begin
+    if (stage_valid[5] | load_stage_valid[1] | copy_stage_valid[1]) begin
+      master_capture <= master_rdata;
+    end
+  end
+
+  // master port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      master_ce_q <= 1'b0;
+      master_we_q <= 1'b0;
+    end else begin
+      master_ce_q <= stage_valid[3] | stage_valid[6] | (load_issue && load_master)
+                   | load_stage_valid[2] | copy_issue | read_issue;
+      master_we_q <= stage_valid[6] | load_stage_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[3]) begin
+      master_addr_q <= stage_bin[3];
+    end else if (stage_valid[6]) begin
+      master_addr_q <= stage_bin[6];
+    end else if (load_issue) begin
+      master_addr_q <= load_counter;
+    end else if (load_stage_valid[2]) begin
+      master_addr_q <= load_stage_bin[2];
+    end else if (copy_issue) begin
+      master_addr_q <= copy_counter;
+    end else if (read_issue) begin
+      master_addr_q <= read_bin_q;
+    end
+    if (stage_valid[6]) begin
+      master_wdata_q <= updated_master;
+    end else if (load_stage_valid[2]) begin
+      master_wdata_q <= merged_master;
+    end
+  end
+
+  // E0 port: errors, transform, gradient reads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e0_ce_q <= 1'b0;
+      e0_we_q <= 1'b0;
+    end else begin
+      e0_ce_q <= transform_e0_ce | gradient_issue | (result_valid_q && !errors_done);
+      e0_we_q <= transform_e0_we | (result_valid_q && !errors_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transform_busy) begin
+      e0_addr_q <= transform_e0_addr;
+      e0_wdata_q <= transform_e0_wdata;
+    end else if (gradient_issue) begin
+      e0_addr_q <= digit_reverse(gradient_bin);
+    end else if (result_valid_q) begin
+      e0_addr_q <= {1'b1, error_count[6:0]};
+      e0_wdata_q <= error_point;
+    end
+  end
+
+  // E1 port: spectrum, gradient reads
+  // Beat n of the spectrum carries bin digrev4(n), and E1 is kept in bin order.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e1_ce_q <= 1'b0;
+      e1_we_q <= 1'b0;
+    end else begin
+      e1_ce_q <= gradient_issue | (spectrum_beat && !spectrum_done);
+      e1_we_q <= spectrum_beat && !spectrum_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gradient_issue) begin
+      e1_addr_q <= gradient_bin;
+    end else if (spectrum_beat) begin
+      e1_addr_q <= digit_reverse(spectrum_count);
+      e1_wdata_q <= spectrum_point;
+    end
+  end
+
+  // beats to the tap bus pins
+  logic         beat_valid;
+  logic [7:0]   beat_bin;
+  logic [4:0]   beat_mask;
+  logic [127:0] beat_data;
+
+  always_comb begin
+    beat_valid = 1'b0;
+    beat_bin = stage_bin[7];
+    beat_mask = 5'b01111;
+    beat_data = broadcast_word(master_wdata_q);
+    if (job == JOB_UPDATE) begin
+      beat_valid = stage_valid[7];
+    end else if (job == JOB_LOAD) begin
+      beat_valid = load_issue;
+      beat_bin = load_counter;
+      beat_mask = load_mask_q;
+      beat_data = load_data_q;
+    end else if (job == JOB_COPY) begin
+      beat_valid = copy_stage_valid[2];
+      beat_bin = copy_stage_bin[2];
+      beat_data = broadcast_word(master_capture);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tap_valid <= '0;
+    end else begin
+      tap_valid <= {4{beat_valid}} & targets;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (beat_valid && targets[p]) begin
+        tap_bin[8*p +: 8] <= beat_bin;
+        tap_mask[5*p +: 5] <= beat_mask;
+        tap_data[128*p +: 128] <= beat_data;
+      end
+    end
+  end
+
+  // completion pulses, lanes, counters
+  logic        latency_running;
+  logic [15:0] latency_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_done <= 1'b0;
+      master_read_done <= 1'b0;
+      lane_ready <= '0;
+      update_busy <= 1'b0;
+      update_count <= '0;
+      train_latency <= '0;
+      latency_running <= 1'b0;
+      latency_count <= '0;
+    end else begin
+      load_done <= (job == JOB_LOAD) && job_finished;
+      master_read_done <= (job == JOB_READ) && job_finished;
+
+      if ((job == JOB_COPY) && job_finished) begin
+        lane_ready <= (lane_ready | targets) & lane_enable;
+      end else begin
+        lane_ready <= lane_ready & lane_enable;
+      end
+
+      if (update_complete) begin
+        update_busy <= 1'b0;
+        update_count <= update_count + 16'd1;
+      end else if (train_sample_done | result_valid_q | spectrum_beat) begin
+        update_busy <= 1'b1;
+      end
+
+      if (train_sample_done) begin
+        latency_running <= 1'b1;
+        latency_count <= 16'(FRONT_LATENCY + 1);
+      end else if (latency_running) begin
+        if (latency_count != 16'hffff) begin
+          latency_count <= latency_count + 16'd1;
+        end
+        if (update_complete) begin
+          latency_running <= 1'b0;
+          train_latency <= latency_count;
+        end
+      end
+    end
+  end
+
+  assign copy_busy = |copy_lanes;
+
+  assign train_idle = (job == JOB_NONE) && !update_busy && !load_pending && !read_pending
+                    && !(|copy_lanes) && !transform_busy && !latency_running;
+
+  // The unit gate must stay open for any event that arrives in this cycle, since a
+  // pulse from another unit is taken only at the next edge.
+  assign clock_request = !train_idle || train_enable || load_valid || master_read_valid
+                       || train_sample_done || result_valid || (|spec_valid) || (|tap_grant)
+                       || (lane_enable != lane_ready);
+
+endmodule

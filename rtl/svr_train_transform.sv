@@ -1,0 +1,368 @@
+// Error transform: the 256-point forward transform of the errors held in E0 (positions
+// 128 to 255, the lower half being zero), computed in place as two radix-16 passes of two
+// radix-4 stages each on groups of 16 points held in a flop buffer. The first pass reads
+// only the error half. Reads, butterflies and writes of consecutive groups overlap on a
+// fixed schedule, so the single E0 port is busy almost every cycle: a group takes 24
+// cycles in the first pass (8 reads, 16 writes) and 32 in the second.
+module svr_train_transform #(
+  parameter int FINISH_LEAD = 280
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         start,
+  output logic         busy,
+  output logic         done,
+  output logic         finishing,
+
+  // E0 access of the next cycle
+  output logic         e0_ce_next,
+  output logic         e0_we_next,
+  output logic [7:0]   e0_addr_next,
+  output logic [63:0]  e0_wdata_next,
+  input  logic [63:0]  e0_rdata,
+
+  // shared multiplier set
+  output logic         butterfly_valid,
+  output logic [31:0]  point_a,
+  output logic [31:0]  point_b,
+  output logic [31:0]  point_c,
+  output logic [31:0]  point_d,
+  output logic [23:0]  twiddle_index,
+  output logic [4:0]   butterfly_tag,
+  input  logic         result_valid,
+  input  logic         result_gradient,
+  input  logic [4:0]   result_tag,
+  input  logic [127:0] result_points
+);
+
+  // Frame starts in cycles after start. A frame runs 16 groups of four quarters, and
+  // the offsets follow from the read, butterfly and write latencies so that the reads
+  // of one group and the writes of an earlier one never meet on the E0 port.
+  localparam int FIRST_READ_START = 0;
+  localparam int FIRST_BUTTERFLY_START = 27;
+  localparam int FIRST_WRITE_START = 32;
+  localparam int SECOND_READ_START = 414;
+  localparam int SECOND_BUTTERFLY_START = 453;
+  localparam int SECOND_WRITE_START = 458;
+  localparam int DONE_CYCLE = 966;
+
+  // cycle count
+  logic [9:0] cycle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      cycle <= '0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (start && !busy) begin
+        busy <= 1'b1;
+        cycle <= '0;
+      end else if (busy) begin
+        cycle <= cycle + 10'd1;
+        if (cycle == 10'(DONE_CYCLE)) begin
+          busy <= 1'b0;
+          done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign finishing = busy && (cycle >= 10'(DONE_CYCLE - FINISH_LEAD));
+
+  // frames
+  logic       read_active;
+  logic       read_pass;
+  logic [3:0] read_group;
+  logic [1:0] read_quarter;
+  logic [2:0] read_step;
+  logic       bfly_active;
+  logic       bfly_pass;
+  logic [3:0] bfly_group;
+  logic [1:0] bfly_quarter;
+  logic [2:0] bfly_step;
+  logic       write_active;
+  logic       write_pass;
+  logic [3:0] write_group;
+  logic [1:0] write_quarter;
+  logic [2:0] write_step;
+
+  logic read_start_first;
+  logic read_start_second;
+  logic bfly_start_first;
+  logic bfly_start_second;
+  logic write_start_first;
+  logic write_start_second;
+
+  assign read_start_first = busy && (cycle == 10'(FIRST_READ_START));
+  assign read_start_second = busy && (cycle == 10'(SECOND_READ_START));
+  assign bfly_start_first = busy && (cycle == 10'(FIRST_BUTTERFLY_START));
+  assign bfly_start_second = busy && (cycle == 10'(SECOND_BUTTERFLY_START));
+  assign write_start_first = busy && (cycle == 10'(FIRST_WRITE_START));
+  assign write_start_second = busy && (cycle == 10'(SECOND_WRITE_START));
+
+  svr_train_frame u_read_frame (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start_first(read_start_first),
+    .start_second(read_start_second),
+    .active     (read_active),
+    .pass       (read_pass),
+    .group      (read_group),
+    .quarter    (read_quarter),
+    .step       (read_step)
+  );
+
+  svr_train_frame u_bfly_frame (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start_first(bfly_start_first),
+    .start_second(bfly_start_second),
+    .active     (bfly_active),
+    .pass       (bfly_pass),
+    .group      (bfly_group),
+    .quarter    (bfly_quarter),
+    .step       (bfly_step)
+  );
+
+  svr_train_frame u_write_frame (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start_first(write_start_first),
+    .start_second(write_start_second),
+    .active     (write_active),
+    .pass       (write_pass),
+    .group      (write_group),
+    .quarter    (write_quarter),
+    .step       (write_step)
+  );
+
+  // read issue
+  // The first pass reads inputs c and d of each first-stage butterfly only, since a and
+  // b lie in the zero half.
+  logic       read_issue;
+  logic [1:0] read_input;
+  logic [7:0] read_position;
+
+  assign read_issue = read_active && (read_pass ? (read_step < 3'd4) : (read_step < 3'd2));
+  assign read_input = read_pass ? read_step[1:0] : {1'b1, read_step[0]};
+  assign read_position = read_pass ? {read_group, read_input, read_quarter}
+                                   : {read_input, read_quarter, read_group};
+
+  // write issue
+  logic       write_issue;
+  logic [7:0] write_position;
+
+  assign write_issue = write_active && (write_step < 3'd4);
+  assign write_position = write_pass ? {write_group, write_quarter, write_step[1:0]}
+                                     : {write_quarter, write_step[1:0], write_group};
+
+  // output words of the second-stage butterfly
+  logic [63:0] output_word [4];
+
+  assign e0_ce_next = read_issue | write_issue;
+  assign e0_we_next = write_issue;
+  assign e0_addr_next = write_issue ? write_position : read_position;
+  assign e0_wdata_next = output_word[write_step[1:0]];
+
+  // read capture
+  logic       capture_valid [2];
+  logic [1:0] capture_input [2];
+  logic [63:0] gather [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid[0] <= 1'b0;
+      capture_valid[1] <= 1'b0;
+    end else begin
+      capture_valid[0] <= read_issue;
+      capture_valid[1] <= capture_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_input[0] <= read_input;
+    capture_input[1] <= capture_input[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_valid[1]) begin
+      gather[capture_input[1]] <= e0_rdata;
+    end
+  end
+
+  // first-stage butterfly tokens
+  // A token enters with the first read of a butterfly and reaches the multipliers six
+  // cycles later, when its last input is in the gather registers.
+  logic       token_valid [7];
+  logic       token_pass [7];
+  logic [3:0] token_group [7];
+  logic [1:0] token_butterfly [7];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 7; k++) begin
+        token_valid[k] <= 1'b0;
+      end
+    end else begin
+      token_valid[0] <= read_active && (read_step == 3'd0);
+      for (int k = 1; k < 7; k++) begin
+        token_valid[k] <= token_valid[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    token_pass[0] <= read_pass;
+    token_group[0] <= read_group;
+    token_butterfly[0] <= read_quarter;
+    for (int k = 1; k < 7; k++) begin
+      token_pass[k] <= token_pass[k-1];
+      token_group[k] <= token_group[k-1];
+      token_butterfly[k] <= token_butterfly[k-1];
+    end
+  end
+
+  // twiddle indices
+  // First pass: stage 0 uses n = group + 16 butterfly and stage 1 uses n = 4 group.
+  // Second pass: stage 2 uses n = 16 butterfly and stage 3 has only trivial twiddles.
+  logic [7:0] first_base;
+  logic [7:0] second_base;
+  logic [7:0] index_base;
+  logic       index_load;
+
+  assign first_base = token_pass[4] ? {2'd0, token_butterfly[4], 4'd0}
+                                    : {2'd0, token_butterfly[4], token_group[4]};
+  assign second_base = bfly_pass ? 8'd0 : {2'd0, bfly_group, 2'd0};
+  assign index_load = token_valid[4] | (bfly_active && (bfly_step == 3'd0));
+  assign index_base = token_valid[4] ? first_base : second_base;
+
+  always_ff @(posedge clk) begin
+    if (index_load) begin
+      twiddle_index[7:0] <= index_base;
+      twiddle_index[15:8] <= {index_base[6:0], 1'b0};
+      twiddle_index[23:16] <= index_base + {index_base[6:0], 1'b0};
+    end
+  end
+
+  // buffer of 16 points, both polarizations
+  logic [63:0] buffer [16];
+
+  // second-stage operands
+  // In even groups a first-stage butterfly fills a column and a second-stage butterfly
+  // reads a row; odd groups swap the two, so each group's first stage can refill the
+  // slots that the previous group's second stage has just read.
+  logic        operand_valid;
+  logic        operand_polarization;
+  logic        operand_parity;
+  logic [1:0]  operand_butterfly;
+  logic [31:0] operand_point [4];
+  logic        operand_load;
+
+  assign operand_load = bfly_active && (bfly_step < 3'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= operand_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (operand_load) begin
+      operand_polarization <= bfly_step[0];
+      operand_parity <= bfly_group[0];
+      operand_butterfly <= bfly_quarter;
+      for (int i = 0; i < 4; i++) begin
+        if (bfly_group[0]) begin
+          operand_point[i] <= bfly_step[0] ? buffer[4*i + 32'(bfly_quarter)][63:32]
+                                           : buffer[4*i + 32'(bfly_quarter)][31:0];
+        end else begin
+          operand_point[i] <= bfly_step[0] ? buffer[4*bfly_quarter + i][63:32]
+                                           : buffer[4*bfly_quarter + i][31:0];
+        end
+      end
+    end
+  end
+
+  // butterfly issue
+  logic first_x;
+  logic first_y;
+  logic first_valid;
+  logic first_zero;
+
+  assign first_x = token_valid[5];
+  assign first_y = token_valid[6];
+  assign first_valid = first_x | first_y;
+  assign first_zero = first_x ? !token_pass[5] : !token_pass[6];
+
+  always_comb begin
+    butterfly_valid = first_valid | operand_valid;
+    if (first_valid) begin
+      point_a = first_zero ? 32'd0 : (first_y ? gather[0][63:32] : gather[0][31:0]);
+      point_b = first_zero ? 32'd0 : (first_y ? gather[1][63:32] : gather[1][31:0]);
+      point_c = first_y ? gather[2][63:32] : gather[2][31:0];
+      point_d = first_y ? gather[3][63:32] : gather[3][31:0];
+      butterfly_tag[4] = 1'b0;
+      butterfly_tag[3] = first_y;
+      butterfly_tag[2] = first_y ? token_group[6][0] : token_group[5][0];
+      butterfly_tag[1:0] = first_y ? token_butterfly[6] : token_butterfly[5];
+    end else begin
+      point_a = operand_point[0];
+      point_b = operand_point[1];
+      point_c = operand_point[2];
+      point_d = operand_point[3];
+      butterfly_tag[4] = 1'b1;
+      butterfly_tag[3] = operand_polarization;
+      butterfly_tag[2] = operand_parity;
+      butterfly_tag[1:0] = operand_butterfly;
+    end
+  end
+
+  // results into the buffer or the output words
+  logic        result_first;
+  logic        result_second;
+  logic        result_polarization;
+  logic        result_parity;
+  logic [1:0]  result_butterfly;
+
+  assign result_first = result_valid && !result_gradient && !result_tag[4];
+  assign result_second = result_valid && !result_gradient && result_tag[4];
+  assign result_polarization = result_tag[3];
+  assign result_parity = result_tag[2];
+  assign result_butterfly = result_tag[1:0];
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 4; row++) begin
+      for (int column = 0; column < 4; column++) begin
+        if (result_first) begin
+          if (result_parity ? (result_butterfly == 2'(row)) : (result_butterfly == 2'(column))) begin
+            if (result_polarization) begin
+              buffer[4*row + column][63:32] <= result_parity ? result_points[32*column +: 32]
+                                                             : result_points[32*row +: 32];
+            end else begin
+              buffer[4*row + column][31:0] <= result_parity ? result_points[32*column +: 32]
+                                                            : result_points[32*row +: 32];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (result_second) begin
+        if (result_polarization) begin
+          output_word[m][63:32] <= result_points[32*m +: 32];
+        end else begin
+          output_word[m][31:0] <= result_points[32*m +: 32];
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,23 @@
+#!/bin/sh
+# Builds the svr_train unit bench and runs it on reference vectors of two settings
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+work=${1:-/var/cache/houstonia-svr/scratch/train/unit}
+mkdir -p "$work"
+
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 2 --top-module svr_train_tb -Mdir "$work/obj" \
+  "$root"/tb/models/fakeram_256x128.sv "$root"/tb/models/fakeram_256x64.sv \
+  "$root"/rtl/svr_sram_256x128.sv "$root"/rtl/svr_sram_256x64.sv \
+  "$root"/rtl/svr_train_twiddle.sv "$root"/rtl/svr_train_arith.sv "$root"/rtl/svr_train_frame.sv \
+  "$root"/rtl/svr_train_transform.sv "$root"/rtl/svr_train_slicer.sv "$root"/rtl/svr_train.sv \
+  "$here"/svr_train_tb.sv > "$work/build.log"
+
+status=0
+for setting in "1 14 4096 1" "2 20 40000 0"; do
+  set -- $setting
+  python3 "$here/svr_train_ref.py" "$work/vectors$1" --seed "$1" --step "$2" --spacing "$3" --qam16 "$4"
+  "$work/obj/Vsvr_train_tb" "+vectors=$work/vectors$1" | tee "$work/run$1.log"
+  grep -q "^PASS svr_train" "$work/run$1.log" || status=1
+done
+exit $status
