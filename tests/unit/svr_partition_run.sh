@@ -1,0 +1,54 @@
+#!/bin/bash
+# Build and run the partition unit bench; fails on any failing or missing run
+set -u
+
+repository=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD:-/var/cache/houstonia-svr/scratch/${USER:-unit}/svr_partition_tb}
+cd "$repository"
+
+engine=$(ls rtl/svr_fft*.sv 2>/dev/null | grep -v svr_fft_bank_map.sv)
+if [ -z "$engine" ] || [ ! -f rtl/svr_fft.sv ]; then
+  echo "FAIL: rtl/svr_fft.sv is missing"
+  exit 1
+fi
+
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module svr_partition_tb -Mdir "$build" \
+  tests/unit/svr_partition_tb.sv \
+  rtl/svr_partition.sv rtl/svr_part_ctl.sv rtl/svr_part_fifo.sv rtl/svr_bin.sv \
+  rtl/svr_fft_bank_map.sv $engine \
+  rtl/svr_sram_256x128.sv rtl/svr_clock_gate.sv \
+  tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv > "$build.log" 2>&1
+if [ $? -ne 0 ]; then
+  tail -20 "$build.log"
+  echo "FAIL: build"
+  exit 1
+fi
+
+# one lane at the front end's rate, four lanes back to back, four lanes paced to
+# 1,100 cycles a block with a tap update every 4,400, and result back-pressure
+runs=(
+  "+test=one_lane +case=tests/cases/partition_basic"
+  "+test=one_lane +case=tests/cases/partition_disp"
+  "+test=four_lane +blocks=24"
+  "+test=four_lane +blocks=24 +update=2200"
+  "+test=four_lane +blocks=24 +segment=275 +update=4400"
+  "+test=one_lane +ready_drop=70 +update=1000"
+)
+
+status=0
+for arguments in "${runs[@]}"; do
+  echo "== $arguments"
+  output=$("$build/Vsvr_partition_tb" $arguments 2>&1)
+  echo "$output" | grep -E "^(ERROR|FIGURE|PASS|FAIL)"
+  if ! echo "$output" | grep -q "^PASS"; then
+    status=1
+  fi
+done
+
+if [ $status -eq 0 ]; then
+  echo "ALL PASS"
+else
+  echo "FAIL"
+fi
+exit $status
