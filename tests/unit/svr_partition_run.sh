@@ -25,15 +25,18 @@ if [ $? -ne 0 ]; then
   exit 1
 fi
 
-# one lane at the front end's rate, four lanes back to back, four lanes paced to
-# 1,100 cycles a block with a tap update every 4,400, and result back-pressure
+# one lane at the front end's rate, four lanes back to back (alone, with a tap update
+# every 4,400 and every 2,200 cycles), four lanes paced to 1,100 cycles a block,
+# result back-pressure, and a reset in mid-traffic
 runs=(
   "+test=one_lane +case=tests/cases/partition_basic"
   "+test=one_lane +case=tests/cases/partition_disp"
-  "+test=four_lane +blocks=24"
-  "+test=four_lane +blocks=24 +update=2200"
-  "+test=four_lane +blocks=24 +segment=275 +update=4400"
+  "+test=four_lane +blocks=48"
+  "+test=four_lane +blocks=48 +update=4400"
+  "+test=four_lane +blocks=48 +update=2200"
+  "+test=four_lane +blocks=32 +segment=275 +update=4400"
   "+test=one_lane +ready_drop=70 +update=1000"
+  "+test=one_lane +reset_at=6000"
 )
 
 status=0

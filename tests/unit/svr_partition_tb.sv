@@ -171,9 +171,15 @@ module svr_partition_tb;
   longint start_cycle = 0;
   longint last_send = -100;
 
+  logic restart = 1'b0;
+
   always @(posedge clk) begin
     din_ready_seen <= din_ready;
-    if (rst_n && ctl_enable && din_ready_seen && sent < send_data.size() && cycle >= send_time[sent] + start_cycle && cycle - last_send >= word_spacing) begin
+    if (restart) begin
+      sent <= 0;
+      start_cycle <= cycle;
+      din_valid <= 1'b0;
+    end else if (rst_n && ctl_enable && din_ready_seen && sent < send_data.size() && cycle >= send_time[sent] + start_cycle && cycle - last_send >= word_spacing) begin
       din_valid <= 1'b1;
       din_data <= send_data[sent];
       din_last <= send_flags[sent][3];
@@ -205,7 +211,10 @@ module svr_partition_tb;
     if (ready_low_words > 8) begin
       fail("more than eight result words after dout_ready fell");
     end
-    if (dout_valid) begin
+    if (restart) begin
+      received <= 0;
+      block_end.delete();
+    end else if (dout_valid) begin
       int block;
       int word;
       block = received / 64;
@@ -231,7 +240,9 @@ module svr_partition_tb;
   int spec_count = 0;
 
   always @(posedge clk) begin
-    if (spec_valid) begin
+    if (restart) begin
+      spec_count <= 0;
+    end else if (spec_valid) begin
       if (spec_count < 256 && spec_data !== case_spec[spec_count]) begin
         fail($sformatf("spectrum beat %0d: got %016h expected %016h", spec_count, spec_data, case_spec[spec_count]));
       end
@@ -286,6 +297,29 @@ module svr_partition_tb;
       measured_cycles <= measured_cycles + 1;
       bank_enable_cycles <= bank_enable_cycles + longint'($countones(dut.bank_ce));
       tap_enable_cycles <= tap_enable_cycles + longint'(dut.tap_ram_ce);
+    end
+  end
+
+  // Reset in mid-traffic: every output must fall within three cycles, and the stream then
+  // starts again from segment 0 as soon as din_ready allows.
+  int reset_at;
+
+  initial begin
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
+    if (reset_at > 0) begin
+      wait (cycle == reset_at);
+      @(negedge clk);
+      rst_n = 1'b0;
+      for (int k = 0; k < 16; k++) begin
+        @(negedge clk);
+        if (k >= 3 && (din_ready || dout_valid || spec_valid || tap_grant || ctl_idle)) begin
+          fail("output not held low in reset");
+        end
+      end
+      restart = 1'b1;
+      rst_n = 1'b1;
+      @(negedge clk);
+      restart = 1'b0;
     end
   end
 
@@ -367,8 +401,9 @@ module svr_partition_tb;
     if (block_end.size() >= 8) begin
       int first;
       int last;
-      first = block_end.size() / 2;
-      last = block_end.size() - 1;
+      // middle half only: the first blocks fill the slots and the last ones drain them
+      first = block_end.size() / 4;
+      last = (3 * block_end.size()) / 4;
       $display("FIGURE cycles_per_block %0.1f", real'(block_end[last] - block_end[first]) / real'(last - first));
     end
     $display("FIGURE tap_updates %0d", updates);
