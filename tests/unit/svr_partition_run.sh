@@ -27,7 +27,7 @@ fi
 
 # one lane at the front end's rate, four lanes back to back (alone, with a tap update
 # every 4,400 and every 2,200 cycles), four lanes paced to 1,100 cycles a block,
-# result back-pressure, and a reset in mid-traffic
+# result back-pressure, a reset in mid-traffic, and BIST with stuck read bits
 runs=(
   "+test=one_lane +case=tests/cases/partition_basic"
   "+test=one_lane +case=tests/cases/partition_disp"
@@ -37,6 +37,7 @@ runs=(
   "+test=four_lane +blocks=32 +segment=275 +update=4400"
   "+test=one_lane +ready_drop=70 +update=1000"
   "+test=one_lane +reset_at=6000"
+  "+test=bist"
 )
 
 status=0

@@ -323,10 +323,44 @@ module svr_partition_tb;
     end
   end
 
+  // BIST: a short march over every address, clean and then with a stuck read bit in one
+  // bank and in the tap memory, checking which fail bit each sets
+  task automatic march(input logic [4:0] expected);
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int address = 0; address < 256; address++) begin
+        @(negedge clk);
+        bist_active = 1'b1;
+        bist_addr = 8'(address);
+        bist_op = (pass % 2) == 0;
+        bist_pattern = pass >= 2;
+      end
+    end
+    @(negedge clk);
+    bist_active = 1'b0;
+    repeat (4) @(negedge clk);
+    if (bist_fail !== expected) begin
+      fail($sformatf("bist_fail %05b, expected %05b", bist_fail, expected));
+    end
+  endtask
+
+  task automatic bist_test();
+    march(5'b00000);
+    force dut.u_bank2.rdata[77] = 1'b0;
+    march(5'b00100);
+    release dut.u_bank2.rdata[77];
+    force dut.u_tap_ram.rdata[3] = 1'b1;
+    march(5'b10000);
+    release dut.u_tap_ram.rdata[3];
+    march(5'b00000);
+  endtask
+
   // Tap updates rewrite the same words, so results stay as the model gives them while the
   // transfers hold bin passes back.
   initial begin
     wait (rst_n);
+    if (test_name == "bist") begin
+      wait (0);
+    end
     repeat (20) @(posedge clk);
     tap_transfer(5'b11111);
     ctl_enable = 1'b1;
@@ -366,6 +400,18 @@ module svr_partition_tb;
     case_blocks = segments - 1;
     if (segments < 2 || count_lines({case_dir, "/dout.hex"}) != 64 * case_blocks || count_lines({case_dir, "/spec.hex"}) != 256) begin
       $display("ERROR: vectors in %s missing or short", case_dir);
+      $finish;
+    end
+    if (test_name == "bist") begin
+      repeat (4) @(negedge clk);
+      rst_n = 1'b1;
+      repeat (4) @(negedge clk);
+      bist_test();
+      if (errors == 0) begin
+        $display("PASS %s", test_name);
+      end else begin
+        $display("FAIL %s (%0d errors)", test_name, errors);
+      end
       $finish;
     end
     build_stream();
