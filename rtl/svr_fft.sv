@@ -48,76 +48,6 @@ module svr_fft (
   // (3 for d3 down to 0 for the pair d1[0], d0[1]), and the other five word
   // bits come from the group position in an order chosen so that a stage's
   // first groups need only words written early in the stage before.
-  logic [1:0][1:0] field;
-  logic [1:0][6:0] base;
-  logic [1:0][6:0] mask;
-  logic [1:0][3:0][6:0] leg_word;
-  logic [1:0][3:0][1:0] leg_bank;
-  logic [1:0][3:0][4:0] leg_row;
-  logic [1:0][3:0][7:0] group_address;
-  logic [1:0][7:0] exponent0;
-  logic [1:0][7:0] exponent1;
-
-  always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      field[j] = (j == 1) ? job_stage[j] : ~job_stage[j];
-      case (field[j])
-        2'd3: begin
-          base[j] = {2'b00, job_position[j][3:0], job_position[j][4]};
-          mask[j] = 7'b1100000;
-          exponent0[j] = {base[j], 1'b0};
-          exponent1[j] = {base[j], 1'b1};
-        end
-        2'd2: begin
-          base[j] = {job_position[j][3:2], 2'b00, job_position[j][1:0], job_position[j][4]};
-          mask[j] = 7'b0011000;
-          exponent0[j] = {base[j][4:0], 3'b000};
-          exponent1[j] = {base[j][4:0], 3'b100};
-        end
-        2'd1: begin
-          base[j] = {job_position[j][4], job_position[j][2:0], 2'b00, job_position[j][3]};
-          mask[j] = 7'b0000110;
-          exponent0[j] = {base[j][2:0], 5'b00000};
-          exponent1[j] = {base[j][2:0], 5'b10000};
-        end
-        default: begin
-          base[j] = {job_position[j], 2'b00};
-          mask[j] = 7'b0000011;
-          exponent0[j] = 8'd0;
-          exponent1[j] = 8'd0;
-        end
-      endcase
-      for (int m = 0; m < 4; m++) begin
-        case (field[j])
-          2'd3: leg_word[j][m] = base[j] | {m[1:0], 5'b00000};
-          2'd2: leg_word[j][m] = base[j] | {2'b00, m[1:0], 3'b000};
-          2'd1: leg_word[j][m] = base[j] | {4'b0000, m[1:0], 1'b0};
-          default: leg_word[j][m] = base[j] | {5'b00000, m[1:0]};
-        endcase
-      end
-    end
-  end
-
-  for (genvar j = 0; j < 2; j++) begin : g_job
-    for (genvar m = 0; m < 4; m++) begin : g_leg
-      svr_fft_bank_map u_map (
-        .point({leg_word[j][m], 1'b0}),
-        .bank (leg_bank[j][m]),
-        .row  (leg_row[j][m])
-      );
-    end
-  end
-
-  always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      group_address[j] = '0;
-      for (int m = 0; m < 4; m++) begin
-        group_address[j][leg_bank[j][m]] = {job_slot[j], leg_row[j][m]};
-      end
-    end
-  end
-
-  // Candidate registers
   logic [1:0]           candidate_valid;
   logic [1:0]           candidate_last;
   logic [1:0][2:0]      candidate_slot;
@@ -129,25 +59,95 @@ module svr_fft (
   logic [1:0][7:0]      candidate_exponent1;
   logic [1:0][3:0][7:0] candidate_address;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      candidate_valid <= '0;
-    end else begin
-      candidate_valid <= job_active & ~job_issued;
-    end
-  end
+  for (genvar j = 0; j < 2; j++) begin : g_job
+    logic [1:0]      field;
+    logic [4:0]      position;
+    logic [6:0]      base;
+    logic [6:0]      mask;
+    logic [7:0]      exponent0;
+    logic [7:0]      exponent1;
+    logic [3:0][6:0] leg_word;
+    logic [3:0][1:0] leg_bank;
+    logic [3:0][4:0] leg_row;
+    logic [3:0][7:0] address;
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 2; j++) begin
-      candidate_last[j] <= (job_stage[j] == 2'd3) && (job_position[j] == 5'd31);
+    assign field = (j == 1) ? job_stage[j] : ~job_stage[j];
+    assign position = job_position[j];
+
+    always_comb begin
+      case (field)
+        2'd3: begin
+          base = {2'b00, position[3:0], position[4]};
+          mask = 7'b1100000;
+          exponent0 = {base, 1'b0};
+          exponent1 = {base, 1'b1};
+        end
+        2'd2: begin
+          base = {position[3:2], 2'b00, position[1:0], position[4]};
+          mask = 7'b0011000;
+          exponent0 = {base[4:0], 3'b000};
+          exponent1 = {base[4:0], 3'b100};
+        end
+        2'd1: begin
+          base = {position[4], position[2:0], 2'b00, position[3]};
+          mask = 7'b0000110;
+          exponent0 = {base[2:0], 5'b00000};
+          exponent1 = {base[2:0], 5'b10000};
+        end
+        default: begin
+          base = {position, 2'b00};
+          mask = 7'b0000011;
+          exponent0 = 8'd0;
+          exponent1 = 8'd0;
+        end
+      endcase
+    end
+
+    for (genvar m = 0; m < 4; m++) begin : g_leg
+      localparam logic [1:0] LEG = m;
+
+      always_comb begin
+        case (field)
+          2'd3: leg_word[m] = base | {LEG, 5'b00000};
+          2'd2: leg_word[m] = base | {2'b00, LEG, 3'b000};
+          2'd1: leg_word[m] = base | {4'b0000, LEG, 1'b0};
+          default: leg_word[m] = base | {5'b00000, LEG};
+        endcase
+      end
+
+      svr_fft_bank_map u_map (
+        .point({leg_word[m], 1'b0}),
+        .bank (leg_bank[m]),
+        .row  (leg_row[m])
+      );
+    end
+
+    always_comb begin
+      address = '0;
+      for (int m = 0; m < 4; m++) begin
+        address[leg_bank[m]] = {job_slot[j], leg_row[m]};
+      end
+    end
+
+    // Candidate registers
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        candidate_valid[j] <= 1'b0;
+      end else begin
+        candidate_valid[j] <= job_active[j] & ~job_issued[j];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      candidate_last[j] <= (job_stage[j] == 2'd3) && (position == 5'd31);
       candidate_slot[j] <= job_slot[j];
-      candidate_base[j] <= base[j];
-      candidate_mask[j] <= mask[j];
-      candidate_rotation[j] <= leg_bank[j][0];
-      candidate_pair[j] <= (field[j] == 2'd0);
-      candidate_exponent0[j] <= exponent0[j];
-      candidate_exponent1[j] <= exponent1[j];
-      candidate_address[j] <= group_address[j];
+      candidate_base[j] <= base;
+      candidate_mask[j] <= mask;
+      candidate_rotation[j] <= leg_bank[0];
+      candidate_pair[j] <= (field == 2'd0);
+      candidate_exponent0[j] <= exponent0;
+      candidate_exponent1[j] <= exponent1;
+      candidate_address[j] <= address;
     end
   end
 
@@ -319,22 +319,23 @@ module svr_fft (
 
   // Read permutation into butterfly order: operand[k][m] is leg m of butterfly
   // k, and k = {pair member, polarization}
-  logic [3:0][3:0][1:0] read_bank;
-  logic [3:0][3:0][1:0] read_position;
   logic [3:0][3:0][31:0] operand_next;
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      for (int m = 0; m < 4; m++) begin
-        if (flight_pair[0]) begin
-          read_bank[k][m] = flight_rotation[0] + {1'b0, k[1]} + {m[1], 1'b0};
-          read_position[k][m] = {m[0], k[0]};
-        end else begin
-          read_bank[k][m] = flight_rotation[0] + m[1:0];
-          read_position[k][m] = k[1:0];
-        end
-        operand_next[k][m] = bank_rdata[read_bank[k][m]][32 * read_position[k][m] +: 32];
-      end
+  for (genvar k = 0; k < 4; k++) begin : g_feed
+    for (genvar m = 0; m < 4; m++) begin : g_leg
+      localparam logic [1:0] LEG = m;
+      localparam logic [1:0] PLAIN_POSITION = k;
+      localparam logic [1:0] PAIR_OFFSET = (k / 2) + 2 * (m / 2);
+      localparam logic [1:0] PAIR_POSITION = 2 * (m % 2) + (k % 2);
+
+      logic [1:0]   bank;
+      logic [1:0]   position;
+      logic [127:0] word;
+
+      assign bank = flight_rotation[0] + (flight_pair[0] ? PAIR_OFFSET : LEG);
+      assign position = flight_pair[0] ? PAIR_POSITION : PLAIN_POSITION;
+      assign word = bank_rdata[bank];
+      assign operand_next[k][m] = word[32 * position +: 32];
     end
   end
 
@@ -441,32 +442,25 @@ module svr_fft (
 
   assign collect_step = phase - 2'd1;
 
-  logic [3:0][3:0]      collect_load;
-  logic [3:0][3:0][1:0] collect_leg;
-  logic [3:0][1:0]      bank_offset;
+  for (genvar b = 0; b < 4; b++) begin : g_collect
+    localparam logic [1:0] BANK = b;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_offset[b] = b[1:0] - collect_rotation;
-      for (int q = 0; q < 4; q++) begin
-        if (collect_pair) begin
-          collect_load[b][q] = (collect_step == {bank_offset[b][0], q[0]});
-          collect_leg[b][q] = {bank_offset[b][1], q[1]};
-        end else begin
-          collect_load[b][q] = (collect_step == q[1:0]);
-          collect_leg[b][q] = bank_offset[b];
-        end
-      end
-    end
-  end
+    logic [1:0] offset;
 
-  always_ff @(posedge clk) begin
-    if (collect_valid && result_valid) begin
-      for (int b = 0; b < 4; b++) begin
-        for (int q = 0; q < 4; q++) begin
-          if (collect_load[b][q]) begin
-            bank_wdata[b][32 * q +: 32] <= result[collect_leg[b][q]];
-          end
+    assign offset = BANK - collect_rotation;
+
+    for (genvar q = 0; q < 4; q++) begin : g_position
+      localparam logic [1:0] POSITION = q;
+
+      logic       load;
+      logic [1:0] leg;
+
+      assign load = collect_pair ? (collect_step == {offset[0], POSITION[0]}) : (collect_step == POSITION);
+      assign leg = collect_pair ? {offset[1], POSITION[1]} : offset;
+
+      always_ff @(posedge clk) begin
+        if (collect_valid && result_valid && load) begin
+          bank_wdata[b][32 * q +: 32] <= result[leg];
         end
       end
     end

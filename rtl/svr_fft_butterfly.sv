@@ -29,11 +29,9 @@ module svr_fft_butterfly (
   logic signed [15:0] leg_re [4];
   logic signed [15:0] leg_im [4];
 
-  always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      leg_re[m] = operand[m][15:0];
-      leg_im[m] = operand[m][31:16];
-    end
+  for (genvar m = 0; m < 4; m++) begin : g_leg
+    assign leg_re[m] = operand[m][15:0];
+    assign leg_im[m] = operand[m][31:16];
   end
 
   // Forward sums
@@ -95,11 +93,9 @@ module svr_fft_butterfly (
   logic signed [15:0] twiddle_re [3];
   logic signed [15:0] twiddle_im [3];
 
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      twiddle_re[i] = twiddle[i][15:0];
-      twiddle_im[i] = twiddle[i][31:16];
-    end
+  for (genvar i = 0; i < 3; i++) begin : g_twiddle
+    assign twiddle_re[i] = twiddle[i][15:0];
+    assign twiddle_im[i] = twiddle[i][31:16];
   end
 
   logic signed [33:0] product_rr [3];

@@ -131,6 +131,13 @@ module svr_fft_tb;
     return 5'((((w >> 5) & 3) << 3) | (((w >> 3) & 3) << 1) | (w & 1));
   endfunction
 
+  task automatic fail(input string message);
+    if (errors < 20) begin
+      $display("ERROR %s", message);
+    end
+    errors++;
+  endtask
+
   // Phase rules and in-place order: the engine reads only before phase 0,
   // writes only before phase 2, and writes back every word it read before it
   // reads that word again
@@ -139,31 +146,29 @@ module svr_fft_tb;
 
   always @(posedge clk) begin
     if (rst_n) begin
+      if ((^{fwd_busy, fwd_done, inv_busy, inv_done, bank_ce, bank_we, clock_request}) === 1'bx) begin
+        fail($sformatf("cycle %0d: unknown control output", cycle));
+      end
       if (!engine_turn && (bank_ce != 4'b0000)) begin
-        $display("ERROR cycle %0d: engine request outside its phases (phase %0d)", cycle, phase);
-        errors++;
+        fail($sformatf("cycle %0d: engine request outside its phases (phase %0d)", cycle, phase));
       end
       if ((phase == 2'd3) && (bank_we != 4'b0000)) begin
-        $display("ERROR cycle %0d: engine write in the read phase", cycle);
-        errors++;
+        fail($sformatf("cycle %0d: engine write in the read phase", cycle));
       end
       if ((phase == 2'd1) && (bank_ce != 4'b0000) && (bank_we != 4'b1111)) begin
-        $display("ERROR cycle %0d: engine read in the write phase", cycle);
-        errors++;
+        fail($sformatf("cycle %0d: engine read in the write phase", cycle));
       end
       if (engine_turn) begin
         for (int b = 0; b < 4; b++) begin
           if (bank_ce[b] && !bank_we[b]) begin
             if (reads[b][bank_addr[b]] != writes[b][bank_addr[b]]) begin
-              $display("ERROR cycle %0d: bank %0d row %0d read again before its write-back", cycle, b, bank_addr[b]);
-              errors++;
+              fail($sformatf("cycle %0d: bank %0d row %0d read again before its write-back", cycle, b, bank_addr[b]));
             end
             reads[b][bank_addr[b]]++;
           end
           if (bank_ce[b] && bank_we[b]) begin
             if (reads[b][bank_addr[b]] != writes[b][bank_addr[b]] + 1) begin
-              $display("ERROR cycle %0d: bank %0d row %0d written without a read", cycle, b, bank_addr[b]);
-              errors++;
+              fail($sformatf("cycle %0d: bank %0d row %0d written without a read", cycle, b, bank_addr[b]));
             end
             writes[b][bank_addr[b]]++;
           end
@@ -230,8 +235,7 @@ module svr_fft_tb;
       end
     end
     if (mismatches != 0) begin
-      $display("ERROR %s: %0d of 128 words differ", name, mismatches);
-      errors++;
+      fail($sformatf("%s: %0d of 128 words differ", name, mismatches));
     end else begin
       $display("check %s: 128 words match", name);
     end
@@ -293,8 +297,7 @@ module svr_fft_tb;
   task automatic wait_idle();
     repeat (4) @(negedge clk);
     if (fwd_busy || inv_busy || clock_request) begin
-      $display("ERROR cycle %0d: engine still requests its clock after its jobs", cycle);
-      errors++;
+      fail($sformatf("cycle %0d: engine still requests its clock after its jobs", cycle));
     end
   endtask
 
@@ -401,8 +404,7 @@ module svr_fft_tb;
       map_point = 8'(p);
       #0.01;
       if ((map_bank != word_bank(p / 2)) || (map_row != word_row(p / 2))) begin
-        $display("ERROR: bank map of point %0d gives bank %0d row %0d", p, map_bank, map_row);
-        errors++;
+        fail($sformatf("bank map of point %0d gives bank %0d row %0d", p, map_bank, map_row));
       end
     end
   endtask
