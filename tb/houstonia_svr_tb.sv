@@ -1,0 +1,1272 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of the houstonia_svr equalizer cluster
+module houstonia_svr_tb;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h001;
+  localparam logic [11:0] ADDR_STEP = 12'h002;
+  localparam logic [11:0] ADDR_SLICER = 12'h003;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_BIST = 12'h005;
+  localparam logic [11:0] ADDR_BIST_FAIL = 12'h006;
+  localparam logic [11:0] ADDR_UPDATES = 12'h007;
+  localparam logic [11:0] ADDR_TRAIN_LATENCY = 12'h008;
+  localparam logic [11:0] ADDR_OFFSET = 12'h010;
+  localparam logic [11:0] ADDR_COMBINE = 12'h020;
+  localparam logic [11:0] ADDR_BEAT = 12'h030;
+  localparam logic [11:0] ADDR_TAP_BIN = 12'h040;
+  localparam logic [11:0] ADDR_TAP_XX = 12'h041;
+  localparam logic [11:0] ADDR_TAP_XY = 12'h042;
+  localparam logic [11:0] ADDR_TAP_YX = 12'h043;
+  localparam logic [11:0] ADDR_TAP_YY = 12'h044;
+  localparam logic [11:0] ADDR_TAP_DISP = 12'h045;
+  localparam logic [11:0] ADDR_TAP_WRITE = 12'h046;
+  localparam logic [11:0] ADDR_DISP_LOAD = 12'h047;
+  localparam logic [11:0] ADDR_MASTER_BIN = 12'h048;
+  localparam logic [11:0] ADDR_MASTER_XX = 12'h049;
+
+  // Register values
+  localparam logic [31:0] ID_VALUE = 32'h5356_0001;
+  localparam logic [31:0] TAP_ONE = 32'h0000_0400;
+  localparam logic [31:0] DISP_ONE = 32'h0000_4000;
+  localparam logic [31:0] DISP_MINUS_ONE = 32'h0000_C000;
+  localparam logic [31:0] WRITE_EVERY_BIN = 32'h0000_0100;
+  localparam logic [31:0] WRITE_INCREMENT = 32'h0000_0200;
+  localparam logic [4:0] MASK_TAPS = 5'h0F;
+  localparam logic [4:0] MASK_DISP = 5'h10;
+  localparam logic [4:0] MASK_ALL = 5'h1F;
+
+  // Limits
+  localparam int SEGMENT = 128;
+  localparam int MAX_SAMPLES = 16384;
+  localparam int MAX_ERRORS_SHOWN = 20;
+  localparam real REG_TIMEOUT_NS = 40000.0;
+  localparam real WATCHDOG_NS = 150000.0;
+  localparam int STALL_CYCLES = 30000;
+  localparam int TOLERANCE = 2;
+
+  // Expected output of a block, by output index
+  localparam int RULE_IDENTITY = 0;
+  localparam int RULE_SWAP_NEGATE = 1;
+  localparam int RULE_ZERO = 2;
+  localparam int RULE_MODEL = 3;
+
+  // Ports
+  logic clk_core;
+  logic rst_core_n;
+  logic clk_reg;
+  logic rst_reg_n;
+  logic stokes_valid;
+  logic stokes_ready;
+  logic [9:0] stokes_s0;
+  logic [9:0] stokes_s1;
+  logic [9:0] stokes_s2;
+  logic [9:0] stokes_s3;
+  logic eq_valid;
+  logic [9:0] eq_x_re;
+  logic [9:0] eq_x_im;
+  logic [9:0] eq_y_re;
+  logic [9:0] eq_y_im;
+  logic reg_req;
+  logic reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en;
+  logic [20:0] scan_in;
+  logic [20:0] scan_out;
+
+  houstonia_svr dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_reg(clk_reg),
+    .rst_reg_n(rst_reg_n),
+    .stokes_valid(stokes_valid),
+    .stokes_ready(stokes_ready),
+    .stokes_s0(stokes_s0),
+    .stokes_s1(stokes_s1),
+    .stokes_s2(stokes_s2),
+    .stokes_s3(stokes_s3),
+    .eq_valid(eq_valid),
+    .eq_x_re(eq_x_re),
+    .eq_x_im(eq_x_im),
+    .eq_y_re(eq_y_re),
+    .eq_y_im(eq_y_im),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run selection
+  string test_name = "";
+  string case_name = "";
+  int lane_override = 0;
+  real core_period = 0.888;
+  real reg_period = 5.0;
+  int errors = 0;
+  bit checking = 0;
+
+  // Case vectors
+  logic [43:0] case_regs [0:255];
+  logic [31:0] case_disp [0:255];
+  logic [95:0] case_taps [0:255];
+  logic [40:0] case_stokes [0:MAX_SAMPLES-1];
+  logic [40:0] case_expected [0:MAX_SAMPLES-1];
+  logic [40:0] case_updated [0:MAX_SAMPLES-1];
+  logic [127:0] case_master [0:255];
+  int case_samples = 0;
+  int case_outputs = 0;
+  bit case_has_update = 0;
+  bit case_switched = 0;
+  bit block_old_match = 1;
+  bit block_new_match = 1;
+
+  // Core-side bookkeeping
+  longint core_cycle = 0;
+  int core_reset_age = 0;
+  int core_fall_age = 100000;
+  int core_release_age = 100000;
+  bit core_low_before = 0;
+  int epoch = 0;
+  bit traffic_enable = 0;
+  bit traffic_from_case = 0;
+  int traffic_target = 0;
+  int accepted = 0;
+  int offered = -1;
+  longint last_progress = 0;
+  longint accept_cycle [0:MAX_SAMPLES-1];
+  realtime accept_time [0:MAX_SAMPLES-1];
+  int outputs = 0;
+  realtime output_time [0:MAX_SAMPLES-1];
+  int rule_start [0:3];
+  int rule_kind [0:3];
+  int rule_count = 1;
+
+  // Register-side bookkeeping
+  bit bist_acknowledged = 0;
+  int reg_reset_age = 0;
+  bit ack_before = 0;
+  bit req_before = 0;
+
+  // Clocks
+  initial begin
+    clk_core = 0;
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    clk_reg = 0;
+    #1.3;
+    forever begin
+      #(reg_period / 2.0);
+      clk_reg = ~clk_reg;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    #(WATCHDOG_NS);
+    $display("BENCH FAIL watchdog: no verdict after %0.0f ns (test %s)", WATCHDOG_NS, test_name);
+    $finish;
+  end
+
+  function automatic void fail(input string text);
+    errors = errors + 1;
+    if (errors <= MAX_ERRORS_SHOWN) begin
+      $display("ERROR at %0.1f ns: %s", $realtime, text);
+    end
+  endfunction
+
+  // QPSK stimulus at amplitude 256 with up to 16 LSB of noise, a fresh stream after each reset
+  function automatic logic [39:0] stimulus(input int stream, input int index);
+    logic [31:0] hash;
+    logic [39:0] word;
+    int value;
+    hash = index * 32'h9E37_79B1 + stream * 32'h85EB_CA77 + 32'h1234_5678;
+    hash = hash ^ (hash >> 15);
+    hash = hash * 32'h2C1B_3C6D;
+    hash = hash ^ (hash >> 12);
+    hash = hash * 32'h297A_2D39;
+    hash = hash ^ (hash >> 15);
+    for (int c = 0; c < 4; c++) begin
+      value = (hash[c] ? -256 : 256) + int'(hash[4 + 5 * c +: 5]) - 16;
+      word[10 * c +: 10] = value[9:0];
+    end
+    return word;
+  endfunction
+
+  function automatic logic [9:0] negate(input logic [9:0] value);
+    if (value == 10'h200) begin
+      return 10'h1FF;
+    end
+    return -value;
+  endfunction
+
+  function automatic int rule_of(input int index);
+    int kind;
+    kind = rule_kind[0];
+    for (int k = 1; k < rule_count; k++) begin
+      if (index >= rule_start[k]) begin
+        kind = rule_kind[k];
+      end
+    end
+    return kind;
+  endfunction
+
+  function automatic void add_rule(input int start, input int kind);
+    if (rule_count < 4) begin
+      rule_start[rule_count] = start;
+      rule_kind[rule_count] = kind;
+      rule_count = rule_count + 1;
+    end
+  endfunction
+
+  function automatic bit close(input logic [39:0] got, input logic [39:0] want);
+    int difference;
+    for (int c = 0; c < 4; c++) begin
+      difference = int'($signed(got[10 * c +: 10])) - int'($signed(want[10 * c +: 10]));
+      if (difference > TOLERANCE || difference < -TOLERANCE) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // In the training case each block uses the start taps or the updated ones, and never switches back
+  function automatic void check_case_block_sample(input int index, input logic [39:0] got);
+    if (index % SEGMENT == 0) begin
+      block_old_match = 1;
+      block_new_match = 1;
+    end
+    if (got != case_expected[index][39:0]) begin
+      block_old_match = 0;
+    end
+    if (got != case_updated[index][39:0]) begin
+      block_new_match = 0;
+    end
+    if (index % SEGMENT == SEGMENT - 1) begin
+      if (!block_old_match && !block_new_match) begin
+        fail($sformatf("train case: output block %0d equals neither the start-tap nor the updated-tap output", index / SEGMENT));
+      end else if (case_switched && !block_new_match) begin
+        fail($sformatf("train case: output block %0d went back to the start taps", index / SEGMENT));
+      end else if (block_new_match && !block_old_match) begin
+        if (!case_switched) begin
+          $display("note: train case switches to the updated taps at output block %0d", index / SEGMENT);
+        end
+        case_switched = 1;
+      end
+    end
+  endfunction
+
+  function automatic void check_output(input logic [39:0] got);
+    logic [39:0] source;
+    logic [39:0] want;
+    int kind;
+    if (outputs < MAX_SAMPLES) begin
+      output_time[outputs] = $realtime;
+    end
+    kind = rule_of(outputs);
+    if (kind == RULE_MODEL) begin
+      if (outputs >= case_outputs) begin
+        fail($sformatf("output %0d is beyond the %0d samples of the case", outputs, case_outputs));
+      end else if (case_has_update) begin
+        check_case_block_sample(outputs, got);
+      end else if (got != case_expected[outputs][39:0]) begin
+        fail($sformatf("output %0d is %010h, model %010h", outputs, got, case_expected[outputs][39:0]));
+      end
+    end else begin
+      source = stimulus(epoch, outputs + SEGMENT);
+      if (kind == RULE_SWAP_NEGATE) begin
+        want = {negate(source[19:10]), negate(source[9:0]), negate(source[39:30]), negate(source[29:20])};
+      end else if (kind == RULE_ZERO) begin
+        want = '0;
+      end else begin
+        want = source;
+      end
+      if (kind == RULE_ZERO ? got != want : !close(got, want)) begin
+        fail($sformatf("output %0d (epoch %0d) is %010h, expected %010h (input sample %0d, rule %0d)",
+                       outputs, epoch, got, want, outputs + SEGMENT, kind));
+      end
+    end
+    outputs = outputs + 1;
+  endfunction
+
+  // Start of a new numbering after a core reset or the end of BIST
+  function automatic void new_epoch();
+    epoch = epoch + 1;
+    accepted = 0;
+    outputs = 0;
+    traffic_target = 0;
+    rule_start[0] = 0;
+    rule_kind[0] = traffic_from_case ? RULE_MODEL : RULE_IDENTITY;
+    rule_count = 1;
+    last_progress = core_cycle;
+  endfunction
+
+  // Stokes and equalized ports, sampled at the clock edge. The reset pin passes a synchronizer, so for four
+  // cycles after it falls the ports still belong to the old stream. From then until 16 cycles after the
+  // release they must stay closed.
+  always @(posedge clk_core) begin
+    bit closed;
+    bit old_stream;
+    core_cycle <= core_cycle + 1;
+    if (!rst_core_n) begin
+      core_fall_age = core_low_before ? core_fall_age + 1 : 0;
+      core_release_age = 0;
+      core_reset_age <= core_reset_age + 1;
+    end else begin
+      core_fall_age = core_fall_age < 100000 ? core_fall_age + 1 : core_fall_age;
+      core_release_age = core_release_age < 100000 ? core_release_age + 1 : core_release_age;
+      core_reset_age <= 0;
+    end
+    core_low_before = !rst_core_n;
+    old_stream = core_fall_age <= 4;
+    closed = core_fall_age > 4 && (!rst_core_n || core_release_age <= 16);
+
+    if (checking && stokes_valid && stokes_ready && !old_stream) begin
+      if (closed) begin
+        fail($sformatf("stokes_ready is high %0d cycles after rst_core_n fell and %0d after release", core_fall_age, core_release_age));
+      end else if (accepted < MAX_SAMPLES) begin
+        accept_cycle[accepted] = core_cycle;
+        accept_time[accepted] = $realtime;
+        accepted = accepted + 1;
+        last_progress = core_cycle;
+      end
+    end
+
+    if (checking && eq_valid && !old_stream) begin
+      if (closed) begin
+        fail($sformatf("eq_valid is high %0d cycles after rst_core_n fell and %0d after release", core_fall_age, core_release_age));
+      end else begin
+        check_output({eq_y_im, eq_y_re, eq_x_im, eq_x_re});
+      end
+    end
+
+    if (checking && traffic_enable && accepted < traffic_target && core_cycle - last_progress > STALL_CYCLES) begin
+      fail($sformatf("no Stokes sample taken for %0d cycles (%0d of %0d)", STALL_CYCLES, accepted, traffic_target));
+      last_progress = core_cycle;
+    end
+  end
+
+  // Stokes driver, away from the edge
+  always @(negedge clk_core) begin
+    logic [39:0] word;
+    if (traffic_enable && accepted < traffic_target) begin
+      word = traffic_from_case ? case_stokes[accepted][39:0] : stimulus(epoch, accepted);
+      stokes_valid = 1;
+      offered = accepted;
+    end else begin
+      word = stimulus(epoch + 1000, int'(core_cycle));
+      stokes_valid = 0;
+      offered = -1;
+    end
+    stokes_s0 = word[9:0];
+    stokes_s1 = word[19:10];
+    stokes_s2 = word[29:20];
+    stokes_s3 = word[39:30];
+  end
+
+  // Register port handshake rules
+  always @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      reg_reset_age <= reg_reset_age + 1;
+    end else begin
+      reg_reset_age <= 0;
+    end
+    if (checking && !rst_reg_n && reg_reset_age > 3 && reg_ack) begin
+      fail("reg_ack is high while rst_reg_n is asserted");
+    end
+    if (checking && core_reset_age > 24 && reg_ack) begin
+      fail("reg_ack is high while rst_core_n is asserted");
+    end
+    if (checking && rst_reg_n && reg_ack && !ack_before && !req_before) begin
+      fail("reg_ack rose without a request");
+    end
+    ack_before <= reg_ack;
+    req_before <= reg_req;
+  end
+
+  // Four-phase register access, started at once when now is set, else at the next falling edge
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data, input bit now,
+                            output logic [31:0] read_data, output bit done);
+    realtime start;
+    done = 0;
+    read_data = '0;
+    if (!now) begin
+      @(negedge clk_reg);
+    end
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1;
+    start = $realtime;
+    forever begin
+      @(negedge clk_reg);
+      if (!rst_reg_n) begin
+        reg_req = 0;
+        return;
+      end
+      if (reg_ack) begin
+        break;
+      end
+      if ($realtime - start > REG_TIMEOUT_NS) begin
+        fail($sformatf("no reg_ack for %s of address %03h", write ? "write" : "read", address));
+        reg_req = 0;
+        return;
+      end
+    end
+    read_data = reg_rdata;
+    reg_req = 0;
+    while (reg_ack) begin
+      @(negedge clk_reg);
+      if ($realtime - start > REG_TIMEOUT_NS) begin
+        fail($sformatf("reg_ack stays high after address %03h", address));
+        return;
+      end
+    end
+    done = 1;
+  endtask
+
+  task automatic reg_wr(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit done;
+    reg_access(1, address, data, 0, unused, done);
+  endtask
+
+  task automatic reg_rd(input logic [11:0] address, output logic [31:0] data);
+    bit done;
+    reg_access(0, address, '0, 0, data, done);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] want, input string what);
+    logic [31:0] value;
+    reg_rd(address, value);
+    if (value !== want) begin
+      fail($sformatf("%s: address %03h reads %08h, expected %08h", what, address, value, want));
+    end
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  // Traffic control
+  task automatic traffic_to(input int target);
+    traffic_target = target > MAX_SAMPLES ? MAX_SAMPLES : target;
+    traffic_enable = 1;
+    last_progress = core_cycle;
+  endtask
+
+  task automatic wait_accepted(input int count);
+    while (accepted < count && errors < MAX_ERRORS_SHOWN) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic wait_outputs(input int count, input int limit_cycles);
+    longint start;
+    start = core_cycle;
+    while (outputs < count) begin
+      @(negedge clk_core);
+      if (core_cycle - start > limit_cycles) begin
+        fail($sformatf("only %0d of %0d output samples after %0d cycles", outputs, count, limit_cycles));
+        break;
+      end
+    end
+  endtask
+
+  // Finish a stream at a segment boundary and check that every complete block came out once
+  task automatic finish_stream(input bit stop_now);
+    int expected;
+    int target;
+
+    // a sample already offered may still be taken at the next edge
+    target = accepted + ((stokes_valid && offered == accepted) ? 1 : 0);
+    if (!stop_now && traffic_enable && traffic_target > target) begin
+      target = traffic_target;
+    end
+    traffic_to((target + SEGMENT - 1) / SEGMENT * SEGMENT);
+    wait_accepted(traffic_target);
+    expected = accepted >= SEGMENT ? accepted - SEGMENT : 0;
+    wait_outputs(expected, 12000);
+    wait_core(600);
+    if (outputs != expected) begin
+      fail($sformatf("%0d output samples for %0d input samples, expected %0d", outputs, accepted, expected));
+    end
+    traffic_enable = 0;
+    $display("note: epoch %0d ends with %0d input and %0d output samples", epoch, accepted, outputs);
+  endtask
+
+  // Setup
+  task automatic power_up();
+    rst_core_n = 0;
+    rst_reg_n = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 0;
+    scan_in = '0;
+    stokes_valid = 0;
+    repeat (4) @(negedge clk_reg);
+    rst_reg_n = 1;
+    wait_core(7);
+    rst_core_n = 1;
+    new_epoch();
+    checking = 1;
+    wait_core(40);
+  endtask
+
+  task automatic load_taps(input logic [31:0] xx, input logic [31:0] xy, input logic [31:0] yx, input logic [31:0] yy,
+                           input logic [31:0] disp, input logic [4:0] mask);
+    reg_wr(ADDR_TAP_XX, xx);
+    reg_wr(ADDR_TAP_XY, xy);
+    reg_wr(ADDR_TAP_YX, yx);
+    reg_wr(ADDR_TAP_YY, yy);
+    reg_wr(ADDR_TAP_DISP, disp);
+    reg_wr(ADDR_TAP_WRITE, WRITE_EVERY_BIN | 32'(mask));
+  endtask
+
+  task automatic load_identity(input logic [4:0] mask);
+    load_taps(TAP_ONE, 0, 0, TAP_ONE, DISP_ONE, mask);
+  endtask
+
+  task automatic wait_lanes_ready(input logic [3:0] lanes);
+    logic [31:0] status;
+    realtime start;
+    start = $realtime;
+    forever begin
+      reg_rd(ADDR_STATUS, status);
+      if ((status[7:4] & lanes) == lanes && !status[3]) begin
+        break;
+      end
+      if ($realtime - start > REG_TIMEOUT_NS) begin
+        fail($sformatf("lanes %04b not ready, STATUS %08h", lanes, status));
+        break;
+      end
+    end
+  endtask
+
+  task automatic enable_lanes(input logic [3:0] lanes, input bit train);
+    reg_wr(ADDR_CONTROL, {27'b0, train, lanes});
+    wait_lanes_ready(lanes);
+  endtask
+
+  task automatic print_figure(input string name, input longint value);
+    $display("FIGURE %s %0d", name, value);
+  endtask
+
+  task automatic master_expect(input int bin, input logic [127:0] want, input string what);
+    reg_wr(ADDR_MASTER_BIN, bin);
+    for (int t = 0; t < 4; t++) begin
+      reg_expect(ADDR_MASTER_XX + 12'(t), want[32 * t +: 32], $sformatf("%s, master bin %0d tap %0d", what, bin, t));
+    end
+  endtask
+
+  // Output rate over a stretch in which every lane holds a backlog
+  function automatic longint cycles_per_512(input int first, input int last);
+    return longint'((output_time[last] - output_time[first]) / core_period * 512.0 / real'(last - first) + 0.5);
+  endfunction
+
+  // Sustained full load with training
+  task automatic run_workload();
+    localparam int SAMPLES = 40 * SEGMENT;
+    logic [31:0] value;
+    int updates_seen;
+    int latency [0:7];
+    int block_of [0:7];
+    longint seen_cycle [0:7];
+    longint drained;
+    longint previous_done;
+    int own;
+    int found;
+    int expected_block;
+    realtime window_start;
+    realtime window_end;
+
+    load_identity(MASK_ALL);
+    enable_lanes(4'hF, 1);
+    traffic_to(SAMPLES);
+
+    // poll for updates until the stream has drained and the last update had time to finish
+    updates_seen = 0;
+    drained = 0;
+    while (updates_seen < 8 && errors < MAX_ERRORS_SHOWN) begin
+      reg_rd(ADDR_UPDATES, value);
+      if (value[15:0] > 16'(updates_seen)) begin
+        seen_cycle[updates_seen] = core_cycle;
+        if (value[15:0] != 16'(updates_seen + 1)) begin
+          fail($sformatf("UPDATES jumped from %0d to %0d", updates_seen, value[15:0]));
+        end
+        reg_rd(ADDR_TRAIN_LATENCY, value);
+        latency[updates_seen] = int'(value[15:0]);
+        updates_seen = updates_seen + 1;
+      end
+      if (drained == 0 && accepted >= SAMPLES && outputs >= SAMPLES - SEGMENT) begin
+        drained = core_cycle;
+      end
+      if (drained != 0 && core_cycle > drained + 6000) begin
+        break;
+      end
+      if (accepted < SAMPLES && core_cycle - last_progress > STALL_CYCLES) begin
+        break;
+      end
+    end
+    finish_stream(0);
+    if (updates_seen == 0) begin
+      fail("no training update completed under full load");
+      return;
+    end
+
+    // each update's training block, from TRAIN_LATENCY and our own polling
+    for (int u = 0; u < updates_seen; u++) begin
+      found = -1;
+      for (int b = 0; b < SAMPLES / SEGMENT - 1; b += 16) begin
+        own = int'(seen_cycle[u] - accept_cycle[SEGMENT * (b + 2) - 1]);
+        if (own - latency[u] >= -16 && own - latency[u] <= 250) begin
+          found = b;
+        end
+      end
+      block_of[u] = found;
+      if (found < 0) begin
+        fail($sformatf("update %0d: TRAIN_LATENCY %0d fits no training block's last sample", u + 1, latency[u]));
+      end else begin
+        own = int'(seen_cycle[u] - accept_cycle[SEGMENT * (found + 2) - 1]);
+        $display("note: update %0d from block %0d, TRAIN_LATENCY %0d cycles, seen by polling after %0d", u + 1, found, latency[u], own);
+      end
+    end
+
+    // training blocks: block 0, then every 16th unless an update is still in flight when it is dealt
+    previous_done = 0;
+    expected_block = 0;
+    for (int u = 0; u < updates_seen; u++) begin
+      if (block_of[u] < 0) begin
+        break;
+      end
+      while (expected_block < block_of[u] && accept_cycle[SEGMENT * expected_block] < previous_done - 50) begin
+        expected_block += 16;
+      end
+      if (block_of[u] != expected_block) begin
+        fail($sformatf("update %0d comes from block %0d, expected block %0d", u + 1, block_of[u], expected_block));
+      end
+      previous_done = accept_cycle[SEGMENT * (block_of[u] + 2) - 1] + latency[u];
+      expected_block = block_of[u] + 16;
+    end
+    while (SEGMENT * (expected_block + 2) <= SAMPLES && accept_cycle[SEGMENT * expected_block] < previous_done - 50) begin
+      expected_block += 16;
+    end
+    if (SEGMENT * (expected_block + 2) <= SAMPLES && accept_cycle[SEGMENT * expected_block] > previous_done + 50) begin
+      fail($sformatf("block %0d was dealt after the last update and never trained", expected_block));
+    end
+
+    // block 0 enters a cluster with no other block waiting, later training blocks queue behind a backlog
+    print_figure("cycles_per_512_samples", cycles_per_512(4 * SEGMENT, outputs - 8 * SEGMENT));
+    print_figure("training_latency_cycles", latency[0]);
+    for (int u = 1; u < updates_seen; u++) begin
+      $display("note: update %0d waited behind a backlog: %0d cycles", u + 1, latency[u]);
+    end
+
+    // full load from block 0's last result until its update is in use
+    window_start = output_time[SEGMENT - 1];
+    window_end = accept_time[2 * SEGMENT - 1] + latency[0] * core_period;
+    if (window_end < window_start + 100 * core_period) begin
+      fail($sformatf("full-load window %0.0f to %0.0f ns is too short", window_start, window_end));
+    end
+    if (accept_time[accepted - 1] < window_end) begin
+      fail("the load stopped inside the full-load window");
+    end
+    print_figure("full_load_start_ns", longint'(window_start));
+    print_figure("full_load_end_ns", longint'(window_end));
+  endtask
+
+  // Two lanes parked, training off
+  task automatic run_partial();
+    load_identity(MASK_ALL);
+    enable_lanes(4'b0011, 0);
+    traffic_to(20 * SEGMENT);
+    finish_stream(0);
+    print_figure("partial_cycles_per_512_samples", cycles_per_512(2 * SEGMENT, outputs - 4 * SEGMENT));
+    print_figure("partial_load_start_ns", longint'(output_time[2 * SEGMENT]));
+    print_figure("partial_load_end_ns", longint'(output_time[outputs - 4 * SEGMENT]));
+  endtask
+
+  // No traffic after setup, then a short stream to see the cluster wake up
+  task automatic run_idle();
+    logic [31:0] status;
+    load_identity(MASK_ALL);
+    enable_lanes(4'hF, 1);
+    wait_core(200);
+    print_figure("idle_start_ns", longint'($realtime));
+    wait_core(2500);
+    print_figure("idle_end_ns", longint'($realtime));
+    if (outputs != 0) begin
+      fail($sformatf("%0d output samples without input", outputs));
+    end
+    if (!stokes_ready) begin
+      fail("stokes_ready is low in an idle cluster with four lanes enabled");
+    end
+    reg_rd(ADDR_STATUS, status);
+    if (status[3:0] != 4'b0000 || status[7:4] != 4'hF) begin
+      fail($sformatf("STATUS %08h in an idle cluster", status));
+    end
+    traffic_to(5 * SEGMENT);
+    finish_stream(0);
+  endtask
+
+  // Every register: reset values, read-back, read-only and unlisted addresses, tap loads
+  task automatic run_registers();
+    logic [11:0] rw_address [0:45];
+    logic [31:0] rw_mask [0:45];
+    logic [31:0] rw_reset [0:45];
+    logic [11:0] unlisted [0:15];
+    logic [31:0] patterns [0:3];
+    logic [31:0] value;
+    int count;
+
+    // read-write registers with their fields and reset values
+    count = 0;
+    rw_address[count] = ADDR_CONTROL; rw_mask[count] = 32'h1F; rw_reset[count] = 0; count++;
+    rw_address[count] = ADDR_STEP; rw_mask[count] = 32'h1F; rw_reset[count] = 16; count++;
+    rw_address[count] = ADDR_SLICER; rw_mask[count] = 32'h1_FFFF; rw_reset[count] = 32'h1000; count++;
+    for (int i = 0; i < 4; i++) begin
+      rw_address[count] = ADDR_OFFSET + 12'(i); rw_mask[count] = 32'h3FF; rw_reset[count] = 0; count++;
+    end
+    for (int i = 0; i < 16; i++) begin
+      rw_address[count] = ADDR_COMBINE + 12'(i); rw_mask[count] = 32'hFFF; rw_reset[count] = (i % 5 == 0) ? 1024 : 0; count++;
+    end
+    for (int i = 0; i < 16; i++) begin
+      rw_address[count] = ADDR_BEAT + 12'(i); rw_mask[count] = 32'hFFF; rw_reset[count] = 0; count++;
+    end
+    rw_address[count] = ADDR_TAP_BIN; rw_mask[count] = 32'hFF; rw_reset[count] = 0; count++;
+    for (int i = 0; i < 4; i++) begin
+      rw_address[count] = ADDR_TAP_XX + 12'(i); rw_mask[count] = 32'hFF_FFFF; rw_reset[count] = 0; count++;
+    end
+    rw_address[count] = ADDR_TAP_DISP; rw_mask[count] = 32'hFFFF_FFFF; rw_reset[count] = 0; count++;
+    rw_address[count] = ADDR_MASTER_BIN; rw_mask[count] = 32'hFF; rw_reset[count] = 0; count++;
+
+    // reset values
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_expect(ADDR_STATUS, 0, "STATUS after reset");
+    reg_expect(ADDR_BIST_FAIL, 0, "BIST_FAIL after reset");
+    reg_expect(ADDR_UPDATES, 0, "UPDATES after reset");
+    reg_expect(ADDR_TRAIN_LATENCY, 0, "TRAIN_LATENCY after reset");
+    for (int r = 0; r < count; r++) begin
+      reg_expect(rw_address[r], rw_reset[r], "reset value");
+    end
+
+    // read-back of each field, unused bits read 0
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'hA5A5_5A5A;
+    patterns[2] = 32'h5A5A_A5A5;
+    patterns[3] = 32'h0000_0000;
+    for (int p = 0; p < 4; p++) begin
+      for (int r = 0; r < count; r++) begin
+        reg_wr(rw_address[r], patterns[p] ^ (32'(r) * 32'h0101_0101));
+      end
+      for (int r = 0; r < count; r++) begin
+        reg_expect(rw_address[r], (patterns[p] ^ (32'(r) * 32'h0101_0101)) & rw_mask[r], "read-back");
+      end
+    end
+    for (int r = 0; r < count; r++) begin
+      reg_wr(rw_address[r], rw_reset[r]);
+    end
+
+    // read-only registers ignore writes
+    reg_wr(ADDR_ID, 32'hFFFF_FFFF);
+    reg_wr(ADDR_BIST_FAIL, 32'hFFFF_FFFF);
+    reg_wr(ADDR_UPDATES, 32'hFFFF_FFFF);
+    reg_wr(ADDR_TRAIN_LATENCY, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_expect(ADDR_BIST_FAIL, 0, "BIST_FAIL after a write");
+    reg_expect(ADDR_UPDATES, 0, "UPDATES after a write");
+    reg_expect(ADDR_TRAIN_LATENCY, 0, "TRAIN_LATENCY after a write");
+
+    // unlisted addresses read 0 and change nothing
+    unlisted[0] = 12'h009; unlisted[1] = 12'h00A; unlisted[2] = 12'h00F; unlisted[3] = 12'h014;
+    unlisted[4] = 12'h01F; unlisted[5] = 12'h04D; unlisted[6] = 12'h04F; unlisted[7] = 12'h050;
+    unlisted[8] = 12'h0FF; unlisted[9] = 12'h101; unlisted[10] = 12'h241; unlisted[11] = 12'h402;
+    unlisted[12] = 12'h801; unlisted[13] = 12'h820; unlisted[14] = 12'hC48; unlisted[15] = 12'hFFF;
+    for (int a = 0; a < 16; a++) begin
+      reg_wr(unlisted[a], 32'hFFFF_FFFF);
+      reg_expect(unlisted[a], 0, "unlisted address");
+    end
+    for (int r = 0; r < count; r++) begin
+      reg_expect(rw_address[r], rw_reset[r], "after writes to unlisted addresses");
+    end
+
+    // tap load of one bin, master taps hold the tap shifted left by four
+    reg_wr(ADDR_TAP_BIN, 5);
+    reg_wr(ADDR_TAP_XX, 32'h00FF_E3FF);
+    reg_wr(ADDR_TAP_XY, 32'h0080_07FF);
+    reg_wr(ADDR_TAP_YX, 32'h0000_1800);
+    reg_wr(ADDR_TAP_YY, 32'h0055_5AAA);
+    reg_wr(ADDR_TAP_WRITE, WRITE_INCREMENT | 32'(MASK_TAPS));
+    reg_expect(ADDR_TAP_BIN, 6, "TAP_BIN after a load with increment");
+    master_expect(5, {32'h5550_AAA0, 32'h0010_8000, 32'h8000_7FF0, 32'hFFE0_3FF0}, "one-bin load");
+
+    // masked load keeps the other taps
+    reg_wr(ADDR_TAP_BIN, 7);
+    reg_wr(ADDR_TAP_XX, 32'h0011_1222);
+    reg_wr(ADDR_TAP_XY, 32'h0033_3444);
+    reg_wr(ADDR_TAP_YX, 32'h0055_5666);
+    reg_wr(ADDR_TAP_YY, 32'h0077_7888);
+    reg_wr(ADDR_TAP_WRITE, 32'(MASK_TAPS));
+    reg_expect(ADDR_TAP_BIN, 7, "TAP_BIN after a load without increment");
+    reg_wr(ADDR_TAP_XX, 32'h0099_9AAA);
+    reg_wr(ADDR_TAP_XY, 32'h00BB_BCCC);
+    reg_wr(ADDR_TAP_YX, 32'h00DD_DEEE);
+    reg_wr(ADDR_TAP_YY, 32'h0012_3456);
+    reg_wr(ADDR_TAP_WRITE, 32'h02);
+    master_expect(7, {32'h7770_8880, 32'h5550_6660, 32'hBBB0_CCC0, 32'h1110_2220}, "masked load");
+
+    // read-only master registers ignore writes
+    reg_wr(ADDR_MASTER_XX, 32'h0000_0000);
+    reg_wr(ADDR_MASTER_XX + 12'd3, 32'hFFFF_FFFF);
+    master_expect(7, {32'h7770_8880, 32'h5550_6660, 32'hBBB0_CCC0, 32'h1110_2220}, "master after writes");
+
+    // every bin
+    load_taps(32'h0000_3400, 32'h00FF_F001, 32'h0001_0FFF, 32'h0080_0800, DISP_ONE, MASK_TAPS);
+    for (int b = 0; b < 256; b += 85) begin
+      master_expect(b, {32'h8000_8000, 32'h0100_FFF0, 32'hFFF0_0010, 32'h0030_4000}, "every-bin load");
+    end
+    reg_expect(ADDR_MASTER_BIN, 255, "MASTER_BIN");
+
+    // dispersion loads step TAP_BIN and wrap
+    reg_wr(ADDR_TAP_BIN, 254);
+    reg_wr(ADDR_DISP_LOAD, DISP_ONE);
+    reg_expect(ADDR_TAP_BIN, 255, "TAP_BIN after DISP_LOAD");
+    reg_wr(ADDR_DISP_LOAD, DISP_ONE);
+    reg_expect(ADDR_TAP_BIN, 0, "TAP_BIN after DISP_LOAD at bin 255");
+
+    // lane enables start the master copy
+    reg_wr(ADDR_CONTROL, 32'h0000_000F);
+    wait_lanes_ready(4'hF);
+    reg_expect(ADDR_CONTROL, 32'h0000_000F, "CONTROL");
+    reg_expect(ADDR_UPDATES, 0, "UPDATES without traffic");
+  endtask
+
+  // Core reset alone in mid-traffic, then a one-cycle reset with two lanes parked
+  task automatic run_reset_core();
+    logic [31:0] value;
+    bit done;
+    load_identity(MASK_ALL);
+    enable_lanes(4'hF, 0);
+    traffic_to(40 * SEGMENT);
+    wait_accepted(11 * SEGMENT + 37);
+
+    // reset of the core domain alone while the core works on a slow tap load, which it must carry out again
+    fork
+      begin
+        reg_access(1, ADDR_TAP_WRITE, WRITE_EVERY_BIN | 32'(MASK_ALL), 0, value, done);
+      end
+      begin
+        repeat (6) @(negedge clk_reg);
+        wait_core(100);
+        rst_core_n = 0;
+        new_epoch();
+        traffic_to(8 * SEGMENT);
+        wait_core(40);
+        rst_core_n = 1;
+      end
+    join
+    if (!done) begin
+      fail("the tap load in flight across the core reset was not acknowledged");
+    end
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after the core reset");
+
+    // the load ran again from the reset register file, so it wrote zero taps
+    master_expect(0, '0, "master after a tap load across the core reset");
+    master_expect(255, '0, "master after a tap load across the core reset");
+    load_identity(MASK_ALL);
+
+    // a write that reaches the core during its reset lands in the reset register file
+    fork
+      begin
+        @(negedge clk_core);
+        rst_core_n = 0;
+        new_epoch();
+        traffic_to(8 * SEGMENT);
+        wait_core(30);
+        rst_core_n = 1;
+      end
+      begin
+        reg_access(1, ADDR_MASTER_BIN, 32'd77, 0, value, done);
+      end
+    join
+    if (!done) begin
+      fail("the MASTER_BIN write across the core reset was not acknowledged");
+    end
+    reg_expect(ADDR_MASTER_BIN, 32'd77, "MASTER_BIN written during the core reset");
+    enable_lanes(4'hF, 0);
+    wait_accepted(traffic_target);
+    finish_stream(0);
+
+    // one-cycle reset with two lanes parked, then a parked lane enabled and samples offered at once
+    enable_lanes(4'b0011, 0);
+    traffic_to(accepted + 6 * SEGMENT);
+    wait_accepted(accepted + 3 * SEGMENT + 70);
+    @(negedge clk_core);
+    rst_core_n = 0;
+    new_epoch();
+    traffic_to(3 * SEGMENT);
+    @(negedge clk_core);
+    rst_core_n = 1;
+    reg_access(1, ADDR_CONTROL, 32'h0000_0004, 0, value, done);
+    if (!done) begin
+      fail("the CONTROL write in the first cycle after the one-cycle core reset was not acknowledged");
+    end
+    wait_lanes_ready(4'b0100);
+    wait_accepted(traffic_target);
+    finish_stream(0);
+  endtask
+
+  // Register-domain reset alone during a slow tap load, with traffic flowing
+  task automatic run_reset_reg();
+    logic [31:0] value;
+    bit done;
+    bit load_done;
+    load_identity(MASK_ALL);
+    enable_lanes(4'hF, 0);
+    traffic_to(30 * SEGMENT);
+    wait_accepted(5 * SEGMENT);
+
+    // the load rewrites the same taps, so the stream stays as it was
+    fork
+      begin
+        reg_access(1, ADDR_TAP_WRITE, WRITE_EVERY_BIN | 32'(MASK_ALL), 0, value, load_done);
+      end
+      begin
+        repeat (12) @(negedge clk_reg);
+        rst_reg_n = 0;
+        repeat (4) @(negedge clk_reg);
+        rst_reg_n = 1;
+      end
+    join
+    reg_access(1, ADDR_STEP, 32'd7, 1, value, done);
+    if (load_done) begin
+      fail("the tap load was acknowledged although the register domain was reset during it");
+    end
+    if (!done) begin
+      fail("the STEP write in the first cycle after the register reset was not acknowledged");
+    end
+    reg_expect(ADDR_STEP, 32'd7, "STEP written in the first cycle after the register reset");
+    reg_expect(ADDR_ID, ID_VALUE, "ID after the register reset");
+
+    // second reset with nothing in flight, a read in the first cycle
+    wait_accepted(12 * SEGMENT);
+    repeat (2) @(negedge clk_reg);
+    rst_reg_n = 0;
+    repeat (3) @(negedge clk_reg);
+    rst_reg_n = 1;
+    reg_access(0, ADDR_ID, '0, 1, value, done);
+    if (!done || value !== ID_VALUE) begin
+      fail($sformatf("ID read in the first cycle after the register reset gave %08h (done %0d)", value, done));
+    end
+    reg_expect(ADDR_CONTROL, 32'h0000_000F, "CONTROL after register resets");
+    reg_wr(ADDR_STEP, 32'd16);
+    wait_accepted(traffic_target);
+    finish_stream(0);
+  endtask
+
+  // Lanes parked and enabled again in mid-traffic, with loads while parked
+  task automatic run_parking();
+    load_identity(MASK_ALL);
+    enable_lanes(4'hF, 1);
+    traffic_to(14 * SEGMENT);
+
+    // park u_part2 and u_part3 in the middle of segment 7
+    wait_accepted(7 * SEGMENT + 20);
+    reg_wr(ADDR_CONTROL, 32'h0000_0013);
+    wait_accepted(14 * SEGMENT);
+    wait_outputs(13 * SEGMENT, 12000);
+
+    // taps that swap X and Y and a negative dispersion, written while parked
+    load_taps(0, TAP_ONE, TAP_ONE, 0, DISP_MINUS_ONE, MASK_ALL);
+    add_rule(13 * SEGMENT, RULE_SWAP_NEGATE);
+    traffic_to(28 * SEGMENT);
+
+    // enable them again in the middle of segment 18
+    wait_accepted(18 * SEGMENT + 20);
+    reg_wr(ADDR_CONTROL, 32'h0000_001F);
+    wait_lanes_ready(4'hF);
+    wait_accepted(traffic_target);
+    finish_stream(0);
+  endtask
+
+  // BIST with traffic flowing and two lanes parked
+  task automatic run_bist();
+    logic [31:0] value;
+    bit done;
+    int taken;
+    int complete;
+    load_identity(MASK_ALL);
+    enable_lanes(4'b0011, 0);
+    reg_wr(ADDR_STEP, 32'd9);
+    traffic_to(20 * SEGMENT);
+    wait_accepted(6 * SEGMENT + 50);
+
+    // stop offering once the input has closed, so no sample straddles the clear
+    bist_acknowledged = 0;
+    fork
+      begin
+        reg_access(1, ADDR_BIST, 32'h1, 0, value, done);
+        bist_acknowledged = 1;
+      end
+      begin
+        int quiet;
+        quiet = 0;
+        while (quiet < 20 && !bist_acknowledged) begin
+          @(negedge clk_core);
+          quiet = stokes_ready ? 0 : quiet + 1;
+        end
+        traffic_enable = 0;
+        if (quiet < 20) begin
+          fail("stokes_ready did not fall for BIST");
+        end
+      end
+    join
+    if (!done) begin
+      fail("the BIST request was not acknowledged");
+      return;
+    end
+
+    // blocks complete before the request came out, half-loaded ones are dropped
+    taken = accepted;
+    complete = taken >= SEGMENT ? (taken / SEGMENT - 1) * SEGMENT : 0;
+    if (outputs % SEGMENT != 0 || outputs > complete || outputs + SEGMENT < complete) begin
+      fail($sformatf("%0d output samples before BIST for %0d input samples", outputs, taken));
+    end
+    $display("note: BIST ended after %0d input and %0d output samples", taken, outputs);
+    new_epoch();
+
+    // results kept, everything else cleared
+    reg_rd(ADDR_STATUS, value);
+    if (!value[0] || value[1]) begin
+      fail($sformatf("STATUS %08h after BIST: bist_done must be set and bist_busy clear", value));
+    end
+    reg_expect(ADDR_BIST_FAIL, 0, "BIST_FAIL");
+    reg_expect(ADDR_CONTROL, 0, "CONTROL after BIST");
+    reg_expect(ADDR_STEP, 16, "STEP after BIST");
+    master_expect(0, '0, "master after BIST");
+    master_expect(200, '0, "master after BIST");
+
+    // taps loaded again but not the dispersion, so every partition must give zeros
+    load_identity(MASK_TAPS);
+    enable_lanes(4'hF, 0);
+    rule_kind[0] = RULE_ZERO;
+    traffic_to(5 * SEGMENT);
+    wait_accepted(traffic_target);
+    wait_outputs(4 * SEGMENT, 12000);
+
+    // dispersion loaded too
+    load_identity(MASK_DISP);
+    add_rule(4 * SEGMENT, RULE_IDENTITY);
+    traffic_to(9 * SEGMENT);
+    wait_accepted(traffic_target);
+    finish_stream(0);
+    reg_rd(ADDR_STATUS, value);
+    if (!value[0]) begin
+      fail("bist_done cleared by traffic");
+    end
+  endtask
+
+  // Model cases from tests/cases
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    for (int i = 0; i < MAX_SAMPLES; i++) begin
+      case_stokes[i] = {1'b1, 40'h0};
+      case_expected[i] = {1'b1, 40'h0};
+      case_updated[i] = {1'b1, 40'h0};
+    end
+    for (int i = 0; i < 256; i++) begin
+      case_regs[i] = '1;
+      case_disp[i] = '0;
+      case_taps[i] = '0;
+      case_master[i] = '0;
+    end
+    $readmemh({folder, "regs.hex"}, case_regs);
+    $readmemh({folder, "disp.hex"}, case_disp);
+    $readmemh({folder, "taps.hex"}, case_taps);
+    $readmemh({folder, "stokes.hex"}, case_stokes);
+    $readmemh({folder, "expected.hex"}, case_expected);
+    case_has_update = name == "train";
+    if (case_has_update) begin
+      $readmemh({folder, "expected_updated.hex"}, case_updated);
+      $readmemh({folder, "master.hex"}, case_master);
+    end
+    case_samples = 0;
+    while (case_samples < MAX_SAMPLES && !case_stokes[case_samples][40]) begin
+      case_samples++;
+    end
+    case_outputs = 0;
+    while (case_outputs < MAX_SAMPLES && !case_expected[case_outputs][40]) begin
+      case_outputs++;
+    end
+    if (case_samples < 2 * SEGMENT || case_samples % SEGMENT != 0 || case_outputs != case_samples - SEGMENT) begin
+      fail($sformatf("case %s: %0d input and %0d expected samples", name, case_samples, case_outputs));
+    end
+    if (case_has_update) begin
+      for (int i = 0; i < case_outputs; i++) begin
+        if (case_updated[i][40]) begin
+          fail($sformatf("case %s: expected_updated.hex is short", name));
+          break;
+        end
+      end
+    end
+    $display("note: case %s, %0d input samples, %0d output samples", name, case_samples, case_outputs);
+  endtask
+
+  task automatic run_model();
+    logic [31:0] control;
+    logic [31:0] value;
+    bit uniform_taps;
+    bit uniform_disp;
+    longint start;
+    int bin;
+    int checked;
+
+    load_case(case_name);
+    if (errors > 0) begin
+      return;
+    end
+    traffic_from_case = 1;
+    rule_kind[0] = RULE_MODEL;
+
+    // taps and dispersion first, since CONTROL in the register list starts the lane copies
+    uniform_taps = 1;
+    uniform_disp = 1;
+    for (int k = 1; k < 256; k++) begin
+      uniform_taps = uniform_taps && case_taps[k] === case_taps[0];
+      uniform_disp = uniform_disp && case_disp[k] === case_disp[0];
+    end
+    if (uniform_taps) begin
+      load_taps(case_taps[0][23:0], case_taps[0][47:24], case_taps[0][71:48], case_taps[0][95:72], case_disp[0],
+                uniform_disp ? MASK_ALL : MASK_TAPS);
+    end else begin
+      reg_wr(ADDR_TAP_BIN, 0);
+      for (int k = 0; k < 256; k++) begin
+        for (int t = 0; t < 4; t++) begin
+          if (k == 0 || case_taps[k][24 * t +: 24] !== case_taps[k - 1][24 * t +: 24]) begin
+            reg_wr(ADDR_TAP_XX + 12'(t), 32'(case_taps[k][24 * t +: 24]));
+          end
+        end
+        reg_wr(ADDR_TAP_WRITE, WRITE_INCREMENT | 32'(MASK_TAPS));
+      end
+    end
+    if (!uniform_taps || !uniform_disp) begin
+      reg_wr(ADDR_TAP_BIN, 0);
+      for (int k = 0; k < 256; k++) begin
+        reg_wr(ADDR_DISP_LOAD, case_disp[k]);
+      end
+    end
+
+    // register list, CONTROL last
+    control = 32'h0000_000F;
+    for (int i = 0; i < 256 && case_regs[i] !== '1; i++) begin
+      if (case_regs[i][43:32] == ADDR_CONTROL) begin
+        control = case_regs[i][31:0];
+      end else begin
+        reg_wr(case_regs[i][43:32], case_regs[i][31:0]);
+      end
+    end
+    if (lane_override != 0) begin
+      control[3:0] = 4'(lane_override);
+    end
+    $display("note: CONTROL %08h", control);
+    enable_lanes(control[3:0], control[4]);
+
+    traffic_to(case_samples);
+    if (case_has_update) begin
+      start = core_cycle;
+      forever begin
+        reg_rd(ADDR_UPDATES, value);
+        if (value[15:0] != 0 || core_cycle - start > 60000) begin
+          break;
+        end
+      end
+      if (value[15:0] != 1) begin
+        fail($sformatf("UPDATES is %0d in the train case, expected 1", value[15:0]));
+      end
+
+      // master taps after the update, in a spread of bins
+      checked = 0;
+      for (int k = 0; k < 256; k += 17) begin
+        master_expect(k, case_master[k], "train case");
+        checked++;
+      end
+      for (int k = 1; k < 256 && checked < 20; k += 2) begin
+        if (case_master[k] !== {case_taps[k][95:84], 4'b0, case_taps[k][83:72], 4'b0, case_taps[k][71:60], 4'b0,
+                                case_taps[k][59:48], 4'b0, case_taps[k][47:36], 4'b0, case_taps[k][35:24], 4'b0,
+                                case_taps[k][23:12], 4'b0, case_taps[k][11:0], 4'b0} && k % 17 != 0) begin
+          master_expect(k, case_master[k], "train case");
+          checked++;
+        end
+      end
+    end
+    wait_accepted(case_samples);
+    finish_stream(0);
+    if (case_has_update && !case_switched) begin
+      $display("note: no output block of the train case used the updated taps");
+    end
+  endtask
+
+  // Run
+  initial begin
+    stokes_valid = 0;
+    stokes_s0 = '0;
+    stokes_s1 = '0;
+    stokes_s2 = '0;
+    stokes_s3 = '0;
+    rst_core_n = 0;
+    rst_reg_n = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 0;
+    scan_in = '0;
+    rule_start[0] = 0;
+    rule_kind[0] = RULE_IDENTITY;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("lanes=%d", lane_override));
+    void'($value$plusargs("period_ns=%f", core_period));
+    $display("note: test %s, core period %0.3f ns, register period %0.1f ns", test_name, core_period, reg_period);
+
+    power_up();
+    case (test_name)
+      "workload": run_workload();
+      "partial": run_partial();
+      "idle": run_idle();
+      "registers": run_registers();
+      "reset_core": run_reset_core();
+      "reset_reg": run_reset_reg();
+      "parking": run_parking();
+      "bist": run_bist();
+      "model": run_model();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    $display("note: %0d core cycles, %0.0f ns", core_cycle, $realtime);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  end
+
+endmodule
