@@ -1,7 +1,7 @@
 // Banked in-place radix-4 transform engine of the partition, 4 points a cycle.
 // A group is the four words of two butterflies of both polarizations, one word in
 // each bank. Each group is read in phase 0, fed to the butterfly one butterfly a
-// cycle, and written back to the same rows in phase 2, ten cycles after its read.
+// cycle, and written back to the same rows in phase 2, fourteen cycles after its read.
 // One forward and one inverse job share the read slots group by group, and a read
 // waits while it needs a word that a group still in flight will write.
 module svr_fft (
@@ -151,22 +151,22 @@ module svr_fft (
     end
   end
 
-  // Groups in flight: entry 0 was read in the last phase 0, entry 2 is written
+  // Groups in flight: entry 0 was read in the last phase 0, entry 3 is written
   // in the coming phase 2
-  logic [2:0]           flight_valid;
-  logic [2:0]           flight_inverse;
-  logic [2:0]           flight_last;
-  logic [2:0][2:0]      flight_slot;
-  logic [2:0][6:0]      flight_base;
-  logic [2:0][6:0]      flight_mask;
-  logic [2:0][1:0]      flight_rotation;
-  logic [2:0]           flight_pair;
-  logic [2:0][7:0]      flight_exponent0;
-  logic [2:0][7:0]      flight_exponent1;
-  logic [2:0][3:0][7:0] flight_address;
+  logic [3:0]           flight_valid;
+  logic [3:0]           flight_inverse;
+  logic [3:0]           flight_last;
+  logic [3:0][2:0]      flight_slot;
+  logic [3:0][6:0]      flight_base;
+  logic [3:0][6:0]      flight_mask;
+  logic [3:0][1:0]      flight_rotation;
+  logic [3:0]           flight_pair;
+  logic [3:0][7:0]      flight_exponent0;
+  logic [3:0][7:0]      flight_exponent1;
+  logic [3:0][3:0][7:0] flight_address;
 
   // Hazard check. A group read at the coming phase 0 sees every write of the
-  // group read eight or more cycles before it, so only entries 0 and 1 matter.
+  // groups read twelve or more cycles before it, so entry 3 cannot conflict.
   logic [1:0] hazard;
   logic [1:0] ready;
   logic       issue;
@@ -176,7 +176,7 @@ module svr_fft (
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       hazard[j] = 1'b0;
-      for (int n = 0; n < 2; n++) begin
+      for (int n = 0; n < 3; n++) begin
         if (flight_valid[n]
             && (flight_slot[n] == candidate_slot[j])
             && (((flight_base[n] ^ candidate_base[j]) & ~(flight_mask[n] | candidate_mask[j])) == 7'd0)) begin
@@ -207,13 +207,13 @@ module svr_fft (
     if (!rst_n) begin
       flight_valid <= '0;
     end else if (phase == DECIDE_PHASE) begin
-      flight_valid <= {flight_valid[1:0], issue};
+      flight_valid <= {flight_valid[2:0], issue};
     end
   end
 
   always_ff @(posedge clk) begin
     if (phase == DECIDE_PHASE) begin
-      for (int n = 2; n > 0; n--) begin
+      for (int n = 3; n > 0; n--) begin
         flight_inverse[n] <= flight_inverse[n - 1];
         flight_last[n] <= flight_last[n - 1];
         flight_slot[n] <= flight_slot[n - 1];
@@ -243,7 +243,7 @@ module svr_fft (
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      finish[j] = (phase == READ_DATA_PHASE) && flight_valid[2] && flight_last[2] && (flight_inverse[2] == j[0]);
+      finish[j] = (phase == READ_DATA_PHASE) && flight_valid[3] && flight_last[3] && (flight_inverse[3] == j[0]);
     end
   end
 
@@ -301,8 +301,8 @@ module svr_fft (
       bank_ce <= {4{issue}};
       bank_we <= 4'b0000;
     end else if (phase == WRITE_REQUEST_PHASE) begin
-      bank_ce <= {4{flight_valid[2]}};
-      bank_we <= {4{flight_valid[2]}};
+      bank_ce <= {4{flight_valid[3]}};
+      bank_we <= {4{flight_valid[3]}};
     end else begin
       bank_ce <= 4'b0000;
       bank_we <= 4'b0000;
@@ -312,8 +312,8 @@ module svr_fft (
   always_ff @(posedge clk) begin
     if ((phase == DECIDE_PHASE) && issue) begin
       bank_addr <= candidate_address[chosen];
-    end else if ((phase == WRITE_REQUEST_PHASE) && flight_valid[2]) begin
-      bank_addr <= flight_address[2];
+    end else if ((phase == WRITE_REQUEST_PHASE) && flight_valid[3]) begin
+      bank_addr <= flight_address[3];
     end
   end
 
@@ -358,7 +358,7 @@ module svr_fft (
     end
   end
 
-  // Twiddles, looked up one cycle ahead of the operands
+  // Twiddles, ready two cycles after their operands
   logic       twiddle_valid;
   logic       twiddle_inverse;
   logic [7:0] twiddle_exponent0;
@@ -380,23 +380,39 @@ module svr_fft (
     end
   end
 
-  logic [1:0]      twiddle_step;
-  logic [7:0]      exponent;
-  logic [2:0][7:0] leg_exponent;
+  logic [1:0]       twiddle_step;
+  logic [7:0]       exponent;
+  logic             exponent_valid;
+  logic             exponent_inverse;
+  logic [2:0][7:0]  leg_exponent;
   logic [2:0][31:0] twiddle;
 
   assign twiddle_step = phase - 2'd1;
   assign exponent = twiddle_step[1] ? twiddle_exponent1 : twiddle_exponent0;
-  assign leg_exponent[0] = exponent;
-  assign leg_exponent[1] = {exponent[6:0], 1'b0};
-  assign leg_exponent[2] = exponent + {exponent[6:0], 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exponent_valid <= 1'b0;
+    end else begin
+      exponent_valid <= twiddle_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (twiddle_valid) begin
+      exponent_inverse <= twiddle_inverse;
+      leg_exponent[0] <= exponent;
+      leg_exponent[1] <= {exponent[6:0], 1'b0};
+      leg_exponent[2] <= exponent + {exponent[6:0], 1'b0};
+    end
+  end
 
   for (genvar i = 0; i < 3; i++) begin : g_twiddle
     svr_fft_twiddle u_twiddle (
       .clk      (clk),
-      .enable   (twiddle_valid),
+      .enable   (exponent_valid),
       .exponent (leg_exponent[i]),
-      .conjugate(twiddle_inverse),
+      .conjugate(exponent_inverse),
       .twiddle  (twiddle[i])
     );
   end
@@ -406,7 +422,9 @@ module svr_fft (
   logic             result_valid;
   logic [3:0][31:0] result;
 
-  assign feed_step = phase - 2'd2;
+  always_ff @(posedge clk) begin
+    feed_step <= phase - 2'd1;
+  end
 
   svr_fft_butterfly u_butterfly (
     .clk          (clk),
@@ -429,18 +447,20 @@ module svr_fft (
     if (!rst_n) begin
       collect_valid <= 1'b0;
     end else if (phase == WRITE_REQUEST_PHASE) begin
-      collect_valid <= flight_valid[1];
+      collect_valid <= flight_valid[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((phase == WRITE_REQUEST_PHASE) && flight_valid[1]) begin
-      collect_rotation <= flight_rotation[1];
-      collect_pair <= flight_pair[1];
+    if ((phase == WRITE_REQUEST_PHASE) && flight_valid[2]) begin
+      collect_rotation <= flight_rotation[2];
+      collect_pair <= flight_pair[2];
     end
   end
 
-  assign collect_step = phase - 2'd1;
+  always_ff @(posedge clk) begin
+    collect_step <= phase;
+  end
 
   for (genvar b = 0; b < 4; b++) begin : g_collect
     localparam logic [1:0] BANK = b;
