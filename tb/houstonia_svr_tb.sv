@@ -153,6 +153,7 @@ module houstonia_svr_tb;
 
   // Register-side bookkeeping
   bit bist_acknowledged = 0;
+  logic [31:0] expected_control = '0;
   int reg_reset_age = 0;
   bit ack_before = 0;
   bit req_before = 0;
@@ -313,6 +314,7 @@ module houstonia_svr_tb;
     rule_kind[0] = traffic_from_case ? RULE_MODEL : RULE_IDENTITY;
     rule_count = 1;
     last_progress = core_cycle;
+    expected_control = '0;
   endfunction
 
   // Stokes and equalized ports, sampled at the clock edge. The reset pin passes a synchronizer, so for four
@@ -429,6 +431,9 @@ module houstonia_svr_tb;
     end
     read_data = reg_rdata;
     reg_req = 0;
+    if (write && address == ADDR_CONTROL) begin
+      expected_control = data & 32'h1F;
+    end
     while (reg_ack) begin
       @(negedge clk_reg);
       if ($realtime - start > REG_TIMEOUT_NS) begin
@@ -1259,6 +1264,12 @@ module houstonia_svr_tb;
       "model": run_model();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
+
+    // registers still read back at the end of every run
+    if (errors == 0) begin
+      reg_expect(ADDR_ID, ID_VALUE, "ID at the end");
+      reg_expect(ADDR_CONTROL, expected_control, "CONTROL at the end");
+    end
 
     $display("note: %0d core cycles, %0.0f ns", core_cycle, $realtime);
     if (errors == 0) begin
