@@ -156,17 +156,17 @@ module svr_fft (
   logic [3:0]           flight_valid;
   logic [3:0]           flight_inverse;
   logic [3:0]           flight_last;
-  logic [3:0][2:0]      flight_slot;
-  logic [3:0][6:0]      flight_base;
-  logic [3:0][6:0]      flight_mask;
-  logic [3:0][1:0]      flight_rotation;
-  logic [3:0]           flight_pair;
-  logic [3:0][7:0]      flight_exponent0;
-  logic [3:0][7:0]      flight_exponent1;
+  logic [2:0][2:0]      flight_slot;
+  logic [2:0][6:0]      flight_base;
+  logic [2:0][6:0]      flight_mask;
+  logic [2:0][1:0]      flight_rotation;
+  logic [2:0]           flight_pair;
+  logic [7:0]           flight_exponent0;
+  logic [7:0]           flight_exponent1;
   logic [3:0][3:0][7:0] flight_address;
 
   // Hazard check. A group read at the coming phase 0 sees every write of the
-  // groups read twelve or more cycles before it, so entry 3 cannot conflict.
+  // groups read sixteen or more cycles before it, so entry 3 cannot conflict.
   logic [1:0] hazard;
   logic [1:0] ready;
   logic       issue;
@@ -216,14 +216,14 @@ module svr_fft (
       for (int n = 3; n > 0; n--) begin
         flight_inverse[n] <= flight_inverse[n - 1];
         flight_last[n] <= flight_last[n - 1];
+        flight_address[n] <= flight_address[n - 1];
+      end
+      for (int n = 2; n > 0; n--) begin
         flight_slot[n] <= flight_slot[n - 1];
-        flight_base[n] <= flight_base[n - 1];
-        flight_mask[n] <= flight_mask[n - 1];
         flight_rotation[n] <= flight_rotation[n - 1];
         flight_pair[n] <= flight_pair[n - 1];
-        flight_exponent0[n] <= flight_exponent0[n - 1];
-        flight_exponent1[n] <= flight_exponent1[n - 1];
-        flight_address[n] <= flight_address[n - 1];
+        flight_base[n] <= flight_base[n - 1];
+        flight_mask[n] <= flight_mask[n - 1];
       end
       flight_inverse[0] <= chosen;
       flight_last[0] <= candidate_last[chosen];
@@ -232,8 +232,8 @@ module svr_fft (
       flight_mask[0] <= candidate_mask[chosen];
       flight_rotation[0] <= candidate_rotation[chosen];
       flight_pair[0] <= candidate_pair[chosen];
-      flight_exponent0[0] <= candidate_exponent0[chosen];
-      flight_exponent1[0] <= candidate_exponent1[chosen];
+      flight_exponent0 <= candidate_exponent0[chosen];
+      flight_exponent1 <= candidate_exponent1[chosen];
       flight_address[0] <= candidate_address[chosen];
     end
   end
@@ -375,8 +375,8 @@ module svr_fft (
   always_ff @(posedge clk) begin
     if ((phase == WRITE_REQUEST_PHASE) && flight_valid[0]) begin
       twiddle_inverse <= flight_inverse[0];
-      twiddle_exponent0 <= flight_exponent0[0];
-      twiddle_exponent1 <= flight_exponent1[0];
+      twiddle_exponent0 <= flight_exponent0;
+      twiddle_exponent1 <= flight_exponent1;
     end
   end
 
