@@ -90,13 +90,10 @@ module svr_train #(
 
   function automatic logic [15:0] update_tap(
     input logic [15:0] tap,
-    input logic [33:0] gradient,
-    input logic [4:0]  shift
+    input logic [33:0] step
   );
-    logic signed [33:0] step;
     logic signed [34:0] sum;
-    step = $signed(gradient) >>> shift;
-    sum = 35'($signed(tap)) + 35'(step);
+    sum = 35'($signed(tap)) + 35'($signed(step));
     if (sum > 35'sd32767) begin
       update_tap = 16'h7fff;
     end else if (sum < -35'sd32768) begin
@@ -504,13 +501,14 @@ module svr_train #(
   assign job_finished = (bus == BUS_RELEASE) && all_released;
   assign update_complete = (job == JOB_UPDATE) && job_finished;
 
-  // gradient sequence: E0 and E1 reads, products, master read, update, master write, beat
+  // gradient sequence: E0 and E1 reads, products, shift and master read, update and
+  // master write, beat
   logic         gradient_active;
   logic         gradient_phase;
   logic [7:0]   gradient_bin;
   logic         gradient_issue;
-  logic [7:0]   stage_valid;
-  logic [7:0]   stage_bin [8];
+  logic [8:0]   stage_valid;
+  logic [7:0]   stage_bin [9];
   logic [63:0]  gradient_error_point;
   logic [33:0]  gradient_xx_re;
   logic [33:0]  gradient_xx_im;
@@ -551,13 +549,13 @@ module svr_train #(
       if (update_complete) begin
         gradient_started <= 1'b0;
       end
-      stage_valid <= {stage_valid[6:0], gradient_issue};
+      stage_valid <= {stage_valid[7:0], gradient_issue};
     end
   end
 
   always_ff @(posedge clk) begin
     stage_bin[0] <= gradient_bin;
-    for (int s = 1; s < 8; s++) begin
+    for (int s = 1; s < 9; s++) begin
       stage_bin[s] <= stage_bin[s-1];
     end
   end
@@ -600,14 +598,27 @@ module svr_train #(
     end
   end
 
-  assign updated_master[15:0] = update_tap(master_capture[15:0], gradient_xx_re, step_latched);
-  assign updated_master[31:16] = update_tap(master_capture[31:16], gradient_xx_im, step_latched);
-  assign updated_master[47:32] = update_tap(master_capture[47:32], gradient_xy_re, step_latched);
-  assign updated_master[63:48] = update_tap(master_capture[63:48], gradient_xy_im, step_latched);
-  assign updated_master[79:64] = update_tap(master_capture[79:64], gradient_yx_re, step_latched);
-  assign updated_master[95:80] = update_tap(master_capture[95:80], gradient_yx_im, step_latched);
-  assign updated_master[111:96] = update_tap(master_capture[111:96], gradient_yy_re, step_latched);
-  assign updated_master[127:112] = update_tap(master_capture[127:112], gradient_yy_im, step_latched);
+  // The shift by the step size takes a cycle of its own ahead of the addition.
+  logic [33:0] step_value [8];
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[6]) begin
+      step_value[0] <= $signed(gradient_xx_re) >>> step_latched;
+      step_value[1] <= $signed(gradient_xx_im) >>> step_latched;
+      step_value[2] <= $signed(gradient_xy_re) >>> step_latched;
+      step_value[3] <= $signed(gradient_xy_im) >>> step_latched;
+      step_value[4] <= $signed(gradient_yx_re) >>> step_latched;
+      step_value[5] <= $signed(gradient_yx_im) >>> step_latched;
+      step_value[6] <= $signed(gradient_yy_re) >>> step_latched;
+      step_value[7] <= $signed(gradient_yy_im) >>> step_latched;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      updated_master[16*i +: 16] = update_tap(master_capture[16*i +: 16], step_value[i]);
+    end
+  end
 
   // load sequence: master read, merge, master write, and one beat a bin
   logic         load_active;
@@ -736,7 +747,7 @@ module svr_train #(
 
   // master capture
   always_ff @(posedge clk) begin
-    if (stage_valid[5] | load_stage_valid[1] | copy_stage_valid[1]) begin
+    if (stage_valid[6] | load_stage_valid[1] | copy_stage_valid[1]) begin
       master_capture <= master_rdata;
     end
   end
@@ -747,17 +758,17 @@ module svr_train #(
       master_ce_q <= 1'b0;
       master_we_q <= 1'b0;
     end else begin
-      master_ce_q <= stage_valid[3] | stage_valid[6] | (load_issue && load_master)
+      master_ce_q <= stage_valid[4] | stage_valid[7] | (load_issue && load_master)
                    | load_stage_valid[2] | copy_issue | read_issue;
-      master_we_q <= stage_valid[6] | load_stage_valid[2];
+      master_we_q <= stage_valid[7] | load_stage_valid[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[3]) begin
-      master_addr_q <= stage_bin[3];
-    end else if (stage_valid[6]) begin
-      master_addr_q <= stage_bin[6];
+    if (stage_valid[4]) begin
+      master_addr_q <= stage_bin[4];
+    end else if (stage_valid[7]) begin
+      master_addr_q <= stage_bin[7];
     end else if (load_issue) begin
       master_addr_q <= load_counter;
     end else if (load_stage_valid[2]) begin
@@ -767,7 +778,7 @@ module svr_train #(
     end else if (read_issue) begin
       master_addr_q <= read_bin_q;
     end
-    if (stage_valid[6]) begin
+    if (stage_valid[7]) begin
       master_wdata_q <= updated_master;
     end else if (load_stage_valid[2]) begin
       master_wdata_q <= merged_master;
@@ -826,11 +837,11 @@ module svr_train #(
 
   always_comb begin
     beat_valid = 1'b0;
-    beat_bin = stage_bin[7];
+    beat_bin = stage_bin[8];
     beat_mask = 5'b01111;
     beat_data = broadcast_word(master_wdata_q);
     if (job == JOB_UPDATE) begin
-      beat_valid = stage_valid[7];
+      beat_valid = stage_valid[8];
     end else if (job == JOB_LOAD) begin
       beat_valid = load_issue;
       beat_bin = load_counter;

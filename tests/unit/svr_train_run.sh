@@ -1,5 +1,5 @@
 #!/bin/sh
-# Builds the svr_train unit bench and runs it on reference vectors of two settings
+# Builds the svr_train unit bench and runs it on own vectors of two settings and on the model's case
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -20,4 +20,6 @@ for setting in "1 14 4096 1" "2 20 40000 0"; do
   "$work/obj/Vsvr_train_tb" "+vectors=$work/vectors$1" | tee "$work/run$1.log"
   grep -q "^PASS svr_train" "$work/run$1.log" || status=1
 done
+"$work/obj/Vsvr_train_tb" "+model=$root/tests/cases/train_update" | tee "$work/run_model.log"
+grep -q "^PASS svr_train" "$work/run_model.log" || status=1
 exit $status

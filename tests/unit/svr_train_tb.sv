@@ -251,60 +251,8 @@ module svr_train_tb;
   logic [127:0] word;
   int copy_beats_parked;
 
-  initial begin
-    if (!$value$plusargs("vectors=%s", directory)) begin
-      $display("ERROR no +vectors= directory");
-      $finish;
-    end
-    $readmemh({directory, "/taps.hex"}, taps);
-    $readmemh({directory, "/dispersion.hex"}, dispersion);
-    $readmemh({directory, "/results.hex"}, results);
-    $readmemh({directory, "/spectrum.hex"}, spectrum);
-    $readmemh({directory, "/late.hex"}, late);
-    $readmemh({directory, "/master_before.hex"}, master_before);
-    $readmemh({directory, "/master_after.hex"}, master_after);
-    $readmemh({directory, "/taps_before.hex"}, taps_before);
-    $readmemh({directory, "/taps_after.hex"}, taps_after);
-    $readmemh({directory, "/taps_parked.hex"}, taps_parked);
-    $readmemh({directory, "/settings.hex"}, settings);
-    for (int p = 0; p < 4; p++) begin
-      beats[p] = 0;
-      last_beat[p] = -10;
-      grant_wait[p] = 0;
-      release_wait[p] = 0;
-    end
-
-    repeat (10) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (5) @(negedge clk);
-
-    // fill every bin, then taps and dispersion bin by bin
-    tap_load(8'd0, 5'b11111, 1'b1, {32'h1234_5678, 96'h0});
-    for (int k = 0; k < 256; k++) begin
-      tap_load(8'(k), 5'b01111, 1'b0, taps[k]);
-    end
-    for (int k = 0; k < 256; k++) begin
-      tap_load(8'(k), 5'b10000, 1'b0, {dispersion[k], 96'h0});
-    end
-    check_master("after loads", master_before);
-    for (int p = 0; p < 4; p++) begin
-      check_taps(p, "after loads", taps_before);
-    end
-
-    // lanes 0, 1 and 3 on; lane 2 stays parked
-    copy_beats_parked = beats[2];
-    lane_enable = 4'b1011;
-    while (lane_ready != 4'b1011) @(negedge clk);
-    if (beats[2] != copy_beats_parked) begin
-      $display("ERROR parked partition received copy beats");
-      errors++;
-    end
-    $display("copy done at cycle %0d, beats %0d %0d %0d %0d", cycle, beats[0], beats[1], beats[2], beats[3]);
-
-    // one training update
-    step_shift = settings[0][4:0];
-    slicer_spacing = settings[1];
-    slicer_qam16 = settings[2][0];
+  // one training block: the dealer's mark, the spectrum of partition 0, then the results
+  task automatic training_block();
     train_enable = 1'b1;
     repeat (20) @(negedge clk);
     train_sample_done = 1'b1;
@@ -333,6 +281,61 @@ module svr_train_tb;
     end
     result_valid = 1'b0;
     last_result_cycle = cycle - 1;
+  endtask
+
+  task automatic report_update();
+    while (update_count != 16'd1) @(negedge clk);
+    repeat (10) @(negedge clk);
+    if (update_busy) begin
+      $display("ERROR update_busy still high");
+      errors++;
+    end
+    $display("FIGURE last_result_to_last_beat %0d", last_update_beat - last_result_cycle);
+    $display("FIGURE last_result_to_update_in_use %0d", update_done_cycle - last_result_cycle);
+    $display("FIGURE train_latency_register %0d", train_latency);
+  endtask
+
+  // own vectors: loads, copy with a parked lane, update, a load and a read that meet it
+  task automatic own_run();
+    $readmemh({directory, "/taps.hex"}, taps);
+    $readmemh({directory, "/dispersion.hex"}, dispersion);
+    $readmemh({directory, "/results.hex"}, results);
+    $readmemh({directory, "/spectrum.hex"}, spectrum);
+    $readmemh({directory, "/late.hex"}, late);
+    $readmemh({directory, "/master_before.hex"}, master_before);
+    $readmemh({directory, "/master_after.hex"}, master_after);
+    $readmemh({directory, "/taps_before.hex"}, taps_before);
+    $readmemh({directory, "/taps_after.hex"}, taps_after);
+    $readmemh({directory, "/taps_parked.hex"}, taps_parked);
+    $readmemh({directory, "/settings.hex"}, settings);
+
+    // fill every bin, then taps and dispersion bin by bin
+    tap_load(8'd0, 5'b11111, 1'b1, {32'h1234_5678, 96'h0});
+    for (int k = 0; k < 256; k++) begin
+      tap_load(8'(k), 5'b01111, 1'b0, taps[k]);
+    end
+    for (int k = 0; k < 256; k++) begin
+      tap_load(8'(k), 5'b10000, 1'b0, {dispersion[k], 96'h0});
+    end
+    check_master("after loads", master_before);
+    for (int p = 0; p < 4; p++) begin
+      check_taps(p, "after loads", taps_before);
+    end
+
+    // lanes 0, 1 and 3 on; lane 2 stays parked
+    copy_beats_parked = beats[2];
+    lane_enable = 4'b1011;
+    while (lane_ready != 4'b1011) @(negedge clk);
+    if (beats[2] != copy_beats_parked) begin
+      $display("ERROR parked partition received copy beats");
+      errors++;
+    end
+    $display("copy done at cycle %0d, beats %0d %0d %0d %0d", cycle, beats[0], beats[1], beats[2], beats[3]);
+
+    step_shift = settings[0][4:0];
+    slicer_spacing = settings[1];
+    slicer_qam16 = settings[2][0];
+    training_block();
 
     // a master read and a tap load while the broadcast runs
     while (!(tap_valid[0] && update_busy)) @(negedge clk);
@@ -360,21 +363,78 @@ module svr_train_tb;
       end
     join
 
-    while (update_count != 16'd1) @(negedge clk);
-    repeat (10) @(negedge clk);
-    if (update_busy) begin
-      $display("ERROR update_busy still high");
-      errors++;
-    end
-    $display("FIGURE last_result_to_last_beat %0d", last_update_beat - last_result_cycle);
-    $display("FIGURE last_result_to_update_in_use %0d", update_done_cycle - last_result_cycle);
-    $display("FIGURE train_latency_register %0d", train_latency);
-
+    report_update();
     check_master("after update", master_after);
     check_taps(0, "after update", taps_after);
     check_taps(1, "after update", taps_after);
     check_taps(3, "after update", taps_after);
     check_taps(2, "parked", taps_parked);
+  endtask
+
+  // the reference model's training-unit case: master taps set in the macro directly,
+  // since register loads can only write taps shifted left by four
+  logic [43:0] model_registers [3];
+  logic [95:0] model_taps [256];
+
+  task automatic model_run();
+    $readmemh({directory, "/regs.hex"}, model_registers);
+    $readmemh({directory, "/results.hex"}, results);
+    $readmemh({directory, "/spec.hex"}, spectrum);
+    $readmemh({directory, "/master_in.hex"}, master_before);
+    $readmemh({directory, "/master.hex"}, master_after);
+    $readmemh({directory, "/taps.hex"}, model_taps);
+    for (int i = 0; i < 3; i++) begin
+      if (model_registers[i][43:32] == 12'h002) begin
+        step_shift = model_registers[i][4:0];
+      end
+      if (model_registers[i][43:32] == 12'h003) begin
+        slicer_spacing = model_registers[i][15:0];
+        slicer_qam16 = model_registers[i][16];
+      end
+    end
+    for (int k = 0; k < 256; k++) begin
+      dut.u_master_ram.u_macro.mem[k] = master_before[k];
+    end
+
+    lane_enable = 4'b1111;
+    while (lane_ready != 4'b1111) @(negedge clk);
+    training_block();
+    report_update();
+    check_master("model case", master_after);
+    for (int p = 0; p < 4; p++) begin
+      int bad = 0;
+      for (int k = 0; k < 256; k++) begin
+        if (tap_memory[p][k][95:0] !== model_taps[k]) begin
+          if (bad < 4) begin
+            $display("ERROR partition %0d bin %0d taps %024h, expected %024h (model case)",
+                     p, k, tap_memory[p][k][95:0], model_taps[k]);
+          end
+          bad++;
+        end
+      end
+      errors += bad;
+    end
+  endtask
+
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      beats[p] = 0;
+      last_beat[p] = -10;
+      grant_wait[p] = 0;
+      release_wait[p] = 0;
+    end
+    repeat (10) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
+
+    if ($value$plusargs("vectors=%s", directory)) begin
+      own_run();
+    end else if ($value$plusargs("model=%s", directory)) begin
+      model_run();
+    end else begin
+      $display("ERROR neither +vectors= nor +model= given");
+      errors++;
+    end
 
     repeat (20) @(negedge clk);
     if (!train_idle) begin
