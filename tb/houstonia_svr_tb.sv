@@ -46,6 +46,7 @@ module houstonia_svr_tb;
   localparam real WATCHDOG_NS = 150000.0;
   localparam int STALL_CYCLES = 30000;
   localparam int TOLERANCE = 2;
+  localparam real LINE_RATE = 512.0 / 1100.0;
 
   // Expected output of a block, by output index
   localparam int RULE_IDENTITY = 0;
@@ -142,6 +143,8 @@ module houstonia_svr_tb;
   int traffic_target = 0;
   int accepted = 0;
   int offered = -1;
+  bit line_rate = 0;
+  real line_credit = 0.0;
   longint last_progress = 0;
   longint accept_cycle [0:MAX_SAMPLES-1];
   realtime accept_time [0:MAX_SAMPLES-1];
@@ -344,6 +347,9 @@ module houstonia_svr_tb;
         accept_cycle[accepted] = core_cycle;
         accept_time[accepted] = $realtime;
         accepted = accepted + 1;
+        if (line_rate) begin
+          line_credit = line_credit - 1.0;
+        end
         last_progress = core_cycle;
       end
     end
@@ -365,7 +371,10 @@ module houstonia_svr_tb;
   // Stokes driver, away from the edge
   always @(negedge clk_core) begin
     logic [39:0] word;
-    if (traffic_enable && accepted < traffic_target) begin
+    if (line_rate) begin
+      line_credit = line_credit < 2.0 ? line_credit + LINE_RATE : line_credit;
+    end
+    if (traffic_enable && accepted < traffic_target && (!line_rate || line_credit >= 1.0 || offered == accepted)) begin
       word = traffic_from_case ? case_stokes[accepted][39:0] : stimulus(epoch, accepted);
       stokes_valid = 1;
       offered = accepted;
@@ -585,9 +594,12 @@ module houstonia_svr_tb;
     return longint'((output_time[last] - output_time[first]) / core_period * 512.0 / real'(last - first) + 0.5);
   endfunction
 
-  // Sustained full load with training
+  // Sustained full load with training. The input first runs at the line rate (512 samples per 1,100 cycles),
+  // so that training blocks meet no queue, and then as fast as the cluster takes it, so that every lane holds
+  // a backlog while block 32 is trained.
   task automatic run_workload();
-    localparam int SAMPLES = 40 * SEGMENT;
+    localparam int SWITCH = 34 * SEGMENT;
+    localparam int SAMPLES = 58 * SEGMENT;
     logic [31:0] value;
     int updates_seen;
     int latency [0:7];
@@ -598,11 +610,15 @@ module houstonia_svr_tb;
     int own;
     int found;
     int expected_block;
+    int worst;
+    int loaded;
     realtime window_start;
     realtime window_end;
 
     load_identity(MASK_ALL);
     enable_lanes(4'hF, 1);
+    line_rate = 1;
+    line_credit = 0.0;
     traffic_to(SAMPLES);
 
     // poll for updates until the stream has drained and the last update had time to finish
@@ -619,6 +635,9 @@ module houstonia_svr_tb;
         latency[updates_seen] = int'(value[15:0]);
         updates_seen = updates_seen + 1;
       end
+      if (line_rate && accepted >= SWITCH) begin
+        line_rate = 0;
+      end
       if (drained == 0 && accepted >= SAMPLES && outputs >= SAMPLES - SEGMENT) begin
         drained = core_cycle;
       end
@@ -629,6 +648,7 @@ module houstonia_svr_tb;
         break;
       end
     end
+    line_rate = 0;
     finish_stream(0);
     if (updates_seen == 0) begin
       fail("no training update completed under full load");
@@ -676,21 +696,36 @@ module houstonia_svr_tb;
       fail($sformatf("block %0d was dealt after the last update and never trained", expected_block));
     end
 
-    // block 0 enters a cluster with no other block waiting, later training blocks queue behind a backlog
-    print_figure("cycles_per_512_samples", cycles_per_512(4 * SEGMENT, outputs - 8 * SEGMENT));
-    print_figure("training_latency_cycles", latency[0]);
-    for (int u = 1; u < updates_seen; u++) begin
-      $display("note: update %0d waited behind a backlog: %0d cycles", u + 1, latency[u]);
-    end
+    // capacity from the output rate while every lane holds a backlog
+    print_figure("cycles_per_512_samples", cycles_per_512(SWITCH + 4 * SEGMENT, SAMPLES - 6 * SEGMENT));
 
-    // full load from block 0's last result until its update is in use
-    window_start = output_time[SEGMENT - 1];
-    window_end = accept_time[2 * SEGMENT - 1] + latency[0] * core_period;
+    // training blocks that entered at the line rate met no queue
+    worst = 0;
+    loaded = -1;
+    for (int u = 0; u < updates_seen; u++) begin
+      if (block_of[u] >= 0 && SEGMENT * (block_of[u] + 2) <= SWITCH) begin
+        worst = latency[u] > worst ? latency[u] : worst;
+      end else if (block_of[u] >= 0) begin
+        $display("note: update %0d waited behind a backlog: %0d cycles", u + 1, latency[u]);
+      end
+      if (loaded < 0 && block_of[u] >= 0 && SEGMENT * (block_of[u] + 2) >= SWITCH) begin
+        loaded = u;
+      end
+    end
+    print_figure("training_latency_cycles", worst);
+
+    // full load: the first training block whose update runs while the input is saturated
+    if (loaded < 0) begin
+      fail("no training update ran under saturated input");
+      return;
+    end
+    window_start = output_time[SEGMENT * block_of[loaded] + SEGMENT - 1];
+    window_end = accept_time[SEGMENT * (block_of[loaded] + 2) - 1] + latency[loaded] * core_period;
     if (window_end < window_start + 100 * core_period) begin
       fail($sformatf("full-load window %0.0f to %0.0f ns is too short", window_start, window_end));
     end
-    if (accept_time[accepted - 1] < window_end) begin
-      fail("the load stopped inside the full-load window");
+    if (output_time[outputs - 8 * SEGMENT] < window_end) begin
+      fail("the backlog ran out inside the full-load window");
     end
     print_figure("full_load_start_ns", longint'(window_start));
     print_figure("full_load_end_ns", longint'(window_end));
