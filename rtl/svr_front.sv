@@ -3,7 +3,8 @@
 // to first field estimates, and then has the weighted first-order beat terms of
 // those estimates subtracted. The pipeline stalls as a whole on a registered
 // advance flag, so a two-entry output buffer and a four-entry input buffer cover
-// the registered handshakes on both sides.
+// the registered handshakes on both sides. Without stalls a sample shows on
+// sample_valid twelve cycles after the edge that takes it at the Stokes port.
 module svr_front (
   input  logic           clk,
   input  logic           rst_n,

@@ -1,11 +1,10 @@
 // Puts the partitions' result words back into sample order and rounds them to
-// the 10-bit output. Blocks are numbered in dealing order from the dealer's
-// queue. Words of the next block in order pass through a shared 16-word buffer
-// straight to the output, and a block that arrives out of turn is written into
-// one of two 128-sample slots of the merge store and played out when its turn
-// comes. Only one partition at a time gets dout_ready, which keeps the buffer
-// to one write a cycle and lets the merge stop a partition exactly at the end
-// of a block.
+// the 10-bit output. Words of the block in turn pass through a shared 16-word
+// buffer straight to the output, and a block that arrives out of turn is
+// written into one of two 128-sample slots of the merge store and played out
+// when its turn comes. Only one partition at a time gets dout_ready, which
+// keeps the buffer to one write a cycle and stops a partition exactly at the
+// end of a block.
 module svr_merge (
   input  logic           clk,
   input  logic           rst_n,
@@ -79,10 +78,9 @@ module svr_merge (
   end
 
   // Blocks dealt to each lane, in order
+  // Each lane queue shifts toward entry 0 once a block, so its head is a register.
   logic [5:0]        dealt_seq;
   logic [6:0]        lane_entry [4][16];
-  logic [3:0]        lane_write [4];
-  logic [3:0]        lane_read [4];
   logic [4:0]        lane_count [4];
   logic [3:0]        has_block;
   logic [5:0]        head_seq [4];
@@ -91,14 +89,8 @@ module svr_merge (
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       has_block[p] = lane_count[p] != 5'd0;
-      head_seq[p] = lane_entry[p][lane_read[p]][5:0];
-      head_train[p] = lane_entry[p][lane_read[p]][6];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (queue_valid) begin
-      lane_entry[queue_lane][lane_write[queue_lane]] <= {queue_train, dealt_seq};
+      head_seq[p] = lane_entry[p][0][5:0];
+      head_train[p] = lane_entry[p][0][6];
     end
   end
 
@@ -114,7 +106,7 @@ module svr_merge (
   logic [1:0]        skip_ready;
   logic              free_slot_found;
   logic              free_slot;
-  logic [3:0]        is_priority;
+  logic [3:0]        in_turn;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -123,7 +115,7 @@ module svr_merge (
       skip_ready[s] = slot_busy[s] & slot_done[s] & (slot_seq[s] == stream_seq);
     end
     for (int p = 0; p < 4; p++) begin
-      is_priority[p] = has_block[p] & (head_seq[p] == stream_seq);
+      in_turn[p] = has_block[p] & (head_seq[p] == stream_seq);
     end
   end
 
@@ -156,10 +148,10 @@ module svr_merge (
   logic              arrive_slot;
   logic              slot_claim;
 
-  assign arrive_stream = mode_valid[arrive_lane] ? mode_stream[arrive_lane] : is_priority[arrive_lane];
+  assign arrive_stream = mode_valid[arrive_lane] ? mode_stream[arrive_lane] : in_turn[arrive_lane];
   assign arrive_slot = mode_valid[arrive_lane] ? mode_slot[arrive_lane] : free_slot;
   assign arrive = word_valid[arrive_lane] & has_block[arrive_lane]
-                & (mode_valid[arrive_lane] | is_priority[arrive_lane] | free_slot_found);
+                & (mode_valid[arrive_lane] | in_turn[arrive_lane] | free_slot_found);
   assign block_end = arrive & (word_index[arrive_lane] == 6'd63);
 
   logic [3:0]        lane_push;
@@ -175,8 +167,6 @@ module svr_merge (
     if (!rst_n) begin
       dealt_seq <= 6'd0;
       for (int p = 0; p < 4; p++) begin
-        lane_write[p] <= 4'd0;
-        lane_read[p] <= 4'd0;
         lane_count[p] <= 5'd0;
         word_index[p] <= 6'd0;
       end
@@ -185,15 +175,21 @@ module svr_merge (
         dealt_seq <= dealt_seq + 6'd1;
       end
       for (int p = 0; p < 4; p++) begin
-        if (lane_push[p]) begin
-          lane_write[p] <= lane_write[p] + 4'd1;
-        end
-        if (lane_end[p]) begin
-          lane_read[p] <= lane_read[p] + 4'd1;
-        end
         lane_count[p] <= lane_count[p] + {4'd0, lane_push[p]} - {4'd0, lane_end[p]};
         if (arrive && arrive_lane == 2'(p)) begin
           word_index[p] <= word_index[p] + 6'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 16; i++) begin
+        if (lane_push[p] && 5'(i) == lane_count[p] - {4'd0, lane_end[p]}) begin
+          lane_entry[p][i] <= {queue_train, dealt_seq};
+        end else if (lane_end[p] && i < 15) begin
+          lane_entry[p][i] <= lane_entry[p][(i + 1) % 16];
         end
       end
     end
@@ -350,8 +346,8 @@ module svr_merge (
   );
 
   // Permits
-  logic              priority_found;
-  logic [1:0]        priority_lane;
+  logic              turn_found;
+  logic [1:0]        turn_lane;
   logic [3:0]        candidate;
   logic [WINDOW-1:0] history [4];
   logic [3:0]        pending [4];
@@ -360,26 +356,31 @@ module svr_merge (
   logic              buffer_room;
 
   always_comb begin
-    pending_total = 6'd0;
     for (int p = 0; p < 4; p++) begin
-      candidate[p] = has_block[p] & (mode_valid[p] | is_priority[p] | free_slot_found);
-      pending[p] = 4'd0;
-      for (int h = 0; h < WINDOW; h++) begin
-        pending[p] = pending[p] + {3'd0, history[p][h]};
-      end
-      pending_total = pending_total + {2'd0, pending[p]};
+      candidate[p] = has_block[p] & (mode_valid[p] | in_turn[p] | free_slot_found);
       block_room[p] = (7'd64 - {1'b0, word_index[p]}) > {3'd0, pending[p]};
     end
   end
 
   always_comb begin
-    priority_found = 1'b0;
-    priority_lane = 2'd0;
+    turn_found = 1'b0;
+    turn_lane = 2'd0;
     for (int p = 3; p >= 0; p--) begin
-      if (is_priority[p]) begin
-        priority_found = 1'b1;
-        priority_lane = 2'(p);
+      if (in_turn[p]) begin
+        turn_found = 1'b1;
+        turn_lane = 2'(p);
       end
+    end
+  end
+
+  // Open permits, counted as they are given and as they leave the window.
+  // Only one lane gets a permit in a cycle, so one expires at most.
+  logic              permit_expiry;
+
+  always_comb begin
+    permit_expiry = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      permit_expiry = permit_expiry | history[p][WINDOW-1];
     end
   end
 
@@ -409,16 +410,16 @@ module svr_merge (
   assign want_switch = ~holder_valid
                      | ~candidate[holder]
                      | (holder_idle & (others != 4'd0))
-                     | (lane_end[holder] & priority_found & (priority_lane != holder));
+                     | (lane_end[holder] & turn_found & (turn_lane != holder));
 
   // Next holder: the lane of the block in turn, else the nearest block
   always_comb begin
     choice_found = 1'b0;
     choice = 2'd0;
     best_distance = 6'd63;
-    if (priority_found && others[priority_lane]) begin
+    if (turn_found && others[turn_lane]) begin
       choice_found = 1'b1;
-      choice = priority_lane;
+      choice = turn_lane;
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (others[p] && (!choice_found || 6'(head_seq[p] - stream_seq) < best_distance)) begin
@@ -444,8 +445,10 @@ module svr_merge (
       gap <= 3'd0;
       idle_count <= 5'd0;
       dout_ready <= 4'd0;
+      pending_total <= 6'd0;
       for (int p = 0; p < 4; p++) begin
         history[p] <= '0;
+        pending[p] <= 4'd0;
       end
     end else begin
       if (want_switch && choice_found) begin
@@ -469,7 +472,9 @@ module svr_merge (
       dout_ready <= permit;
       for (int p = 0; p < 4; p++) begin
         history[p] <= {history[p][WINDOW-2:0], permit[p]};
+        pending[p] <= pending[p] + {3'd0, permit[p]} - {3'd0, history[p][WINDOW-1]};
       end
+      pending_total <= pending_total + {5'd0, permit != 4'd0} - {5'd0, permit_expiry};
     end
   end
 

@@ -61,6 +61,8 @@ module svr_front_tb;
   int  taken = 0;
   int  closed_cycles = 0;
   logic hold_seen = 1'b0;
+  int  first_taken = -1;
+  int  first_valid = -1;
 
   // Input driver
   always @(negedge clk) begin
@@ -89,6 +91,9 @@ module svr_front_tb;
         $display("FAIL: sample taken while input_hold was high");
         errors++;
       end
+      if (taken == 0) begin
+        first_taken = $time / 10;
+      end
       send_index++;
       taken++;
     end
@@ -100,6 +105,9 @@ module svr_front_tb;
 
   // Output check
   always @(posedge clk) begin
+    if (rst_n && sample_valid && first_valid < 0) begin
+      first_valid = $time / 10;
+    end
     if (rst_n && sample_valid && sample_ready) begin
       if (receive_index >= TOTAL) begin
         $display("FAIL: extra sample %h", sample_data);
@@ -160,6 +168,11 @@ module svr_front_tb;
 
     // Full rate, then random gaps on both sides
     run_setting(0, 100, 100);
+    $display("latency: the dealer can take a sample %0d edges after its Stokes transfer", first_valid - first_taken);
+    if (first_valid - first_taken != 13) begin
+      $display("FAIL: front latency changed, svr_train's FRONT_LATENCY must follow");
+      errors++;
+    end
     run_setting(1, 70, 60);
     run_setting(2, 100, 30);
 

@@ -287,9 +287,9 @@ module svr_merge_tb;
                  dut.holder, dut.holder_valid, dut.gap, dut.idle_count, dut.stream_seq, dut.out_seq, dut.slot_busy, dut.slot_done,
                  dut.slot_seq[0], dut.slot_seq[1], dut.buffer_count, dut.playing);
         for (int p = 0; p < 4; p++) begin
-          $display("lane %0d count %0d head %0d mode %0d/%0d/%0d index %0d cand %0d prio %0d room %0d pending %0d model blocks %0d word %0d",
+          $display("lane %0d count %0d head %0d mode %0d/%0d/%0d index %0d cand %0d turn %0d room %0d pending %0d model blocks %0d word %0d",
                    p, dut.lane_count[p], dut.head_seq[p], dut.mode_valid[p], dut.mode_stream[p], dut.mode_slot[p], dut.word_index[p],
-                   dut.candidate[p], dut.is_priority[p], dut.block_room[p], dut.pending[p], lane_blocks[p].size(), lane_word[p]);
+                   dut.candidate[p], dut.in_turn[p], dut.block_room[p], dut.pending[p], lane_blocks[p].size(), lane_word[p]);
         end
         return;
       end
