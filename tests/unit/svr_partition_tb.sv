@@ -433,6 +433,15 @@ module svr_partition_tb;
     end
     repeat (50) @(posedge clk);
 
+    // idle macros keep their enables low
+    for (int k = 0; k < 100; k++) begin
+      @(negedge clk);
+      if (dut.bank_ce != 4'd0 || dut.tap_ram_ce) begin
+        fail("macro enable high while idle");
+        break;
+      end
+    end
+
     // A half-loaded block may stay behind, and must not hold ctl_idle low.
     if (!ctl_idle) begin
       fail("ctl_idle low after the last block");
