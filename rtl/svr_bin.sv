@@ -1,4 +1,5 @@
-// Bin unit: dispersion response and 2x2 complex MIMO for one bin of both polarizations a cycle.
+// The bin unit applies the dispersion response and the 2x2 complex MIMO to one bin of both
+// polarizations a cycle.
 // Each bin first gets V = D * X (rounded by 14 bits, saturated to 16), which is also offered
 // for the training spectrum, and then O = H * V (rounded by 10 bits, saturated to 16).
 // Every multiplier has registered inputs and a registered product, so a bin takes six

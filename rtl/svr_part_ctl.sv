@@ -1,10 +1,10 @@
-// Partition control: port registers, block slots and their schedule, bank arbitration,
-// the bin pass, the tap memory and the internal clock-gate enables.
-// Blocks take the eight slots in ring order and pass load, forward job, bin pass, inverse
-// job and unload in that order, each stage with its own ring pointer, so the forward
-// channel runs ahead whenever a bin pass is held back by a tap transfer.
-// The engine owns the banks in access phases 0 and 2; in phases 1 and 3 the bin write,
-// loading, the bin read and unloading take the banks in that priority, one access a bank.
+// Partition control holds the port registers, the eight block slots and their schedule,
+// the bank arbitration, the bin pass and the tap memory.
+// Blocks take the slots in ring order and pass load, forward job, bin pass, inverse job
+// and unload in turn, each stage with its own ring pointer, so the forward channel runs
+// ahead whenever a bin pass waits for a tap transfer.
+// The engine owns the banks in access phases 0 and 2. In phases 1 and 3 the bin write,
+// loading, the bin read and unloading take them in that priority, one access a bank.
 module svr_part_ctl (
   input  logic                  clk,
   input  logic                  port_clk,
