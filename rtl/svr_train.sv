@@ -289,19 +289,21 @@ module svr_train #(
   logic [7:0]   transform_e0_addr;
   logic [63:0]  transform_e0_wdata;
   logic         butterfly_valid;
-  logic [31:0]  point_a;
-  logic [31:0]  point_b;
-  logic [31:0]  point_c;
-  logic [31:0]  point_d;
+  logic [63:0]  point_a;
+  logic [63:0]  point_b;
+  logic [63:0]  point_c;
+  logic [63:0]  point_d;
   logic [23:0]  twiddle_index;
-  logic [4:0]   butterfly_tag;
+  logic [3:0]   butterfly_tag;
   logic         gradient_valid;
   logic [31:0]  gradient_error;
   logic         gradient_half;
   logic         arith_valid;
   logic         arith_gradient;
-  logic [4:0]   arith_tag;
-  logic [127:0] arith_points;
+  logic [3:0]   arith_tag;
+  logic [7:0]   arith_mask;
+  logic [127:0] arith_x;
+  logic [127:0] arith_y;
   logic [33:0]  arith_x_re;
   logic [33:0]  arith_x_im;
   logic [33:0]  arith_y_re;
@@ -327,14 +329,14 @@ module svr_train #(
     .point_d        (point_d),
     .twiddle_index  (twiddle_index),
     .butterfly_tag  (butterfly_tag),
-    .result_valid   (arith_valid),
-    .result_gradient(arith_gradient),
     .result_tag     (arith_tag),
-    .result_points  (arith_points)
+    .result_mask    (arith_mask),
+    .result_x       (arith_x),
+    .result_y       (arith_y)
   );
 
   svr_train_arith #(
-    .TAG_WIDTH(5)
+    .TAG_WIDTH(4)
   ) u_arith (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -349,11 +351,13 @@ module svr_train #(
     .spectrum_x     (gradient_spectrum[31:0]),
     .spectrum_y     (gradient_spectrum[63:32]),
     .gradient_round (gradient_round),
-    .tag            (gradient_valid ? {4'd0, gradient_half} : butterfly_tag),
+    .tag            (gradient_valid ? {3'd0, gradient_half} : butterfly_tag),
     .result_valid   (arith_valid),
     .result_gradient(arith_gradient),
     .result_tag     (arith_tag),
-    .result_points  (arith_points),
+    .result_mask    (arith_mask),
+    .result_x       (arith_x),
+    .result_y       (arith_y),
     .gradient_x_re  (arith_x_re),
     .gradient_x_im  (arith_x_im),
     .gradient_y_re  (arith_y_re),

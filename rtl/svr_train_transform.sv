@@ -24,28 +24,28 @@ module svr_train_transform #(
 
   // shared multiplier set
   output logic         butterfly_valid,
-  output logic [31:0]  point_a,
-  output logic [31:0]  point_b,
-  output logic [31:0]  point_c,
-  output logic [31:0]  point_d,
+  output logic [63:0]  point_a,
+  output logic [63:0]  point_b,
+  output logic [63:0]  point_c,
+  output logic [63:0]  point_d,
   output logic [23:0]  twiddle_index,
-  output logic [4:0]   butterfly_tag,
-  input  logic         result_valid,
-  input  logic         result_gradient,
-  input  logic [4:0]   result_tag,
-  input  logic [127:0] result_points
+  output logic [3:0]   butterfly_tag,
+  input  logic [3:0]   result_tag,
+  input  logic [7:0]   result_mask,
+  input  logic [127:0] result_x,
+  input  logic [127:0] result_y
 );
 
   // Frame starts in cycles after start. A frame runs 16 groups of four quarters, and
   // the offsets follow from the read, butterfly and write latencies so that the reads
   // of one group and the writes of an earlier one never meet on the E0 port.
   localparam int FIRST_READ_START = 0;
-  localparam int FIRST_BUTTERFLY_START = 27;
-  localparam int FIRST_WRITE_START = 32;
-  localparam int SECOND_READ_START = 414;
-  localparam int SECOND_BUTTERFLY_START = 453;
-  localparam int SECOND_WRITE_START = 458;
-  localparam int DONE_CYCLE = 966;
+  localparam int FIRST_BUTTERFLY_START = 33;
+  localparam int FIRST_WRITE_START = 38;
+  localparam int SECOND_READ_START = 420;
+  localparam int SECOND_BUTTERFLY_START = 460;
+  localparam int SECOND_WRITE_START = 464;
+  localparam int DONE_CYCLE = 972;
 
   // cycle count
   logic [9:0] cycle;
@@ -194,8 +194,9 @@ module svr_train_transform #(
   end
 
   // first-stage butterfly tokens
-  // A token enters with the first read of a butterfly and reaches the multipliers six
-  // cycles later, when its last input is in the gather registers.
+  // A token enters with the first read of a butterfly and reaches the multipliers seven
+  // cycles later in the first pass and six in the second, when its last input is in the
+  // gather registers and the multipliers are free.
   logic       token_valid [7];
   logic       token_pass [7];
   logic [3:0] token_group [7];
@@ -225,19 +226,38 @@ module svr_train_transform #(
     end
   end
 
+  logic       input_accept;
+  logic       input_parity;
+  logic [1:0] input_butterfly;
+  logic       input_second;
+  logic       input_index_load;
+  logic       input_index_second;
+  logic [3:0] input_index_group;
+  logic [1:0] input_index_butterfly;
+
+  assign input_accept = (token_valid[6] && !token_pass[6]) || (token_valid[5] && token_pass[5]);
+  assign input_second = token_pass[5] && token_valid[5];
+  assign input_parity = input_second ? token_group[5][0] : token_group[6][0];
+  assign input_butterfly = input_second ? token_butterfly[5] : token_butterfly[6];
+
+  assign input_index_load = (token_valid[5] && !token_pass[5]) || (token_valid[4] && token_pass[4]);
+  assign input_index_second = token_pass[4] && token_valid[4];
+  assign input_index_group = input_index_second ? token_group[4] : token_group[5];
+  assign input_index_butterfly = input_index_second ? token_butterfly[4] : token_butterfly[5];
+
   // twiddle indices
   // First pass: stage 0 uses n = group + 16 butterfly and stage 1 uses n = 4 group.
   // Second pass: stage 2 uses n = 16 butterfly and stage 3 has only trivial twiddles.
-  logic [7:0] first_base;
-  logic [7:0] second_base;
+  logic [7:0] input_base;
+  logic [7:0] output_base;
   logic [7:0] index_base;
   logic       index_load;
 
-  assign first_base = token_pass[4] ? {2'd0, token_butterfly[4], 4'd0}
-                                    : {2'd0, token_butterfly[4], token_group[4]};
-  assign second_base = bfly_pass ? 8'd0 : {2'd0, bfly_group, 2'd0};
-  assign index_load = token_valid[4] | (bfly_active && (bfly_step == 3'd0));
-  assign index_base = token_valid[4] ? first_base : second_base;
+  assign input_base = input_index_second ? {2'd0, input_index_butterfly, 4'd0}
+                                       : {2'd0, input_index_butterfly, input_index_group};
+  assign output_base = bfly_pass ? 8'd0 : {2'd0, bfly_group, 2'd0};
+  assign index_load = input_index_load | (bfly_active && (bfly_step == 3'd0));
+  assign index_base = input_index_load ? input_base : output_base;
 
   always_ff @(posedge clk) begin
     if (index_load) begin
@@ -255,13 +275,12 @@ module svr_train_transform #(
   // reads a row; odd groups swap the two, so each group's first stage can refill the
   // slots that the previous group's second stage has just read.
   logic        operand_valid;
-  logic        operand_polarization;
   logic        operand_parity;
   logic [1:0]  operand_butterfly;
-  logic [31:0] operand_point [4];
+  logic [63:0] operand_point [4];
   logic        operand_load;
 
-  assign operand_load = bfly_active && (bfly_step < 3'd2);
+  assign operand_load = bfly_active && (bfly_step == 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -273,80 +292,54 @@ module svr_train_transform #(
 
   always_ff @(posedge clk) begin
     if (operand_load) begin
-      operand_polarization <= bfly_step[0];
       operand_parity <= bfly_group[0];
       operand_butterfly <= bfly_quarter;
       for (int i = 0; i < 4; i++) begin
-        if (bfly_group[0]) begin
-          operand_point[i] <= bfly_step[0] ? buffer[4*i + 32'(bfly_quarter)][63:32]
-                                           : buffer[4*i + 32'(bfly_quarter)][31:0];
-        end else begin
-          operand_point[i] <= bfly_step[0] ? buffer[4*bfly_quarter + i][63:32]
-                                           : buffer[4*bfly_quarter + i][31:0];
-        end
+        operand_point[i] <= bfly_group[0] ? buffer[4*i + 32'(bfly_quarter)]
+                                          : buffer[4*bfly_quarter + i];
       end
     end
   end
 
   // butterfly issue
-  logic first_x;
-  logic first_y;
-  logic first_valid;
-  logic first_zero;
-
-  assign first_x = token_valid[5];
-  assign first_y = token_valid[6];
-  assign first_valid = first_x | first_y;
-  assign first_zero = first_x ? !token_pass[5] : !token_pass[6];
-
   always_comb begin
-    butterfly_valid = first_valid | operand_valid;
-    if (first_valid) begin
-      point_a = first_zero ? 32'd0 : (first_y ? gather[0][63:32] : gather[0][31:0]);
-      point_b = first_zero ? 32'd0 : (first_y ? gather[1][63:32] : gather[1][31:0]);
-      point_c = first_y ? gather[2][63:32] : gather[2][31:0];
-      point_d = first_y ? gather[3][63:32] : gather[3][31:0];
-      butterfly_tag[4] = 1'b0;
-      butterfly_tag[3] = first_y;
-      butterfly_tag[2] = first_y ? token_group[6][0] : token_group[5][0];
-      butterfly_tag[1:0] = first_y ? token_butterfly[6] : token_butterfly[5];
+    butterfly_valid = input_accept | operand_valid;
+    if (input_accept) begin
+      point_a = input_second ? gather[0] : 64'd0;
+      point_b = input_second ? gather[1] : 64'd0;
+      point_c = gather[2];
+      point_d = gather[3];
+      butterfly_tag = {1'b0, input_parity, input_butterfly};
     end else begin
       point_a = operand_point[0];
       point_b = operand_point[1];
       point_c = operand_point[2];
       point_d = operand_point[3];
-      butterfly_tag[4] = 1'b1;
-      butterfly_tag[3] = operand_polarization;
-      butterfly_tag[2] = operand_parity;
-      butterfly_tag[1:0] = operand_butterfly;
+      butterfly_tag = {1'b1, operand_parity, operand_butterfly};
     end
   end
 
   // results into the buffer or the output words
-  logic        result_first;
   logic        result_second;
-  logic        result_polarization;
   logic        result_parity;
   logic [1:0]  result_butterfly;
 
-  assign result_first = result_valid && !result_gradient && !result_tag[4];
-  assign result_second = result_valid && !result_gradient && result_tag[4];
-  assign result_polarization = result_tag[3];
+  assign result_second = result_tag[3];
   assign result_parity = result_tag[2];
   assign result_butterfly = result_tag[1:0];
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 4; row++) begin
       for (int column = 0; column < 4; column++) begin
-        if (result_first) begin
-          if (result_parity ? (result_butterfly == 2'(row)) : (result_butterfly == 2'(column))) begin
-            if (result_polarization) begin
-              buffer[4*row + column][63:32] <= result_parity ? result_points[32*column +: 32]
-                                                             : result_points[32*row +: 32];
-            end else begin
-              buffer[4*row + column][31:0] <= result_parity ? result_points[32*column +: 32]
-                                                            : result_points[32*row +: 32];
-            end
+        if (!result_second && (result_parity ? (result_butterfly == 2'(row))
+                                              : (result_butterfly == 2'(column)))) begin
+          if (result_mask[result_parity ? column : row]) begin
+            buffer[4*row + column][31:0] <= result_parity ? result_x[32*column +: 32]
+                                                          : result_x[32*row +: 32];
+          end
+          if (result_mask[4 + (result_parity ? column : row)]) begin
+            buffer[4*row + column][63:32] <= result_parity ? result_y[32*column +: 32]
+                                                           : result_y[32*row +: 32];
           end
         end
       end
@@ -355,12 +348,11 @@ module svr_train_transform #(
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      if (result_second) begin
-        if (result_polarization) begin
-          output_word[m][63:32] <= result_points[32*m +: 32];
-        end else begin
-          output_word[m][31:0] <= result_points[32*m +: 32];
-        end
+      if (result_second && result_mask[m]) begin
+        output_word[m][31:0] <= result_x[32*m +: 32];
+      end
+      if (result_second && result_mask[4 + m]) begin
+        output_word[m][63:32] <= result_y[32*m +: 32];
       end
     end
   end
