@@ -43,6 +43,7 @@ module svr_regs_tb;
   logic [3:0] part_wake = 4'd0;
   logic [3:0] ctl_idle = 4'hF;
   logic       front_request = 1'b0;
+  logic       scan_en = 1'b0;
   logic       clear_request;
   logic       bist_window;
 
@@ -83,7 +84,7 @@ module svr_regs_tb;
     .clk_reg        (clk_reg),
     .rst_core_n     (rst_core_n),
     .rst_reg_n      (rst_reg_n),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .clear_request  (clear_request),
     .bist_window    (bist_window),
     .part_wake      (part_wake),
@@ -562,6 +563,15 @@ module svr_regs_tb;
     ctl_idle[2] <= 1'b1;
     repeat (30) @(posedge clk_core);
     check(part2_edges - edges_before >= 18 && part2_edges - edges_before <= 22, $sformatf("busy partition gives %0d edges", part2_edges - edges_before));
+
+    // scan shift opens every gate
+    repeat (30) @(posedge clk_core);
+    edges_before = part2_edges;
+    scan_en <= 1'b1;
+    repeat (20) @(posedge clk_core);
+    scan_en <= 1'b0;
+    repeat (10) @(posedge clk_core);
+    check(part2_edges - edges_before >= 19 && part2_edges - edges_before <= 21, $sformatf("scan shift gives %0d edges", part2_edges - edges_before));
 
     check(lanes_checked, "CONTROL acknowledge checked");
 
