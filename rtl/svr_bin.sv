@@ -28,7 +28,7 @@ module svr_bin (
     end
   endfunction
 
-  // input registers
+  // input registers; the tap word comes registered, one cycle after its point
   logic               stage0_valid;
   logic               stage0_train;
   logic signed [15:0] x_re;
@@ -38,6 +38,10 @@ module svr_bin (
   logic signed [15:0] d_re;
   logic signed [15:0] d_im;
   logic [95:0]        stage0_taps;
+
+  assign d_re = in_tap[111:96];
+  assign d_im = in_tap[127:112];
+  assign stage0_taps = in_tap[95:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -53,9 +57,6 @@ module svr_bin (
     x_im <= in_point[31:16];
     y_re <= in_point[47:32];
     y_im <= in_point[63:48];
-    d_re <= in_tap[111:96];
-    d_im <= in_tap[127:112];
-    stage0_taps <= in_tap[95:0];
   end
 
   // dispersion products

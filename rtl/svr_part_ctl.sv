@@ -308,6 +308,7 @@ module svr_part_ctl (
   logic [7:0] bin_read_count;
   logic [7:0] bin_write_count;
   logic       bin_issuing;
+  logic       bin_tap_first;
   logic       bin_tap_second;
   logic [6:0] bin_tap_word;
   logic       bin_tap_busy;
@@ -319,7 +320,7 @@ module svr_part_ctl (
   logic [127:0] write_back_data;
 
   assign bin_issuing = bin_running & ~bin_read_count[7];
-  assign bin_tap_busy = bin_issuing | bin_tap_second;
+  assign bin_tap_busy = bin_issuing | bin_tap_first | bin_tap_second;
 
   svr_fft_bank_map u_map_bin_read (
     .point({bin_read_count[6:0], 1'b0}),
@@ -591,6 +592,7 @@ module svr_part_ctl (
       bin_train <= 1'b0;
       bin_read_count <= 8'd0;
       bin_write_count <= 8'd0;
+      bin_tap_first <= 1'b0;
       bin_tap_second <= 1'b0;
       bin_tap_word <= 7'd0;
       bin_read_access <= 1'b0;
@@ -616,7 +618,8 @@ module svr_part_ctl (
       if (bin_write_go) begin
         bin_write_count <= bin_write_count + 8'd1;
       end
-      bin_tap_second <= bin_read_go;
+      bin_tap_first <= bin_read_go;
+      bin_tap_second <= bin_tap_first;
       bin_read_access <= bin_read_go;
       bin_access_bank <= bin_read_bank;
       bin_read_data <= bin_read_access;
@@ -627,6 +630,8 @@ module svr_part_ctl (
   end
 
   // bin data capture and feed
+  // The tap reads trail the data read by a cycle, so the captured tap word meets the point
+  // in the bin unit's input register and serves as the dispersion multiplier's input.
   logic [127:0] bin_word;
 
   always_ff @(posedge bin_clk) begin
@@ -774,7 +779,7 @@ module svr_part_ctl (
       last_write_valid <= 1'b0;
     end else begin
       tap_read_data <= tap_ram_ce & ~tap_ram_we;
-      tap_ram_ce <= bin_read_go | bin_tap_second | rmw_read_go | rmw_write;
+      tap_ram_ce <= bin_tap_first | bin_tap_second | rmw_read_go | rmw_write;
       tap_ram_we <= rmw_write;
       if (rmw_write) begin
         last_write_valid <= 1'b1;
@@ -783,8 +788,8 @@ module svr_part_ctl (
   end
 
   always_ff @(posedge bin_clk) begin
-    if (bin_read_go) begin
-      tap_ram_addr <= digrev4({bin_read_count[6:0], 1'b0});
+    if (bin_tap_first) begin
+      tap_ram_addr <= digrev4({bin_tap_word, 1'b0});
     end else if (bin_tap_second) begin
       tap_ram_addr <= digrev4({bin_tap_word, 1'b1});
     end else if (rmw_read_go) begin
@@ -927,6 +932,7 @@ module svr_part_ctl (
                          | bist_active_q
                          | bin_go
                          | bin_running
+                         | bin_tap_first
                          | bin_tap_second
                          | bin_read_access
                          | bin_read_data
