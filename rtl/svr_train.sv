@@ -369,7 +369,6 @@ module svr_train #(
     JOB_NONE,
     JOB_UPDATE,
     JOB_LOAD,
-    JOB_READ,
     JOB_COPY
   } job_t;
 
@@ -418,7 +417,7 @@ module svr_train #(
       end
       if (master_read_valid) begin
         read_pending <= 1'b1;
-      end else if (job == JOB_READ && job_finished) begin
+      end else if (read_issue) begin
         read_pending <= 1'b0;
       end
     end
@@ -436,8 +435,8 @@ module svr_train #(
     end
   end
 
-  // Updates go first, then loads, reads and copies. An update claims the bus some
-  // cycles before its transform ends, so that the grants come in while it finishes.
+  // Updates go first, then loads and copies. An update claims the bus some cycles
+  // before its transform ends, so that the grants come in while it finishes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job <= JOB_NONE;
@@ -460,10 +459,6 @@ module svr_train #(
               targets <= 4'b1111;
               tap_wake <= 4'b1111;
               bus <= BUS_WAKE;
-            end else if (read_pending) begin
-              job <= JOB_READ;
-              targets <= '0;
-              bus <= BUS_STREAM;
             end else if (|copy_lanes) begin
               job <= JOB_COPY;
               targets <= copy_lanes;
@@ -719,16 +714,23 @@ module svr_train #(
   end
 
   // register read of the master taps
+  // A read goes between streams, whatever job holds the bus, and never in the cycle
+  // in which a load or copy stream starts.
   logic         read_issue;
-  logic [2:0]   read_stage_valid;
+  logic [1:0]   read_stage_valid;
+  logic         master_streaming;
+  logic         stream_starting;
 
-  assign read_issue = (job == JOB_READ) && (bus == BUS_STREAM) && !(|read_stage_valid);
+  assign master_streaming = gradient_active || (|stage_valid) || load_active || (|load_stage_valid)
+                          || copy_active || (|copy_stage_valid);
+  assign stream_starting = (bus == BUS_REQUEST) && all_granted && (job != JOB_UPDATE);
+  assign read_issue = read_pending && !(|read_stage_valid) && !master_streaming && !stream_starting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_stage_valid <= '0;
     end else begin
-      read_stage_valid <= {read_stage_valid[1:0], read_issue};
+      read_stage_valid <= {read_stage_valid[0], read_issue};
     end
   end
 
@@ -744,7 +746,6 @@ module svr_train #(
       JOB_UPDATE: stream_finished = gradient_started && !gradient_active && !(|stage_valid);
       JOB_LOAD: stream_finished = !load_active && !(|load_stage_valid) && (bus == BUS_STREAM);
       JOB_COPY: stream_finished = !copy_active && !(|copy_stage_valid) && (bus == BUS_STREAM);
-      JOB_READ: stream_finished = read_stage_valid[2];
       default: stream_finished = 1'b0;
     endcase
   end
@@ -892,7 +893,7 @@ module svr_train #(
       latency_count <= '0;
     end else begin
       load_done <= (job == JOB_LOAD) && job_finished;
-      master_read_done <= (job == JOB_READ) && job_finished;
+      master_read_done <= read_stage_valid[1];
 
       if ((job == JOB_COPY) && job_finished) begin
         lane_ready <= (lane_ready | targets) & lane_enable;
@@ -925,6 +926,7 @@ module svr_train #(
   assign copy_busy = |copy_lanes;
 
   assign train_idle = (job == JOB_NONE) && !update_busy && !load_pending && !read_pending
+                    && !(|read_stage_valid)
                     && !(|copy_lanes) && !transform_busy && !latency_running;
 
   // The unit gate must stay open for any event that arrives in this cycle, since a

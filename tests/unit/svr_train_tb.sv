@@ -337,16 +337,21 @@ module svr_train_tb;
     slicer_qam16 = settings[2][0];
     training_block();
 
+    // A read while the update holds the bus but before its gradient goes at once.
+    repeat (800) @(negedge clk);
+    master_read(8'd9, word);
+    if (update_count != 16'd0 || word !== master_before[9]) begin
+      $display("ERROR master read ahead of the gradient %032h, expected %032h", word, master_before[9]);
+      errors++;
+    end
+
     // a master read and a tap load while the broadcast runs
     while (!(tap_valid[0] && update_busy)) @(negedge clk);
     repeat (20) @(negedge clk);
     fork
       begin
+        // the updated value shows that the read waited for the last beat
         master_read(8'd7, word);
-        if (update_count != 16'd1) begin
-          $display("ERROR master read finished before the update");
-          errors++;
-        end
         if (word !== master_after[7]) begin
           $display("ERROR master read during the update %032h, expected %032h", word, master_after[7]);
           errors++;
