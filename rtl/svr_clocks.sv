@@ -82,12 +82,14 @@ module svr_clocks (
   assign hard_next_n = core_sync_n & (hard_count == 5'd0);
   assign core_next_n = hard_next_n & (clear_count == 5'd0) & ~clear_request;
 
+  // The top's reset flops and one beside each partition pin are kept apart,
+  // since synthesis would otherwise merge all five.
+  (* keep *)
   always_ff @(posedge clk_core) begin
     core_rst_n_hard <= hard_next_n;
     core_rst_n <= core_next_n;
   end
 
-  // One reset flop beside each partition pin, kept apart in synthesis
   for (genvar p = 0; p < 4; p++) begin : gen_part_reset
     (* keep *)
     always_ff @(posedge clk_core) begin

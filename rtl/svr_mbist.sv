@@ -188,6 +188,7 @@ module svr_mbist (
   end
 
   // top macro controls
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_active <= 1'b0;
@@ -203,7 +204,7 @@ module svr_mbist (
   end
 
   // Every partition gets its own copy next to its pins, and keep stops
-  // synthesis from merging the four copies back into one.
+  // synthesis from merging the five copies back into one.
   for (genvar p = 0; p < 4; p++) begin : gen_part
     (* keep *)
     always_ff @(posedge clk) begin
