@@ -396,6 +396,8 @@ module svr_train #(
   logic [127:0] load_data_q;
   logic         read_pending;
   logic [7:0]   read_bin_q;
+  logic         read_issue;
+  logic [1:0]   read_stage_valid;
   logic [3:0]   copy_lanes;
   logic         update_ready;
 
@@ -453,7 +455,11 @@ module svr_train #(
               job <= JOB_UPDATE;
               targets <= lane_enable & lane_ready;
               tap_wake <= lane_enable & lane_ready;
-              bus <= (|(lane_enable & lane_ready)) ? BUS_WAKE : BUS_STREAM;
+              if (|(lane_enable & lane_ready)) begin
+                bus <= BUS_WAKE;
+              end else begin
+                bus <= BUS_STREAM;
+              end
             end else if (load_pending) begin
               job <= JOB_LOAD;
               targets <= 4'b1111;
@@ -716,8 +722,6 @@ module svr_train #(
   // register read of the master taps
   // A read goes between streams, whatever job holds the bus, and never in the cycle
   // in which a load or copy stream starts.
-  logic         read_issue;
-  logic [1:0]   read_stage_valid;
   logic         master_streaming;
   logic         stream_starting;
 

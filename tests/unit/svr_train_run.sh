@@ -3,7 +3,7 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-work=${1:-/var/cache/houstonia-svr/scratch/train/unit}
+work=${1:-$root/build/unit/svr_train}
 mkdir -p "$work"
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 2 --top-module svr_train_tb -Mdir "$work/obj" \

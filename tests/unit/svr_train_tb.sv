@@ -296,6 +296,9 @@ module svr_train_tb;
   endtask
 
   // own vectors: loads, copy with a parked lane, update, a load and a read that meet it
+  logic [127:0] fill [256];
+  logic [127:0] zero [256];
+
   task automatic own_run();
     $readmemh({directory, "/taps.hex"}, taps);
     $readmemh({directory, "/dispersion.hex"}, dispersion);
@@ -311,6 +314,14 @@ module svr_train_tb;
 
     // fill every bin, then taps and dispersion bin by bin
     tap_load(8'd0, 5'b11111, 1'b1, {32'h1234_5678, 96'h0});
+    for (int k = 0; k < 256; k++) begin
+      fill[k] = {32'h1234_5678, 96'h0};
+      zero[k] = '0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      check_taps(p, "after the fill", fill);
+    end
+    check_master("after the fill", zero);
     for (int k = 0; k < 256; k++) begin
       tap_load(8'(k), 5'b01111, 1'b0, taps[k]);
     end
