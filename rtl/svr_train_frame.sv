@@ -1,6 +1,8 @@
 // Step counter of one error-transform pass: 16 groups of four quarters, six steps a
 // quarter in the first pass and eight in the second
-module svr_train_frame (
+module svr_train_frame #(
+  parameter bit SHORT_TAIL = 1'b0
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       start_first,
@@ -12,9 +14,13 @@ module svr_train_frame (
   output logic [2:0] step
 );
 
+  // Once the last group's reads are done, its second stage no longer has to leave
+  // room for reads on the E0 port, so its quarters shrink to the four write steps.
+  logic short_quarter;
   logic last_step;
 
-  assign last_step = pass ? (step == 3'd7) : (step == 3'd5);
+  assign short_quarter = SHORT_TAIL && ((group == 4'd15) || (group == 4'd14 && quarter == 2'd3));
+  assign last_step = short_quarter ? (step == 3'd3) : (pass ? (step == 3'd7) : (step == 3'd5));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

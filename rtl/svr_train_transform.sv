@@ -42,10 +42,10 @@ module svr_train_transform #(
   localparam int FIRST_READ_START = 0;
   localparam int FIRST_BUTTERFLY_START = 33;
   localparam int FIRST_WRITE_START = 38;
-  localparam int SECOND_READ_START = 420;
-  localparam int SECOND_BUTTERFLY_START = 460;
-  localparam int SECOND_WRITE_START = 464;
-  localparam int DONE_CYCLE = 972;
+  localparam int SECOND_READ_START = 412;
+  localparam int SECOND_BUTTERFLY_START = 452;
+  localparam int SECOND_WRITE_START = 456;
+  localparam int DONE_CYCLE = 948;
 
   // cycle count
   logic [9:0] cycle;
@@ -115,7 +115,9 @@ module svr_train_transform #(
     .step       (read_step)
   );
 
-  svr_train_frame u_bfly_frame (
+  svr_train_frame #(
+    .SHORT_TAIL(1'b1)
+  ) u_bfly_frame (
     .clk        (clk),
     .rst_n      (rst_n),
     .start_first(bfly_start_first),
@@ -127,7 +129,9 @@ module svr_train_transform #(
     .step       (bfly_step)
   );
 
-  svr_train_frame u_write_frame (
+  svr_train_frame #(
+    .SHORT_TAIL(1'b1)
+  ) u_write_frame (
     .clk        (clk),
     .rst_n      (rst_n),
     .start_first(write_start_first),
