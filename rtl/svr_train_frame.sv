@@ -14,7 +14,7 @@ module svr_train_frame #(
   output logic [2:0] step
 );
 
-  // Once the last group's reads are done, its second stage no longer has to leave
+  // Once the last group's reads are done, its output stage no longer has to leave
   // room for reads on the E0 port, so its quarters shrink to the four write steps.
   logic short_quarter;
   logic last_step;

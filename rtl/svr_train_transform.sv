@@ -1,9 +1,9 @@
-// Error transform: the 256-point forward transform of the errors held in E0 (positions
-// 128 to 255, the lower half being zero), computed in place as two radix-16 passes of two
-// radix-4 stages each on groups of 16 points held in a flop buffer. The first pass reads
-// only the error half. Reads, butterflies and writes of consecutive groups overlap on a
-// fixed schedule, so the single E0 port is busy almost every cycle: a group takes 24
-// cycles in the first pass (8 reads, 16 writes) and 32 in the second.
+// Error transform: the 256-point forward transform of the errors in E0 (positions 128
+// to 255, the lower half being zero), computed in place as two radix-16 passes over
+// groups of 16 points held in a flop buffer. In each pass an input stage of radix-4
+// butterflies is fed by E0 reads and an output stage writes E0, the first pass reading
+// only the error half. The reads, butterflies and writes of consecutive groups overlap
+// on a fixed schedule that keeps the single E0 port busy almost every cycle.
 module svr_train_transform #(
   parameter int FINISH_LEAD = 280
 ) (
@@ -40,10 +40,10 @@ module svr_train_transform #(
   // the offsets follow from the read, butterfly and write latencies so that the reads
   // of one group and the writes of an earlier one never meet on the E0 port.
   localparam int FIRST_READ_START = 0;
-  localparam int FIRST_BUTTERFLY_START = 33;
+  localparam int FIRST_OUTPUT_START = 33;
   localparam int FIRST_WRITE_START = 38;
   localparam int SECOND_READ_START = 412;
-  localparam int SECOND_BUTTERFLY_START = 452;
+  localparam int SECOND_OUTPUT_START = 452;
   localparam int SECOND_WRITE_START = 456;
   localparam int DONE_CYCLE = 948;
 
@@ -78,11 +78,11 @@ module svr_train_transform #(
   logic [3:0] read_group;
   logic [1:0] read_quarter;
   logic [2:0] read_step;
-  logic       bfly_active;
-  logic       bfly_pass;
-  logic [3:0] bfly_group;
-  logic [1:0] bfly_quarter;
-  logic [2:0] bfly_step;
+  logic       output_active;
+  logic       output_pass;
+  logic [3:0] output_group;
+  logic [1:0] output_quarter;
+  logic [2:0] output_step;
   logic       write_active;
   logic       write_pass;
   logic [3:0] write_group;
@@ -91,15 +91,15 @@ module svr_train_transform #(
 
   logic read_start_first;
   logic read_start_second;
-  logic bfly_start_first;
-  logic bfly_start_second;
+  logic output_start_first;
+  logic output_start_second;
   logic write_start_first;
   logic write_start_second;
 
   assign read_start_first = busy && (cycle == 10'(FIRST_READ_START));
   assign read_start_second = busy && (cycle == 10'(SECOND_READ_START));
-  assign bfly_start_first = busy && (cycle == 10'(FIRST_BUTTERFLY_START));
-  assign bfly_start_second = busy && (cycle == 10'(SECOND_BUTTERFLY_START));
+  assign output_start_first = busy && (cycle == 10'(FIRST_OUTPUT_START));
+  assign output_start_second = busy && (cycle == 10'(SECOND_OUTPUT_START));
   assign write_start_first = busy && (cycle == 10'(FIRST_WRITE_START));
   assign write_start_second = busy && (cycle == 10'(SECOND_WRITE_START));
 
@@ -117,16 +117,16 @@ module svr_train_transform #(
 
   svr_train_frame #(
     .SHORT_TAIL(1'b1)
-  ) u_bfly_frame (
+  ) u_output_frame (
     .clk        (clk),
     .rst_n      (rst_n),
-    .start_first(bfly_start_first),
-    .start_second(bfly_start_second),
-    .active     (bfly_active),
-    .pass       (bfly_pass),
-    .group      (bfly_group),
-    .quarter    (bfly_quarter),
-    .step       (bfly_step)
+    .start_first(output_start_first),
+    .start_second(output_start_second),
+    .active     (output_active),
+    .pass       (output_pass),
+    .group      (output_group),
+    .quarter    (output_quarter),
+    .step       (output_step)
   );
 
   svr_train_frame #(
@@ -144,7 +144,7 @@ module svr_train_transform #(
   );
 
   // read issue
-  // The first pass reads inputs c and d of each first-stage butterfly only, since a and
+  // The first pass reads inputs c and d of each input-stage butterfly only, since a and
   // b lie in the zero half.
   logic       read_issue;
   logic [1:0] read_input;
@@ -163,7 +163,7 @@ module svr_train_transform #(
   assign write_position = write_pass ? {write_group, write_quarter, write_step[1:0]}
                                      : {write_quarter, write_step[1:0], write_group};
 
-  // output words of the second-stage butterfly
+  // output-stage results
   logic [63:0] output_word [4];
 
   assign e0_ce_next = read_issue | write_issue;
@@ -197,7 +197,7 @@ module svr_train_transform #(
     end
   end
 
-  // first-stage butterfly tokens
+  // input-stage tokens
   // A token enters with the first read of a butterfly and reaches the multipliers seven
   // cycles later in the first pass and six in the second, when its last input is in the
   // gather registers and the multipliers are free.
@@ -233,21 +233,21 @@ module svr_train_transform #(
   logic       input_accept;
   logic       input_parity;
   logic [1:0] input_butterfly;
-  logic       input_second;
+  logic       input_pass;
   logic       input_index_load;
-  logic       input_index_second;
+  logic       input_index_pass;
   logic [3:0] input_index_group;
   logic [1:0] input_index_butterfly;
 
   assign input_accept = (token_valid[6] && !token_pass[6]) || (token_valid[5] && token_pass[5]);
-  assign input_second = token_pass[5] && token_valid[5];
-  assign input_parity = input_second ? token_group[5][0] : token_group[6][0];
-  assign input_butterfly = input_second ? token_butterfly[5] : token_butterfly[6];
+  assign input_pass = token_pass[5] && token_valid[5];
+  assign input_parity = input_pass ? token_group[5][0] : token_group[6][0];
+  assign input_butterfly = input_pass ? token_butterfly[5] : token_butterfly[6];
 
   assign input_index_load = (token_valid[5] && !token_pass[5]) || (token_valid[4] && token_pass[4]);
-  assign input_index_second = token_pass[4] && token_valid[4];
-  assign input_index_group = input_index_second ? token_group[4] : token_group[5];
-  assign input_index_butterfly = input_index_second ? token_butterfly[4] : token_butterfly[5];
+  assign input_index_pass = token_pass[4] && token_valid[4];
+  assign input_index_group = input_index_pass ? token_group[4] : token_group[5];
+  assign input_index_butterfly = input_index_pass ? token_butterfly[4] : token_butterfly[5];
 
   // twiddle indices
   // First pass: stage 0 uses n = group + 16 butterfly and stage 1 uses n = 4 group.
@@ -257,10 +257,10 @@ module svr_train_transform #(
   logic [7:0] index_base;
   logic       index_load;
 
-  assign input_base = input_index_second ? {2'd0, input_index_butterfly, 4'd0}
-                                       : {2'd0, input_index_butterfly, input_index_group};
-  assign output_base = bfly_pass ? 8'd0 : {2'd0, bfly_group, 2'd0};
-  assign index_load = input_index_load | (bfly_active && (bfly_step == 3'd0));
+  assign input_base = input_index_pass ? {2'd0, input_index_butterfly, 4'd0}
+                                      : {2'd0, input_index_butterfly, input_index_group};
+  assign output_base = output_pass ? 8'd0 : {2'd0, output_group, 2'd0};
+  assign index_load = input_index_load | (output_active && (output_step == 3'd0));
   assign index_base = input_index_load ? input_base : output_base;
 
   always_ff @(posedge clk) begin
@@ -274,17 +274,17 @@ module svr_train_transform #(
   // buffer of 16 points, both polarizations
   logic [63:0] buffer [16];
 
-  // second-stage operands
-  // In even groups a first-stage butterfly fills a column and a second-stage butterfly
-  // reads a row; odd groups swap the two, so each group's first stage can refill the
-  // slots that the previous group's second stage has just read.
+  // output-stage operands
+  // In even groups an input-stage butterfly fills a column and an output-stage butterfly
+  // reads a row. Odd groups swap the two, so each group's input stage can refill the
+  // slots that the previous group's output stage has just read.
   logic        operand_valid;
   logic        operand_parity;
   logic [1:0]  operand_butterfly;
   logic [63:0] operand_point [4];
   logic        operand_load;
 
-  assign operand_load = bfly_active && (bfly_step == 3'd0);
+  assign operand_load = output_active && (output_step == 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -296,11 +296,11 @@ module svr_train_transform #(
 
   always_ff @(posedge clk) begin
     if (operand_load) begin
-      operand_parity <= bfly_group[0];
-      operand_butterfly <= bfly_quarter;
+      operand_parity <= output_group[0];
+      operand_butterfly <= output_quarter;
       for (int i = 0; i < 4; i++) begin
-        operand_point[i] <= bfly_group[0] ? buffer[4*i + 32'(bfly_quarter)]
-                                          : buffer[4*bfly_quarter + i];
+        operand_point[i] <= output_group[0] ? buffer[4*i + 32'(output_quarter)]
+                                            : buffer[4*output_quarter + i];
       end
     end
   end
@@ -309,8 +309,8 @@ module svr_train_transform #(
   always_comb begin
     butterfly_valid = input_accept | operand_valid;
     if (input_accept) begin
-      point_a = input_second ? gather[0] : 64'd0;
-      point_b = input_second ? gather[1] : 64'd0;
+      point_a = input_pass ? gather[0] : 64'd0;
+      point_b = input_pass ? gather[1] : 64'd0;
       point_c = gather[2];
       point_d = gather[3];
       butterfly_tag = {1'b0, input_parity, input_butterfly};
@@ -324,18 +324,18 @@ module svr_train_transform #(
   end
 
   // results into the buffer or the output words
-  logic        result_second;
+  logic        result_output;
   logic        result_parity;
   logic [1:0]  result_butterfly;
 
-  assign result_second = result_tag[3];
+  assign result_output = result_tag[3];
   assign result_parity = result_tag[2];
   assign result_butterfly = result_tag[1:0];
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 4; row++) begin
       for (int column = 0; column < 4; column++) begin
-        if (!result_second && (result_parity ? (result_butterfly == 2'(row))
+        if (!result_output && (result_parity ? (result_butterfly == 2'(row))
                                               : (result_butterfly == 2'(column)))) begin
           if (result_mask[result_parity ? column : row]) begin
             buffer[4*row + column][31:0] <= result_parity ? result_x[32*column +: 32]
@@ -352,10 +352,10 @@ module svr_train_transform #(
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      if (result_second && result_mask[m]) begin
+      if (result_output && result_mask[m]) begin
         output_word[m][31:0] <= result_x[32*m +: 32];
       end
-      if (result_second && result_mask[4 + m]) begin
+      if (result_output && result_mask[4 + m]) begin
         output_word[m][63:32] <= result_y[32*m +: 32];
       end
     end
