@@ -1,0 +1,129 @@
+# houstonia-svr build: synthesis with OpenROAD-flow-scripts, then our own stages
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+PROJECT := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= $(PROJECT)/build
+NUM_CORES ?= 4
+REPAIR_TIMING ?= 1
+export PROJECT FLOW_HOME
+
+# DFFHQx4 has no scan twin, so it never enters the netlist
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# RTL lists from the design descriptions, else every file in rtl/
+PART_RTL ?= $(shell python3 flow/scripts/rtl_files.py designs/svr_partition.json design.json)
+TOP_RTL ?= $(shell python3 flow/scripts/rtl_files.py design.json)
+
+ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)" REPAIR_TIMING=$(REPAIR_TIMING)
+ORFS_RESULTS = orfs/results/asap7
+
+# Partition
+PART := $(BUILD)/svr_partition
+TOP := $(BUILD)/houstonia_svr
+PART_CHAINS := clk_core {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
+PART_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/svr_partition/config.mk \
+  WORK_HOME=$(PART)/orfs RTL_FILES="$(PART_RTL)" LEVEL_DIR=$(PART) SCAN_CHAINS="$(PART_CHAINS)"
+PART_STAGE = flow/scripts/common.tcl flow/svr_partition/svr_partition.sdc
+
+$(PART)/synth.odb: $(PART_RTL) flow/svr_partition/config.mk flow/svr_partition/svr_partition.sdc flow/scripts/synth.tcl
+	$(PART_ORFS) synth
+	cp $(PART)/$(ORFS_RESULTS)/svr_partition/base/1_2_yosys.v $(PART)/synth.v
+	cp $(PART)/$(ORFS_RESULTS)/svr_partition/base/1_synth.odb $@
+
+# The partition's outline also follows from the top level's synthesized area
+$(PART)/floorplan.odb: $(PART)/synth.odb $(TOP)/synth.v flow/svr_partition/floorplan.tcl $(PART_STAGE)
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/svr_partition/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan \
+	  TOP_AREA=$$(cat $(TOP)/synth_area.txt)
+
+$(PART)/pdn.odb: $(PART)/floorplan.odb flow/svr_partition/pdn.tcl $(PART_STAGE)
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/svr_partition/pdn.tcl RUN_LOG_NAME_STEM=3_pdn
+
+$(PART)/scan.odb: $(PART)/pdn.odb flow/scripts/scan.tcl $(PART_STAGE)
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/scan.tcl RUN_LOG_NAME_STEM=4_scan
+
+$(PART)/global_place.odb: $(PART)/scan.odb flow/scripts/global_place.tcl $(PART_STAGE)
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/global_place.tcl RUN_LOG_NAME_STEM=5_global_place
+
+$(PART)/placed.odb: $(PART)/global_place.odb flow/scripts/detail_place.tcl $(PART_STAGE)
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_place.tcl RUN_LOG_NAME_STEM=6_detail_place
+
+$(PART)/svr_partition.lef: $(PART)/placed.odb flow/svr_partition/abstract.tcl $(PART_STAGE)
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/svr_partition/abstract.tcl RUN_LOG_NAME_STEM=7_abstract
+
+# Top level
+TOP_CHAINS := clk_core {scan_in[16] scan_out[16] scan_in[17] scan_out[17] scan_in[18] scan_out[18] scan_in[19] scan_out[19]} clk_reg {scan_in[20] scan_out[20]}
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/houstonia_svr/config.mk \
+  WORK_HOME=$(TOP)/orfs RTL_FILES="$(TOP_RTL)" LEVEL_DIR=$(TOP) SCAN_CHAINS="$(TOP_CHAINS)" \
+  PARTITION_DIR=$(PART) EXTRA_LIBS=$(PART)/svr_partition.lib
+TOP_RESULTS = $(TOP)/$(ORFS_RESULTS)/houstonia_svr/base
+TOP_STAGE = flow/scripts/common.tcl flow/houstonia_svr/houstonia_svr.sdc
+
+# The netlist alone needs no partition views; the database links the partition's abstract
+$(TOP)/synth.v: $(TOP_RTL) flow/houstonia_svr/config.mk flow/houstonia_svr/houstonia_svr.sdc flow/scripts/synth.tcl
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	sed -n "s/.*Chip area for top module.*: //p" $(TOP)/orfs/reports/asap7/houstonia_svr/base/synth_stat.txt > $(TOP)/synth_area.txt
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+$(TOP)/synth.odb: $(TOP)/synth.v $(PART)/svr_partition.lef
+	$(TOP_ORFS) synth
+	cp $(TOP_RESULTS)/1_synth.odb $@
+
+$(TOP)/floorplan.odb: $(TOP)/synth.odb flow/houstonia_svr/floorplan.tcl $(TOP_STAGE)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan
+
+$(TOP)/pdn.odb: $(TOP)/floorplan.odb flow/houstonia_svr/pdn.tcl $(TOP_STAGE)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/pdn.tcl RUN_LOG_NAME_STEM=3_pdn
+
+$(TOP)/scan.odb: $(TOP)/pdn.odb flow/scripts/scan.tcl $(TOP_STAGE)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/scan.tcl RUN_LOG_NAME_STEM=4_scan
+
+$(TOP)/global_place.odb: $(TOP)/scan.odb flow/scripts/global_place.tcl $(TOP_STAGE)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/global_place.tcl RUN_LOG_NAME_STEM=5_global_place
+
+$(TOP)/placed.odb: $(TOP)/global_place.odb flow/scripts/detail_place.tcl $(TOP_STAGE)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_place.tcl RUN_LOG_NAME_STEM=6_detail_place
+
+.PHONY: synth-part floorplan-part global-place-part place-part abstract-part
+.PHONY: synth-top floorplan-top place-top place
+synth-part: $(PART)/synth.odb
+floorplan-part: $(PART)/pdn.odb
+global-place-part: $(PART)/global_place.odb
+place-part: $(PART)/placed.odb
+abstract-part: $(PART)/svr_partition.lef
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/pdn.odb
+place-top: $(TOP)/placed.odb
+place: place-part place-top
+
+# Floorplan and scan targets
+CHECK_PART ?= $(PART)/placed.odb
+CHECK_TOP ?= $(TOP)/placed.odb
+.PHONY: check-floorplan-part check-floorplan-top
+check-floorplan-part:
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/tests/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DATABASE=$(CHECK_PART)
+check-floorplan-top:
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/tests/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DATABASE=$(CHECK_TOP)
+
+# Continuous integration: sign-off's quick groups on both levels, the
+# partition through placement with its early checks, the top's netlist
+SIGNOFF_OUT = $(BUILD)/signoff
+.PHONY: ci
+ci:
+	signoff run signoff/houstonia_svr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/houstonia_svr.bench
+	signoff run signoff/svr_partition.toml --only lock,design,bench --out $(SIGNOFF_OUT)/svr_partition.bench
+	$(MAKE) -j2 REPAIR_TIMING=0 $(PART)/placed.odb $(TOP)/synth.v
+	signoff run signoff/svr_partition.toml --early $(PART)/placed.odb --out $(SIGNOFF_OUT)/svr_partition.early
+	signoff run signoff/houstonia_svr.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/houstonia_svr.early
+	$(MAKE) check-floorplan-part
+
+# Pictures of the placed levels
+runs/svr_partition_placed.png: $(PART)/placed.odb flow/scripts/picture.py
+	PICTURE_DATABASE=$< PICTURE_OUTPUT=$@ PICTURE_WIDTH=620 openroad -python -exit flow/scripts/picture.py
+
+runs/houstonia_svr_placed.png: $(TOP)/placed.odb flow/scripts/picture.py
+	PICTURE_DATABASE=$< PICTURE_OUTPUT=$@ PICTURE_WIDTH=760 openroad -python -exit flow/scripts/picture.py
+
+.PHONY: pictures
+pictures: runs/svr_partition_placed.png runs/houstonia_svr_placed.png

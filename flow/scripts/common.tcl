@@ -1,0 +1,118 @@
+# Shared start of every stage after synthesis
+source $::env(SCRIPTS_DIR)/util.tcl
+
+proc open_stage {odb} {
+  foreach lib [concat $::env(LIB_FILES) [env_var_or_empty EXTRA_LIBS]] {
+    read_liberty $lib
+  }
+  read_db $odb
+  strict_read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# A name in the constraints that matches nothing stops the stage
+proc strict_read_sdc {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach command $queries {
+    rename ::$command ::loose_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set found [::loose_COMMAND {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        error "COMMAND $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach command $queries {
+    rename ::$command {}
+    rename ::loose_$command ::$command
+  }
+  if {$failed} {
+    error "constraints $file: $message"
+  }
+}
+
+proc save_stage {name} {
+  write_db $::env(LEVEL_DIR)/$name.odb
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Round a length in um down onto a pitch
+proc snap {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+# Macros of the block, by master name pattern
+proc macros_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match $pattern [$master getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Standard-cell area in um2, without macros, taps and fill
+proc cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc macro_area {} {
+  set area 0.0
+  foreach inst [macros_of *] {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# Spread a list of pins evenly over a stretch of one edge, in list order
+proc place_pin_group {names edge from to layer} {
+  set count [llength $names]
+  if {$count == 0} {
+    return
+  }
+  set step [expr {($to - $from) / $count}]
+  set position [expr {$from + $step / 2.0}]
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach name $names {
+    switch $edge {
+      east { set location [list [microns [$die xMax]] $position] }
+      west { set location [list [microns [$die xMin]] $position] }
+      north { set location [list $position [microns [$die yMax]]] }
+      south { set location [list $position [microns [$die yMin]]] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size {0.048 0.048} -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+}
+
+# Port names of a bus or scalar, most significant bit first
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary -decreasing $names]
+}

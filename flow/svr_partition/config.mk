@@ -1,0 +1,28 @@
+# svr_partition synthesis settings for OpenROAD-flow-scripts
+export PLATFORM = asap7
+export DESIGN_NAME = svr_partition
+export DESIGN_NICKNAME = svr_partition
+
+# Sources and constraints (PROJECT and RTL_FILES come from the top Makefile)
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(PROJECT)/flow/svr_partition/svr_partition.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 888
+
+# Kit macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Synthesis at the slow corner, mixed Vt; LVT comes first, so flops and clock buffers are LVT
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export SYNTH_SCRIPT = $(PROJECT)/flow/scripts/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+export CLOCK_GATE_MIN_REGISTERS = 4
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,31 @@
+# svr_partition power grid: M1/M2 rails, M5 straps, M6 straps as supply pins
+source $::env(PROJECT)/flow/scripts/common.tcl
+open_stage $::env(LEVEL_DIR)/floorplan.odb
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The M6 straps are the partition's supply pins, which the top level's M7 reaches.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAM supply pins
+# Their supply pins are M4 bars across the whole macro; the core grid's M5
+# straps run over the macros and drop vias onto them.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage pdn
