@@ -50,6 +50,7 @@ module houstonia_svr (
   logic       merge_clk;
   logic       train_clk;
   logic       mbist_clk;
+  logic       regs_clk;
   logic [3:0] ctl_idle;
   logic [3:0] ctl_idle_q;
   logic [3:0] part_wake;
@@ -58,6 +59,7 @@ module houstonia_svr (
   logic       merge_request;
   logic       train_request;
   logic       mbist_request;
+  logic       regs_request;
 
   // configuration
   logic [3:0]   lane_enable;
@@ -170,6 +172,7 @@ module houstonia_svr (
     .merge_request  (merge_request),
     .train_request  (train_request),
     .mbist_request  (mbist_request),
+    .regs_request   (regs_request),
     .core_rst_n     (core_rst_n),
     .core_rst_n_hard(core_rst_n_hard),
     .reg_rst_n      (reg_rst_n),
@@ -180,15 +183,18 @@ module houstonia_svr (
     .dealer_clk     (dealer_clk),
     .merge_clk      (merge_clk),
     .train_clk      (train_clk),
-    .mbist_clk      (mbist_clk)
+    .mbist_clk      (mbist_clk),
+    .regs_clk       (regs_clk)
   );
 
   svr_regs u_regs (
     .clk_reg          (clk_reg),
     .rst_reg_n        (reg_rst_n),
-    .clk              (clk_core),
+    .clk              (regs_clk),
+    .clk_free         (clk_core),
     .rst_n            (core_rst_n),
     .rst_n_hard       (core_rst_n_hard),
+    .clock_request    (regs_request),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),

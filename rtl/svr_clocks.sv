@@ -22,6 +22,7 @@ module svr_clocks (
   input  logic       merge_request,
   input  logic       train_request,
   input  logic       mbist_request,
+  input  logic       regs_request,
 
   output logic       core_rst_n,
   output logic       core_rst_n_hard,
@@ -34,7 +35,8 @@ module svr_clocks (
   output logic       dealer_clk,
   output logic       merge_clk,
   output logic       train_clk,
-  output logic       mbist_clk
+  output logic       mbist_clk,
+  output logic       regs_clk
 );
 
   localparam int STRETCH = 16;
@@ -156,11 +158,11 @@ module svr_clocks (
 
   // unit gate enables
   logic       unit_reset;
-  logic [4:0] unit_request;
-  logic [4:0] unit_enable;
-  logic [3:0] unit_hold [5];
+  logic [5:0] unit_request;
+  logic [5:0] unit_enable;
+  logic [3:0] unit_hold [6];
 
-  assign unit_request = {mbist_request, train_request, merge_request, dealer_request, front_request};
+  assign unit_request = {regs_request, mbist_request, train_request, merge_request, dealer_request, front_request};
 
   always_ff @(posedge clk_core) begin
     unit_reset <= ~core_next_n | bist_window;
@@ -169,7 +171,7 @@ module svr_clocks (
   // A unit request opens its gate in the same cycle, and the gate then stays
   // open for the hold time after the request falls.
   always_ff @(posedge clk_core) begin
-    for (int u = 0; u < 5; u++) begin
+    for (int u = 0; u < 6; u++) begin
       if (unit_request[u] | unit_reset) begin
         unit_hold[u] <= 4'(GATE_HOLD);
       end else if (unit_hold[u] != 4'd0) begin
@@ -179,7 +181,7 @@ module svr_clocks (
   end
 
   always_comb begin
-    for (int u = 0; u < 5; u++) begin
+    for (int u = 0; u < 6; u++) begin
       unit_enable[u] = unit_request[u] | unit_reset | (unit_hold[u] != 4'd0);
     end
   end
@@ -217,6 +219,13 @@ module svr_clocks (
     .enable     (unit_enable[4]),
     .test_enable(scan_en),
     .gated_clk  (mbist_clk)
+  );
+
+  svr_clock_gate u_regs_gate (
+    .clk        (clk_core),
+    .enable     (unit_enable[5]),
+    .test_enable(scan_en),
+    .gated_clk  (regs_clk)
   );
 
 endmodule

@@ -3,8 +3,10 @@ module svr_regs (
   input  logic         clk_reg,
   input  logic         rst_reg_n,
   input  logic         clk,
+  input  logic         clk_free,
   input  logic         rst_n,
   input  logic         rst_n_hard,
+  output logic         clock_request,
 
   // register port pins
   input  logic         reg_req,
@@ -79,8 +81,10 @@ module svr_regs (
 
   svr_regs_core u_core (
     .clk              (clk),
+    .clk_free         (clk_free),
     .rst_n            (rst_n),
     .rst_n_hard       (rst_n_hard),
+    .clock_request    (clock_request),
     .front_request    (front_request),
     .hold_write       (hold_write),
     .hold_addr        (hold_addr),

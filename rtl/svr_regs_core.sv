@@ -4,11 +4,15 @@
 // is high and has been seen low since the last acceptance, copies the held word,
 // and performs the access. Slow accesses (tap loads, master reads, BIST) wait
 // for the unit that does the work. The acknowledge is raised only if the
-// request stayed high throughout, and is held until the request falls.
+// request stayed high throughout, and is held until the request falls. Only
+// the request synchronizer runs on the free clock, and the rest stops while no
+// access is in progress.
 module svr_regs_core (
   input  logic         clk,
+  input  logic         clk_free,
   input  logic         rst_n,
   input  logic         rst_n_hard,
+  output logic         clock_request,
 
   // crossing from the front
   input  logic         front_request,
@@ -98,12 +102,16 @@ module svr_regs_core (
   logic accept;
 
   svr_sync u_request_sync (
-    .clk(clk),
+    .clk(clk_free),
     .d  (front_request),
     .q  (request_sync)
   );
 
   assign accept = (state == IDLE) & request_sync & request_seen_low;
+
+  // Every way into IDLE sets request_seen_low, so the flag needs no clock
+  // while the unit waits there.
+  assign clock_request = request_sync | (state != IDLE);
 
   // access copy
   logic        access_write;

@@ -38,6 +38,8 @@ module svr_mbist_tb;
   logic       merge_clk;
   logic       train_clk;
   logic       mbist_clk;
+  logic       regs_clk;
+  logic       regs_request;
   logic [3:0] ctl_idle = 4'hF;
   logic       dealer_idle = 1'b1;
   logic       merge_idle = 1'b1;
@@ -93,6 +95,7 @@ module svr_mbist_tb;
     .merge_request  (1'b0),
     .train_request  (1'b0),
     .mbist_request  (mbist_request),
+    .regs_request   (regs_request),
     .core_rst_n     (core_rst_n),
     .core_rst_n_hard(core_rst_n_hard),
     .reg_rst_n      (reg_rst_n),
@@ -103,15 +106,18 @@ module svr_mbist_tb;
     .dealer_clk     (dealer_clk),
     .merge_clk      (merge_clk),
     .train_clk      (train_clk),
-    .mbist_clk      (mbist_clk)
+    .mbist_clk      (mbist_clk),
+    .regs_clk       (regs_clk)
   );
 
   svr_regs u_regs (
     .clk_reg          (clk_reg),
     .rst_reg_n        (reg_rst_n),
-    .clk              (clk_core),
+    .clk              (regs_clk),
+    .clk_free         (clk_core),
     .rst_n            (core_rst_n),
     .rst_n_hard       (core_rst_n_hard),
+    .clock_request    (regs_request),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),

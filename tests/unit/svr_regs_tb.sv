@@ -40,6 +40,8 @@ module svr_regs_tb;
   logic       merge_clk;
   logic       train_clk;
   logic       mbist_clk;
+  logic       regs_clk;
+  logic       regs_request;
   logic [3:0] part_wake = 4'd0;
   logic [3:0] ctl_idle = 4'hF;
   logic       front_request = 1'b0;
@@ -94,6 +96,7 @@ module svr_regs_tb;
     .merge_request  (1'b0),
     .train_request  (1'b0),
     .mbist_request  (mbist_request),
+    .regs_request   (regs_request),
     .core_rst_n     (core_rst_n),
     .core_rst_n_hard(core_rst_n_hard),
     .reg_rst_n      (reg_rst_n),
@@ -104,15 +107,18 @@ module svr_regs_tb;
     .dealer_clk     (dealer_clk),
     .merge_clk      (merge_clk),
     .train_clk      (train_clk),
-    .mbist_clk      (mbist_clk)
+    .mbist_clk      (mbist_clk),
+    .regs_clk       (regs_clk)
   );
 
   svr_regs u_regs (
     .clk_reg          (clk_reg),
     .rst_reg_n        (reg_rst_n),
-    .clk              (clk_core),
+    .clk              (regs_clk),
+    .clk_free         (clk_core),
     .rst_n            (core_rst_n),
     .rst_n_hard       (core_rst_n_hard),
+    .clock_request    (regs_request),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
@@ -310,6 +316,12 @@ module svr_regs_tb;
 
   always @(posedge part_clk[2]) begin
     part2_edges++;
+  end
+
+  int regs_edges = 0;
+
+  always @(posedge regs_clk) begin
+    regs_edges++;
   end
 
   task automatic reset_core_pulse(input int cycles);
@@ -563,6 +575,12 @@ module svr_regs_tb;
     ctl_idle[2] <= 1'b1;
     repeat (30) @(posedge clk_core);
     check(part2_edges - edges_before >= 18 && part2_edges - edges_before <= 22, $sformatf("busy partition gives %0d edges", part2_edges - edges_before));
+
+    // register file clock stops between accesses
+    repeat (30) @(posedge clk_core);
+    edges_before = regs_edges;
+    repeat (40) @(posedge clk_core);
+    check(regs_edges == edges_before, "register file clock stops when idle");
 
     // scan shift opens every gate
     repeat (30) @(posedge clk_core);
