@@ -44,10 +44,12 @@ registers, and discards every block in flight. The memories keep their
 contents. A register-domain reset clears only the register port front (see
 Register port below).
 
-No port accepts a transfer while the logic behind it is in reset:
-``stokes_ready`` is low and ``eq_valid`` is low from the cycle ``rst_core_n``
-is sampled low until 16 cycles after it is released, and ``reg_ack`` stays low
-while either reset is active.
+No port accepts a transfer while the logic behind it is in reset.
+``stokes_ready`` and ``eq_valid`` are low from the cycle after the synchronized
+``rst_core_n`` is low until the stretched reset ends, and ``reg_ack`` is low
+while ``rst_reg_n`` is active. During a core reset alone the register port
+front keeps its state, and an access in flight completes after the reset (see
+Register port).
 
 Stokes input
 ------------
@@ -162,9 +164,10 @@ exactly once, with its own address and data, and is acknowledged.
 
 Core-domain reset alone. An access in flight is abandoned by the core. The
 front keeps its request high, and the core, which comes out of reset ready to
-take a request, carries it out from the start once the reset ends. A write
-therefore lands in the freshly reset register file, and a read returns the
-reset value.
+take a request, carries it out from the start once the reset ends, whether or
+not it had already taken effect before the reset. It is acknowledged once. A
+write therefore lands in the freshly reset register file, and a read returns
+the reset value.
 
 Registers
 ---------
