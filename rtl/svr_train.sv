@@ -127,12 +127,18 @@ module svr_train #(
   end
 
   // configuration copies
+  logic [15:0]  spacing;
+  logic [16:0]  spacing_double;
   logic [17:0]  spacing_triple;
+  logic         qam16;
   logic [4:0]   step_latched;
   logic [33:0]  gradient_round;
 
   always_ff @(posedge clk) begin
+    spacing <= slicer_spacing;
+    spacing_double <= {slicer_spacing, 1'b0};
     spacing_triple <= 18'(slicer_spacing) + 18'({slicer_spacing, 1'b0});
+    qam16 <= slicer_qam16;
   end
 
   // memories
@@ -199,6 +205,8 @@ module svr_train #(
 
   // training block progress
   logic         result_valid_q;
+  logic         error_valid;
+  logic [63:0]  error_q;
   logic [63:0]  result_data_q;
   logic [63:0]  error_point;
   logic [7:0]   error_count;
@@ -230,11 +238,26 @@ module svr_train #(
 
   svr_train_slicer u_slicer (
     .sample        (result_data_q),
-    .spacing       (slicer_spacing),
+    .spacing       (spacing),
+    .spacing_double(spacing_double),
     .spacing_triple(spacing_triple),
-    .qam16         (slicer_qam16),
+    .qam16         (qam16),
     .error         (error_point)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_valid <= 1'b0;
+    end else begin
+      error_valid <= result_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid_q) begin
+      error_q <= error_point;
+    end
+  end
 
   always_comb begin
     spectrum_beat = |spec_valid_q;
@@ -262,7 +285,7 @@ module svr_train #(
       transform_started <= 1'b0;
       transform_complete <= 1'b0;
     end else begin
-      if (result_valid_q && !errors_done) begin
+      if (error_valid && !errors_done) begin
         error_count <= error_count + 8'd1;
         if (error_count == 8'd127) begin
           errors_done <= 1'b1;
@@ -800,8 +823,8 @@ module svr_train #(
       e0_ce_q <= 1'b0;
       e0_we_q <= 1'b0;
     end else begin
-      e0_ce_q <= transform_e0_ce | gradient_issue | (result_valid_q && !errors_done);
-      e0_we_q <= transform_e0_we | (result_valid_q && !errors_done);
+      e0_ce_q <= transform_e0_ce | gradient_issue | (error_valid && !errors_done);
+      e0_we_q <= transform_e0_we | (error_valid && !errors_done);
     end
   end
 
@@ -811,9 +834,9 @@ module svr_train #(
       e0_wdata_q <= transform_e0_wdata;
     end else if (gradient_issue) begin
       e0_addr_q <= digit_reverse(gradient_bin);
-    end else if (result_valid_q) begin
+    end else if (error_valid) begin
       e0_addr_q <= {1'b1, error_count[6:0]};
-      e0_wdata_q <= error_point;
+      e0_wdata_q <= error_q;
     end
   end
 

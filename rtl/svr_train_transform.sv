@@ -191,8 +191,12 @@ module svr_train_transform #(
     capture_input[1] <= capture_input[0];
   end
 
+  // Inputs a and b stay zero through the first pass, which never reads them.
   always_ff @(posedge clk) begin
-    if (capture_valid[1]) begin
+    if (start && !busy) begin
+      gather[0] <= '0;
+      gather[1] <= '0;
+    end else if (capture_valid[1]) begin
       gather[capture_input[1]] <= e0_rdata;
     end
   end
@@ -201,19 +205,19 @@ module svr_train_transform #(
   // A token enters with the first read of a butterfly and reaches the multipliers seven
   // cycles later in the first pass and six in the second, when its last input is in the
   // gather registers and the multipliers are free.
-  logic       token_valid [7];
-  logic       token_pass [7];
-  logic [3:0] token_group [7];
-  logic [1:0] token_butterfly [7];
+  logic       token_valid [6];
+  logic       token_pass [6];
+  logic [3:0] token_group [6];
+  logic [1:0] token_butterfly [6];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < 7; k++) begin
+      for (int k = 0; k < 6; k++) begin
         token_valid[k] <= 1'b0;
       end
     end else begin
       token_valid[0] <= read_active && (read_step == 3'd0);
-      for (int k = 1; k < 7; k++) begin
+      for (int k = 1; k < 6; k++) begin
         token_valid[k] <= token_valid[k-1];
       end
     end
@@ -223,31 +227,41 @@ module svr_train_transform #(
     token_pass[0] <= read_pass;
     token_group[0] <= read_group;
     token_butterfly[0] <= read_quarter;
-    for (int k = 1; k < 7; k++) begin
+    for (int k = 1; k < 6; k++) begin
       token_pass[k] <= token_pass[k-1];
       token_group[k] <= token_group[k-1];
       token_butterfly[k] <= token_butterfly[k-1];
     end
   end
 
+  // The accept is decided a cycle ahead, so the operand select comes from a register.
   logic       input_accept;
   logic       input_parity;
   logic [1:0] input_butterfly;
-  logic       input_pass;
   logic       input_index_load;
   logic       input_index_pass;
   logic [3:0] input_index_group;
   logic [1:0] input_index_butterfly;
 
-  assign input_accept = (token_valid[6] && !token_pass[6]) || (token_valid[5] && token_pass[5]);
-  assign input_pass = token_pass[5] && token_valid[5];
-  assign input_parity = input_pass ? token_group[5][0] : token_group[6][0];
-  assign input_butterfly = input_pass ? token_butterfly[5] : token_butterfly[6];
-
   assign input_index_load = (token_valid[5] && !token_pass[5]) || (token_valid[4] && token_pass[4]);
   assign input_index_pass = token_pass[4] && token_valid[4];
   assign input_index_group = input_index_pass ? token_group[4] : token_group[5];
   assign input_index_butterfly = input_index_pass ? token_butterfly[4] : token_butterfly[5];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_accept <= 1'b0;
+    end else begin
+      input_accept <= input_index_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_index_load) begin
+      input_parity <= input_index_group[0];
+      input_butterfly <= input_index_butterfly;
+    end
+  end
 
   // twiddle indices
   // First pass: stage 0 uses n = group + 16 butterfly and stage 1 uses n = 4 group.
@@ -309,8 +323,8 @@ module svr_train_transform #(
   always_comb begin
     butterfly_valid = input_accept | operand_valid;
     if (input_accept) begin
-      point_a = input_pass ? gather[0] : 64'd0;
-      point_b = input_pass ? gather[1] : 64'd0;
+      point_a = gather[0];
+      point_b = gather[1];
       point_c = gather[2];
       point_d = gather[3];
       butterfly_tag = {1'b0, input_parity, input_butterfly};
