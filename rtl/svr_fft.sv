@@ -351,10 +351,16 @@ module svr_fft (
     end
   end
 
+  // The butterfly always takes entry 0, so no select sits in front of its
+  // first adders. The group moves down one butterfly a cycle after the load.
   always_ff @(posedge clk) begin
     if ((phase == READ_DATA_PHASE) && flight_valid[0]) begin
       feed_inverse <= flight_inverse[0];
       operand <= operand_next;
+    end else if (feed_valid) begin
+      for (int k = 0; k < 3; k++) begin
+        operand[k] <= operand[k + 1];
+      end
     end
   end
 
@@ -385,7 +391,7 @@ module svr_fft (
   logic             exponent_valid;
   logic             exponent_inverse;
   logic [2:0][7:0]  leg_exponent;
-  logic [2:0][31:0] twiddle;
+  logic [2:0][47:0] twiddle;
 
   assign twiddle_step = phase - 2'd1;
   assign exponent = twiddle_step[1] ? twiddle_exponent1 : twiddle_exponent0;
@@ -418,20 +424,15 @@ module svr_fft (
   end
 
   // Butterfly
-  logic [1:0]       feed_step;
   logic             result_valid;
   logic [3:0][31:0] result;
-
-  always_ff @(posedge clk) begin
-    feed_step <= phase - 2'd1;
-  end
 
   svr_fft_butterfly u_butterfly (
     .clk          (clk),
     .rst_n        (rst_n),
     .operand_valid(feed_valid),
     .inverse      (feed_inverse),
-    .operand      (operand[feed_step]),
+    .operand      (operand[0]),
     .twiddle      (twiddle),
     .result_valid (result_valid),
     .result       (result)

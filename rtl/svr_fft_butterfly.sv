@@ -1,15 +1,17 @@
 // Radix-4 butterfly of the transform engine, one butterfly a cycle, seven register stages.
-// A forward butterfly adds first and then multiplies by its twiddles (decimation
-// in frequency), an inverse butterfly multiplies first and adds last (decimation
-// in time), so both share the three complex multipliers in the middle. Twiddles
-// enter two cycles after their operands.
+// A forward butterfly adds first and then multiplies by its twiddles, an inverse
+// butterfly multiplies first and adds last, so both share the three complex
+// multipliers in the middle. A complex product (a + jb)(c + jd) takes the three real
+// products c(a + b), a(d - c) and b(c + d), each split at the twiddle's low byte over
+// two stages, and the twiddles (entering two cycles after their operands) bring c + d
+// and d - c from the table.
 module svr_fft_butterfly (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             operand_valid,
   input  logic             inverse,
   input  logic [3:0][31:0] operand,
-  input  logic [2:0][31:0] twiddle,
+  input  logic [2:0][47:0] twiddle,
   output logic             result_valid,
   output logic [3:0][31:0] result
 );
@@ -73,9 +75,12 @@ module svr_fft_butterfly (
     end
   end
 
-  // Forward second sums, the multiplier inputs
+  // Multiplier inputs: forward second sums, and for legs b, c, d the sum of
+  // real and imaginary part. The forward sum is taken straight from the first
+  // sums as one four-input addition, so it costs no extra stage.
   logic signed [17:0] input_re [4];
   logic signed [17:0] input_im [4];
+  logic signed [18:0] input_sum [3];
 
   always_ff @(posedge clk) begin
     if (stage_valid[0]) begin
@@ -83,6 +88,9 @@ module svr_fft_butterfly (
         for (int m = 0; m < 4; m++) begin
           input_re[m] <= 18'(first_re[m]);
           input_im[m] <= 18'(first_im[m]);
+        end
+        for (int i = 0; i < 3; i++) begin
+          input_sum[i] <= 19'(first_re[i + 1]) + 19'(first_im[i + 1]);
         end
       end else begin
         input_re[0] <= first_re[0] + first_re[2];
@@ -93,33 +101,38 @@ module svr_fft_butterfly (
         input_im[2] <= first_im[0] - first_im[2];
         input_re[3] <= first_re[1] - first_im[3];
         input_im[3] <= first_im[1] + first_re[3];
+        input_sum[0] <= 19'(first_re[1]) + 19'(first_im[1]) + 19'(first_im[3]) - 19'(first_re[3]);
+        input_sum[1] <= 19'(first_re[0]) + 19'(first_im[0]) - 19'(first_re[2]) - 19'(first_im[2]);
+        input_sum[2] <= 19'(first_re[1]) + 19'(first_im[1]) - 19'(first_im[3]) + 19'(first_re[3]);
       end
     end
   end
 
-  // Twiddle multiply of legs b, c, d. Each twiddle is split into a signed high
-  // byte and an unsigned low byte, so each multiplier is half as deep and the
-  // next stage adds the halves.
-  logic signed [7:0] twiddle_high_re [3];
-  logic signed [7:0] twiddle_high_im [3];
-  logic signed [8:0] twiddle_low_re [3];
-  logic signed [8:0] twiddle_low_im [3];
+  // Twiddle parts: real part c, sum c + d and difference d - c. Each is split
+  // into a signed high byte and an unsigned low byte.
+  logic signed [7:0] real_high [3];
+  logic signed [7:0] sum_high [3];
+  logic signed [7:0] difference_high [3];
+  logic signed [8:0] real_low [3];
+  logic signed [8:0] sum_low [3];
+  logic signed [8:0] difference_low [3];
 
   for (genvar i = 0; i < 3; i++) begin : g_twiddle
-    assign twiddle_high_re[i] = twiddle[i][15:8];
-    assign twiddle_low_re[i] = {1'b0, twiddle[i][7:0]};
-    assign twiddle_high_im[i] = twiddle[i][31:24];
-    assign twiddle_low_im[i] = {1'b0, twiddle[i][23:16]};
+    assign real_high[i] = twiddle[i][15:8];
+    assign real_low[i] = {1'b0, twiddle[i][7:0]};
+    assign sum_high[i] = twiddle[i][31:24];
+    assign sum_low[i] = {1'b0, twiddle[i][23:16]};
+    assign difference_high[i] = twiddle[i][47:40];
+    assign difference_low[i] = {1'b0, twiddle[i][39:32]};
   end
 
-  logic signed [25:0] high_rr [3];
-  logic signed [25:0] high_ii [3];
-  logic signed [25:0] high_ri [3];
-  logic signed [25:0] high_ir [3];
-  logic signed [26:0] low_rr [3];
-  logic signed [26:0] low_ii [3];
-  logic signed [26:0] low_ri [3];
-  logic signed [26:0] low_ir [3];
+  // Half products of c(a + b), a(d - c) and b(c + d)
+  logic signed [26:0] common_high [3];
+  logic signed [27:0] common_low [3];
+  logic signed [25:0] real_part_high [3];
+  logic signed [26:0] real_part_low [3];
+  logic signed [25:0] imaginary_part_high [3];
+  logic signed [26:0] imaginary_part_low [3];
   logic signed [17:0] bypass_re;
   logic signed [17:0] bypass_im;
 
@@ -128,83 +141,96 @@ module svr_fft_butterfly (
       bypass_re <= input_re[0];
       bypass_im <= input_im[0];
       for (int i = 0; i < 3; i++) begin
-        high_rr[i] <= input_re[i + 1] * twiddle_high_re[i];
-        high_ii[i] <= input_im[i + 1] * twiddle_high_im[i];
-        high_ri[i] <= input_re[i + 1] * twiddle_high_im[i];
-        high_ir[i] <= input_im[i + 1] * twiddle_high_re[i];
-        low_rr[i] <= input_re[i + 1] * twiddle_low_re[i];
-        low_ii[i] <= input_im[i + 1] * twiddle_low_im[i];
-        low_ri[i] <= input_re[i + 1] * twiddle_low_im[i];
-        low_ir[i] <= input_im[i + 1] * twiddle_low_re[i];
+        common_high[i] <= input_sum[i] * real_high[i];
+        common_low[i] <= input_sum[i] * real_low[i];
+        real_part_high[i] <= input_re[i + 1] * difference_high[i];
+        real_part_low[i] <= input_re[i + 1] * difference_low[i];
+        imaginary_part_high[i] <= input_im[i + 1] * sum_high[i];
+        imaginary_part_low[i] <= input_im[i + 1] * sum_low[i];
       end
     end
   end
 
-  // Complex products with the rounding half. A forward leg a has the twiddle
-  // 1.0, which leaves only its rounding step.
-  logic signed [33:0] round_half;
-  logic signed [33:0] product_re [3];
-  logic signed [33:0] product_im [3];
-  logic signed [17:0] sum_bypass_re;
-  logic signed [17:0] sum_bypass_im;
+  // Whole products. The rounding half rides on c(a + b), which feeds both
+  // parts, so the complex sums after it stay two-input additions.
+  logic signed [34:0] round_half;
+  logic signed [34:0] common [3];
+  logic signed [34:0] real_part [3];
+  logic signed [34:0] imaginary_part [3];
+  logic signed [17:0] whole_bypass_re;
+  logic signed [17:0] whole_bypass_im;
 
-  assign round_half = stage_inverse[2] ? 34'sd8192 : 34'sd16384;
+  assign round_half = stage_inverse[2] ? 35'sd8192 : 35'sd16384;
 
   always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
-      sum_bypass_re <= stage_inverse[2] ? bypass_re : bypass_re + 18'sd1;
-      sum_bypass_im <= stage_inverse[2] ? bypass_im : bypass_im + 18'sd1;
+      whole_bypass_re <= bypass_re;
+      whole_bypass_im <= bypass_im;
       for (int i = 0; i < 3; i++) begin
-        product_re[i] <= 34'(high_rr[i] - high_ii[i]) * 34'sd256 + 34'(low_rr[i]) - 34'(low_ii[i]) + round_half;
-        product_im[i] <= 34'(high_ri[i] + high_ir[i]) * 34'sd256 + 34'(low_ri[i]) + 34'(low_ir[i]) + round_half;
+        common[i] <= 35'(common_high[i]) * 35'sd256 + 35'(common_low[i]) + round_half;
+        real_part[i] <= 35'(real_part_high[i]) * 35'sd256 + 35'(real_part_low[i]);
+        imaginary_part[i] <= 35'(imaginary_part_high[i]) * 35'sd256 + 35'(imaginary_part_low[i]);
       end
     end
   end
 
-  // Rounding shift. Forward results saturate to 16 bits, inverse products
-  // keep 17 bits for the sums that follow.
-  logic signed [17:0] rounded_re [4];
-  logic signed [17:0] rounded_im [4];
+  // Complex products and the rounding shift. A forward leg a has the
+  // twiddle 1.0, which leaves only its rounding step.
+  logic signed [34:0] product_re [3];
+  logic signed [34:0] product_im [3];
+  logic signed [18:0] bypass_rounded_re;
+  logic signed [18:0] bypass_rounded_im;
+
+  assign bypass_rounded_re = (19'(whole_bypass_re) + 19'sd1) >>> 1;
+  assign bypass_rounded_im = (19'(whole_bypass_im) + 19'sd1) >>> 1;
+
+  for (genvar i = 0; i < 3; i++) begin : g_product
+    assign product_re[i] = common[i] - imaginary_part[i];
+    assign product_im[i] = common[i] + real_part[i];
+  end
+
+  logic signed [19:0] rounded_re [4];
+  logic signed [19:0] rounded_im [4];
 
   always_ff @(posedge clk) begin
     if (stage_valid[3]) begin
       if (stage_inverse[3]) begin
-        rounded_re[0] <= sum_bypass_re;
-        rounded_im[0] <= sum_bypass_im;
+        rounded_re[0] <= 20'(whole_bypass_re);
+        rounded_im[0] <= 20'(whole_bypass_im);
         for (int i = 0; i < 3; i++) begin
-          rounded_re[i + 1] <= 18'(product_re[i] >>> 14);
-          rounded_im[i + 1] <= 18'(product_im[i] >>> 14);
+          rounded_re[i + 1] <= product_re[i][33:14];
+          rounded_im[i + 1] <= product_im[i][33:14];
         end
       end else begin
-        rounded_re[0] <= 18'(signed'(saturate(21'(sum_bypass_re >>> 1))));
-        rounded_im[0] <= 18'(signed'(saturate(21'(sum_bypass_im >>> 1))));
+        rounded_re[0] <= 20'(bypass_rounded_re);
+        rounded_im[0] <= 20'(bypass_rounded_im);
         for (int i = 0; i < 3; i++) begin
-          rounded_re[i + 1] <= 18'(signed'(saturate(21'(product_re[i] >>> 15))));
-          rounded_im[i + 1] <= 18'(signed'(saturate(21'(product_im[i] >>> 15))));
+          rounded_re[i + 1] <= product_re[i][34:15];
+          rounded_im[i + 1] <= product_im[i][34:15];
         end
       end
     end
   end
 
-  // Inverse first sums, forward results passed
+  // Inverse first sums of the 17-bit products, forward results saturated
   logic signed [18:0] last_re [4];
   logic signed [18:0] last_im [4];
 
   always_ff @(posedge clk) begin
     if (stage_valid[4]) begin
       if (stage_inverse[4]) begin
-        last_re[0] <= rounded_re[0] + rounded_re[2];
-        last_im[0] <= rounded_im[0] + rounded_im[2];
-        last_re[1] <= rounded_re[0] - rounded_re[2];
-        last_im[1] <= rounded_im[0] - rounded_im[2];
-        last_re[2] <= rounded_re[1] + rounded_re[3];
-        last_im[2] <= rounded_im[1] + rounded_im[3];
-        last_re[3] <= rounded_re[1] - rounded_re[3];
-        last_im[3] <= rounded_im[1] - rounded_im[3];
+        last_re[0] <= 19'(rounded_re[0]) + 19'(rounded_re[2]);
+        last_im[0] <= 19'(rounded_im[0]) + 19'(rounded_im[2]);
+        last_re[1] <= 19'(rounded_re[0]) - 19'(rounded_re[2]);
+        last_im[1] <= 19'(rounded_im[0]) - 19'(rounded_im[2]);
+        last_re[2] <= 19'(rounded_re[1]) + 19'(rounded_re[3]);
+        last_im[2] <= 19'(rounded_im[1]) + 19'(rounded_im[3]);
+        last_re[3] <= 19'(rounded_re[1]) - 19'(rounded_re[3]);
+        last_im[3] <= 19'(rounded_im[1]) - 19'(rounded_im[3]);
       end else begin
         for (int m = 0; m < 4; m++) begin
-          last_re[m] <= 19'(rounded_re[m]);
-          last_im[m] <= 19'(rounded_im[m]);
+          last_re[m] <= 19'(signed'(saturate(21'(rounded_re[m]))));
+          last_im[m] <= 19'(signed'(saturate(21'(rounded_im[m]))));
         end
       end
     end

@@ -2,7 +2,9 @@
 module svr_fft_twiddle_rom (
   input  logic [5:0]  index,
   output logic [14:0] cosine,
-  output logic [14:0] sine
+  output logic [14:0] sine,
+  output logic [14:0] plus,
+  output logic [15:0] minus
 );
 
   always_comb begin
@@ -140,6 +142,144 @@ module svr_fft_twiddle_rom (
       6'd61: sine = 15'd16340;
       6'd62: sine = 15'd16364;
       6'd63: sine = 15'd16379;
+    endcase
+  end
+
+  always_comb begin
+    case (index)
+      6'd0: plus = 15'd16384;
+      6'd1: plus = 15'd16781;
+      6'd2: plus = 15'd17168;
+      6'd3: plus = 15'd17545;
+      6'd4: plus = 15'd17911;
+      6'd5: plus = 15'd18267;
+      6'd6: plus = 15'd18611;
+      6'd7: plus = 15'd18944;
+      6'd8: plus = 15'd19265;
+      6'd9: plus = 15'd19576;
+      6'd10: plus = 15'd19874;
+      6'd11: plus = 15'd20161;
+      6'd12: plus = 15'd20435;
+      6'd13: plus = 15'd20696;
+      6'd14: plus = 15'd20946;
+      6'd15: plus = 15'd21183;
+      6'd16: plus = 15'd21407;
+      6'd17: plus = 15'd21617;
+      6'd18: plus = 15'd21816;
+      6'd19: plus = 15'd22001;
+      6'd20: plus = 15'd22172;
+      6'd21: plus = 15'd22332;
+      6'd22: plus = 15'd22476;
+      6'd23: plus = 15'd22607;
+      6'd24: plus = 15'd22725;
+      6'd25: plus = 15'd22829;
+      6'd26: plus = 15'd22920;
+      6'd27: plus = 15'd22996;
+      6'd28: plus = 15'd23059;
+      6'd29: plus = 15'd23108;
+      6'd30: plus = 15'd23143;
+      6'd31: plus = 15'd23163;
+      6'd32: plus = 15'd23170;
+      6'd33: plus = 15'd23163;
+      6'd34: plus = 15'd23143;
+      6'd35: plus = 15'd23108;
+      6'd36: plus = 15'd23059;
+      6'd37: plus = 15'd22996;
+      6'd38: plus = 15'd22920;
+      6'd39: plus = 15'd22829;
+      6'd40: plus = 15'd22725;
+      6'd41: plus = 15'd22607;
+      6'd42: plus = 15'd22476;
+      6'd43: plus = 15'd22332;
+      6'd44: plus = 15'd22172;
+      6'd45: plus = 15'd22001;
+      6'd46: plus = 15'd21816;
+      6'd47: plus = 15'd21617;
+      6'd48: plus = 15'd21407;
+      6'd49: plus = 15'd21183;
+      6'd50: plus = 15'd20946;
+      6'd51: plus = 15'd20696;
+      6'd52: plus = 15'd20435;
+      6'd53: plus = 15'd20161;
+      6'd54: plus = 15'd19874;
+      6'd55: plus = 15'd19576;
+      6'd56: plus = 15'd19265;
+      6'd57: plus = 15'd18944;
+      6'd58: plus = 15'd18611;
+      6'd59: plus = 15'd18267;
+      6'd60: plus = 15'd17911;
+      6'd61: plus = 15'd17545;
+      6'd62: plus = 15'd17168;
+      6'd63: plus = 15'd16781;
+    endcase
+  end
+
+  always_comb begin
+    case (index)
+      6'd0: minus = 16'd16384;
+      6'd1: minus = 16'd15977;
+      6'd2: minus = 16'd15560;
+      6'd3: minus = 16'd15135;
+      6'd4: minus = 16'd14699;
+      6'd5: minus = 16'd14255;
+      6'd6: minus = 16'd13803;
+      6'd7: minus = 16'd13342;
+      6'd8: minus = 16'd12873;
+      6'd9: minus = 16'd12396;
+      6'd10: minus = 16'd11912;
+      6'd11: minus = 16'd11421;
+      6'd12: minus = 16'd10923;
+      6'd13: minus = 16'd10418;
+      6'd14: minus = 16'd9906;
+      6'd15: minus = 16'd9389;
+      6'd16: minus = 16'd8867;
+      6'd17: minus = 16'd8339;
+      6'd18: minus = 16'd7806;
+      6'd19: minus = 16'd7269;
+      6'd20: minus = 16'd6726;
+      6'd21: minus = 16'd6180;
+      6'd22: minus = 16'd5630;
+      6'd23: minus = 16'd5077;
+      6'd24: minus = 16'd4521;
+      6'd25: minus = 16'd3961;
+      6'd26: minus = 16'd3400;
+      6'd27: minus = 16'd2836;
+      6'd28: minus = 16'd2271;
+      6'd29: minus = 16'd1704;
+      6'd30: minus = 16'd1137;
+      6'd31: minus = 16'd569;
+      6'd32: minus = 16'd0;
+      6'd33: minus = 16'd64967;
+      6'd34: minus = 16'd64399;
+      6'd35: minus = 16'd63832;
+      6'd36: minus = 16'd63265;
+      6'd37: minus = 16'd62700;
+      6'd38: minus = 16'd62136;
+      6'd39: minus = 16'd61575;
+      6'd40: minus = 16'd61015;
+      6'd41: minus = 16'd60459;
+      6'd42: minus = 16'd59906;
+      6'd43: minus = 16'd59356;
+      6'd44: minus = 16'd58810;
+      6'd45: minus = 16'd58267;
+      6'd46: minus = 16'd57730;
+      6'd47: minus = 16'd57197;
+      6'd48: minus = 16'd56669;
+      6'd49: minus = 16'd56147;
+      6'd50: minus = 16'd55630;
+      6'd51: minus = 16'd55118;
+      6'd52: minus = 16'd54613;
+      6'd53: minus = 16'd54115;
+      6'd54: minus = 16'd53624;
+      6'd55: minus = 16'd53140;
+      6'd56: minus = 16'd52663;
+      6'd57: minus = 16'd52194;
+      6'd58: minus = 16'd51733;
+      6'd59: minus = 16'd51281;
+      6'd60: minus = 16'd50837;
+      6'd61: minus = 16'd50401;
+      6'd62: minus = 16'd49976;
+      6'd63: minus = 16'd49559;
     endcase
   end
 
