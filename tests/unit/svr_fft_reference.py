@@ -134,6 +134,11 @@ def main():
     x3 = random_block(generator, 8192)
     x4 = random_block(generator, 30000)
     pattern = random_block(generator, 32768)
+    # full-scale corners, for the widths of the multiplier sums
+    corners = [tuple(tuple(generator.choice((-32768, 32767)) for _ in range(2)) for _ in range(2))
+               for _ in range(256)]
+    corners_inverse = [tuple(tuple(generator.choice((-32768, 32767)) for _ in range(2)) for _ in range(2))
+                       for _ in range(256)]
     f0 = transform(x0, forward)
     f2 = transform(x2, forward)
     f4 = transform(x4, forward)
@@ -148,6 +153,8 @@ def main():
         (None, transform(f4, inverse)),
         (None, transform(i3, forward)),
         (pattern, pattern),
+        (corners, transform(corners, forward)),
+        (corners_inverse, transform(corners_inverse, inverse)),
     ]
 
     with open(sys.argv[1], "w") as inputs, open(sys.argv[2], "w") as expects:

@@ -3,7 +3,7 @@
 
 module svr_fft_tb;
 
-  localparam int CASES = 9;
+  localparam int CASES = 11;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -380,6 +380,18 @@ module svr_fft_tb;
     check_slot(7, 6, "inverse, forward joining");
     check_slot(0, 7, "forward joining an inverse");
     check_slot(1, 8, "loading beside the engine");
+
+    // Full-scale corners
+    load_slot(3, 9);
+    load_slot(4, 10);
+    start_both(3, 4);
+    fork
+      wait_forward();
+      wait_inverse();
+    join
+    wait_idle();
+    check_slot(3, 9, "forward of full-scale corners");
+    check_slot(4, 10, "inverse of full-scale corners");
 
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d errors", errors);
