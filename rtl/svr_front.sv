@@ -4,7 +4,7 @@
 // those estimates subtracted. The pipeline stalls as a whole on a registered
 // advance flag, so a two-entry output buffer and a four-entry input buffer cover
 // the registered handshakes on both sides. Without stalls a sample shows on
-// sample_valid twelve cycles after the edge that takes it at the Stokes port.
+// sample_valid eleven cycles after the edge that takes it at the Stokes port.
 module svr_front (
   input  logic           clk,
   input  logic           rst_n,
@@ -130,9 +130,27 @@ module svr_front (
     end
   end
 
-  // Stage 2: combination products
+  // Stage 2: combination products, carry-save
   logic              valid2;
-  logic signed [22:0] mix_product [16];
+  logic [24:0]       mix_sum [16];
+  logic [24:0]       mix_carry [16];
+  logic [24:0]       mix_sum_next [16];
+  logic [24:0]       mix_carry_next [16];
+
+  for (genvar j = 0; j < 4; j++) begin : mix_row
+    for (genvar i = 0; i < 4; i++) begin : mix_term
+      svr_front_multiplier #(
+        .A    (12),
+        .B    (11),
+        .WIDTH(25)
+      ) u_multiplier (
+        .multiplicand(combine[12*(4*j+i) +: 12]),
+        .multiplier  (difference[i]),
+        .sum         (mix_sum_next[4*j+i]),
+        .carry       (mix_carry_next[4*j+i])
+      );
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,17 +162,38 @@ module svr_front (
 
   always_ff @(posedge clk) begin
     if (advance & valid1) begin
-      for (int j = 0; j < 4; j++) begin
-        for (int i = 0; i < 4; i++) begin
-          mix_product[4*j+i] <= $signed(combine[12*(4*j+i) +: 12]) * difference[i];
-        end
-      end
+      mix_sum <= mix_sum_next;
+      mix_carry <= mix_carry_next;
     end
   end
 
-  // Stage 3: combination pair sums
+  // Stage 3: combination sums with the rounding half, carry-save
   logic              valid3;
-  logic signed [23:0] mix_pair [8];
+  logic [24:0]       field_sum [4];
+  logic [24:0]       field_carry [4];
+  logic [24:0]       field_sum_next [4];
+  logic [24:0]       field_carry_next [4];
+
+  for (genvar j = 0; j < 4; j++) begin : field_tree
+    logic [8:0][24:0] rows;
+
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        rows[2*i] = mix_sum[4*j+i];
+        rows[2*i+1] = mix_carry[4*j+i];
+      end
+      rows[8] = 25'd32;
+    end
+
+    svr_front_compress #(
+      .ROWS (9),
+      .WIDTH(25)
+    ) u_compress (
+      .rows (rows),
+      .sum  (field_sum_next[j]),
+      .carry(field_carry_next[j])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -166,22 +205,24 @@ module svr_front (
 
   always_ff @(posedge clk) begin
     if (advance & valid2) begin
-      for (int j = 0; j < 4; j++) begin
-        mix_pair[2*j] <= 24'(mix_product[4*j]) + 24'(mix_product[4*j+1]);
-        mix_pair[2*j+1] <= 24'(mix_product[4*j+2]) + 24'(mix_product[4*j+3]);
-      end
+      field_sum <= field_sum_next;
+      field_carry <= field_carry_next;
     end
   end
 
   // Stage 4: first field estimates
   logic              valid4;
   logic signed [15:0] field [4];
-  logic signed [24:0] mix_sum [4];
+  logic [24:0]       field_total [4];
 
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      mix_sum[j] = 25'(mix_pair[2*j]) + 25'(mix_pair[2*j+1]) + 25'sd32;
-    end
+  for (genvar j = 0; j < 4; j++) begin : field_add
+    svr_front_adder #(
+      .WIDTH(25)
+    ) u_adder (
+      .a    (field_sum[j]),
+      .b    (field_carry[j]),
+      .total(field_total[j])
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -195,15 +236,36 @@ module svr_front (
   always_ff @(posedge clk) begin
     if (advance & valid3) begin
       for (int j = 0; j < 4; j++) begin
-        field[j] <= saturate16(32'(mix_sum[j] >>> 6));
+        field[j] <= saturate16(32'($signed(field_total[j]) >>> 6));
       end
     end
   end
 
-  // Stage 5: beat products
+  // Stage 5: beat products, carry-save
   // Order: f0*f0, f1*f1, f2*f2, f3*f3, f0*f2, f1*f3, f1*f2, f0*f3
   logic              valid5;
-  logic signed [31:0] beat_product [8];
+  logic [32:0]       beat_product_sum [8];
+  logic [32:0]       beat_product_carry [8];
+  logic [32:0]       beat_product_sum_next [8];
+  logic [32:0]       beat_product_carry_next [8];
+  logic [15:0]       beat_left [8];
+  logic [15:0]       beat_right [8];
+
+  assign beat_left = '{field[0], field[1], field[2], field[3], field[0], field[1], field[1], field[0]};
+  assign beat_right = '{field[0], field[1], field[2], field[3], field[2], field[3], field[2], field[3]};
+
+  for (genvar k = 0; k < 8; k++) begin : beat_term
+    svr_front_multiplier #(
+      .A    (16),
+      .B    (16),
+      .WIDTH(33)
+    ) u_multiplier (
+      .multiplicand(beat_left[k]),
+      .multiplier  (beat_right[k]),
+      .sum         (beat_product_sum_next[k]),
+      .carry       (beat_product_carry_next[k])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -215,20 +277,46 @@ module svr_front (
 
   always_ff @(posedge clk) begin
     if (advance & valid4) begin
-      beat_product[0] <= field[0] * field[0];
-      beat_product[1] <= field[1] * field[1];
-      beat_product[2] <= field[2] * field[2];
-      beat_product[3] <= field[3] * field[3];
-      beat_product[4] <= field[0] * field[2];
-      beat_product[5] <= field[1] * field[3];
-      beat_product[6] <= field[1] * field[2];
-      beat_product[7] <= field[0] * field[3];
+      beat_product_sum <= beat_product_sum_next;
+      beat_product_carry <= beat_product_carry_next;
     end
   end
 
-  // Stage 6: beat sums
+  // Stage 6: beat sums with the rounding half, carry-save
+  // The last term is a difference, so its second product enters inverted and
+  // the two missing ones join the rounding constant.
   logic              valid6;
-  logic signed [32:0] beat_sum [4];
+  logic [32:0]       beat_sum [4];
+  logic [32:0]       beat_carry [4];
+  logic [32:0]       beat_sum_next [4];
+  logic [32:0]       beat_carry_next [4];
+
+  for (genvar k = 0; k < 4; k++) begin : beat_tree
+    logic [4:0][32:0] rows;
+
+    always_comb begin
+      rows[0] = beat_product_sum[2*k];
+      rows[1] = beat_product_carry[2*k];
+      if (k == 3) begin
+        rows[2] = ~beat_product_sum[2*k+1];
+        rows[3] = ~beat_product_carry[2*k+1];
+        rows[4] = 33'd16386;
+      end else begin
+        rows[2] = beat_product_sum[2*k+1];
+        rows[3] = beat_product_carry[2*k+1];
+        rows[4] = 33'd16384;
+      end
+    end
+
+    svr_front_compress #(
+      .ROWS (5),
+      .WIDTH(33)
+    ) u_compress (
+      .rows (rows),
+      .sum  (beat_sum_next[k]),
+      .carry(beat_carry_next[k])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -240,22 +328,24 @@ module svr_front (
 
   always_ff @(posedge clk) begin
     if (advance & valid5) begin
-      beat_sum[0] <= 33'(beat_product[0]) + 33'(beat_product[1]);
-      beat_sum[1] <= 33'(beat_product[2]) + 33'(beat_product[3]);
-      beat_sum[2] <= 33'(beat_product[4]) + 33'(beat_product[5]);
-      beat_sum[3] <= 33'(beat_product[6]) - 33'(beat_product[7]);
+      beat_sum <= beat_sum_next;
+      beat_carry <= beat_carry_next;
     end
   end
 
   // Stage 7: beat terms
   logic              valid7;
   logic signed [15:0] beat [4];
-  logic signed [32:0] beat_rounded [4];
+  logic [32:0]       beat_total [4];
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      beat_rounded[k] = (beat_sum[k] + 33'sd16384) >>> 15;
-    end
+  for (genvar k = 0; k < 4; k++) begin : beat_add
+    svr_front_adder #(
+      .WIDTH(33)
+    ) u_adder (
+      .a    (beat_sum[k]),
+      .b    (beat_carry[k]),
+      .total(beat_total[k])
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -269,14 +359,32 @@ module svr_front (
   always_ff @(posedge clk) begin
     if (advance & valid6) begin
       for (int k = 0; k < 4; k++) begin
-        beat[k] <= saturate16(32'(beat_rounded[k]));
+        beat[k] <= saturate16(32'($signed(beat_total[k]) >>> 15));
       end
     end
   end
 
-  // Stage 8: weight products
+  // Stage 8: weight products, carry-save
   logic              valid8;
-  logic signed [27:0] weight_product [16];
+  logic [29:0]       weight_sum [16];
+  logic [29:0]       weight_carry [16];
+  logic [29:0]       weight_sum_next [16];
+  logic [29:0]       weight_carry_next [16];
+
+  for (genvar j = 0; j < 4; j++) begin : weight_row
+    for (genvar k = 0; k < 4; k++) begin : weight_term
+      svr_front_multiplier #(
+        .A    (16),
+        .B    (12),
+        .WIDTH(30)
+      ) u_multiplier (
+        .multiplicand(beat[k]),
+        .multiplier  (beat_weight[12*(4*j+k) +: 12]),
+        .sum         (weight_sum_next[4*j+k]),
+        .carry       (weight_carry_next[4*j+k])
+      );
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -288,17 +396,62 @@ module svr_front (
 
   always_ff @(posedge clk) begin
     if (advance & valid7) begin
-      for (int j = 0; j < 4; j++) begin
-        for (int k = 0; k < 4; k++) begin
-          weight_product[4*j+k] <= $signed(beat_weight[12*(4*j+k) +: 12]) * beat[k];
-        end
+      weight_sum <= weight_sum_next;
+      weight_carry <= weight_carry_next;
+    end
+  end
+
+  // Field estimates delayed to stage 8
+  logic signed [15:0] field_delay [4][4];
+  logic              delay_valid [4];
+
+  assign delay_valid[0] = valid4;
+  assign delay_valid[1] = valid5;
+  assign delay_valid[2] = valid6;
+  assign delay_valid[3] = valid7;
+
+  always_ff @(posedge clk) begin
+    if (advance & delay_valid[0]) begin
+      field_delay[0] <= field;
+    end
+    for (int d = 1; d < 4; d++) begin
+      if (advance & delay_valid[d]) begin
+        field_delay[d] <= field_delay[d-1];
       end
     end
   end
 
-  // Stage 9: weight pair sums
+  // Stage 9: corrected fields in carry-save form
+  // With x the weighted beat sum, f - rnd(x, 10) equals floor(z / 1024) for
+  // z = 1024 f - x + 511, so the subtraction joins the tree. Each inverted
+  // row of x misses a one, and the eight ones join the constant.
   logic              valid9;
-  logic signed [28:0] weight_pair [8];
+  logic [29:0]       corrected_sum [4];
+  logic [29:0]       corrected_carry [4];
+  logic [29:0]       corrected_sum_next [4];
+  logic [29:0]       corrected_carry_next [4];
+
+  for (genvar j = 0; j < 4; j++) begin : corrected_tree
+    logic [9:0][29:0] rows;
+
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        rows[2*k] = ~weight_sum[4*j+k];
+        rows[2*k+1] = ~weight_carry[4*j+k];
+      end
+      rows[8] = 30'(field_delay[3][j]) << 10;
+      rows[9] = 30'd519;
+    end
+
+    svr_front_compress #(
+      .ROWS (10),
+      .WIDTH(30)
+    ) u_compress (
+      .rows (rows),
+      .sum  (corrected_sum_next[j]),
+      .carry(corrected_carry_next[j])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -310,68 +463,28 @@ module svr_front (
 
   always_ff @(posedge clk) begin
     if (advance & valid8) begin
-      for (int j = 0; j < 4; j++) begin
-        weight_pair[2*j] <= 29'(weight_product[4*j]) + 29'(weight_product[4*j+1]);
-        weight_pair[2*j+1] <= 29'(weight_product[4*j+2]) + 29'(weight_product[4*j+3]);
-      end
+      corrected_sum <= corrected_sum_next;
+      corrected_carry <= corrected_carry_next;
     end
   end
 
-  // Stage 10: rounded corrections
-  logic              valid10;
-  logic signed [19:0] correction [4];
-  logic signed [29:0] weight_sum [4];
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      weight_sum[j] = 30'(weight_pair[2*j]) + 30'(weight_pair[2*j+1]) + 30'sd512;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid10 <= 1'b0;
-    end else if (advance) begin
-      valid10 <= valid9;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance & valid9) begin
-      for (int j = 0; j < 4; j++) begin
-        correction[j] <= 20'(weight_sum[j] >>> 10);
-      end
-    end
-  end
-
-  // Field estimates delayed to stage 10
-  logic signed [15:0] field_delay [6][4];
-  logic              stage_valid [6];
-
-  assign stage_valid[0] = valid4;
-  assign stage_valid[1] = valid5;
-  assign stage_valid[2] = valid6;
-  assign stage_valid[3] = valid7;
-  assign stage_valid[4] = valid8;
-  assign stage_valid[5] = valid9;
-
-  always_ff @(posedge clk) begin
-    if (advance & stage_valid[0]) begin
-      field_delay[0] <= field;
-    end
-    for (int s = 1; s < 6; s++) begin
-      if (advance & stage_valid[s]) begin
-        field_delay[s] <= field_delay[s-1];
-      end
-    end
-  end
-
-  // Corrected fields
+  // Corrected fields, added on the way into the output buffer
+  logic [29:0]       corrected_total [4];
   logic [63:0]       corrected;
 
+  for (genvar j = 0; j < 4; j++) begin : corrected_add
+    svr_front_adder #(
+      .WIDTH(30)
+    ) u_adder (
+      .a    (corrected_sum[j]),
+      .b    (corrected_carry[j]),
+      .total(corrected_total[j])
+    );
+  end
+
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      corrected[16*j +: 16] = saturate16(32'(field_delay[5][j]) - 32'(correction[j]));
+      corrected[16*j +: 16] = saturate16(32'($signed(corrected_total[j]) >>> 10));
     end
   end
 
@@ -382,7 +495,7 @@ module svr_front (
   logic [1:0]        output_count_next;
   logic [63:0]       output_spare;
 
-  assign output_push = advance & valid10;
+  assign output_push = advance & valid9;
   assign output_pop = sample_valid & sample_ready;
   assign output_count_next = output_count + {1'b0, output_push} - {1'b0, output_pop};
 
@@ -415,7 +528,7 @@ module svr_front (
   logic              pipeline_busy;
 
   assign pipeline_busy = pin_valid | (input_count != 3'd0) | valid1 | valid2 | valid3 | valid4
-                       | valid5 | valid6 | valid7 | valid8 | valid9 | valid10 | (output_count != 2'd0);
+                       | valid5 | valid6 | valid7 | valid8 | valid9 | (output_count != 2'd0);
   assign clock_request = stokes_valid | pipeline_busy | (ready_register == input_hold);
 
 endmodule

@@ -564,17 +564,14 @@ module svr_merge (
   end
 
   // Idle and unit clock request
-  logic              permits_open;
+  // The blocks whose new half never came in stay in the lane queues when the
+  // input stops, so idle only looks at words held here. The unit clock runs
+  // while any dealt block is still due.
+  logic              holding;
 
-  always_comb begin
-    permits_open = 1'b0;
-    for (int p = 0; p < 4; p++) begin
-      permits_open = permits_open | (history[p] != '0);
-    end
-  end
-
-  assign merge_idle = (has_block == 4'd0) & (slot_busy == 2'd0) & ~head_valid & ~playing & ~read_access
-                    & ~read_return & ~read_held & ~sample_valid & ~eq_valid & ~permits_open & (word_valid == 4'd0);
-  assign clock_request = ~merge_idle | queue_valid;
+  assign holding = (slot_busy != 2'd0) | head_valid | playing | read_access | read_return | read_held
+                 | sample_valid | eq_valid | (word_valid != 4'd0);
+  assign merge_idle = ~holding;
+  assign clock_request = holding | (has_block != 4'd0) | (pending_total != 6'd0) | queue_valid;
 
 endmodule

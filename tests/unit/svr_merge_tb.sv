@@ -362,6 +362,23 @@ module svr_merge_tb;
       fail($sformatf("merge not idle: %0d closed cycles, %0d enable cycles", closed, ce_cycles));
     end
 
+    // Input stopped: the last two blocks never get their new half, yet the
+    // merge must report idle once the others are out
+    deal_run(6, 4'b1111, 150, 300);
+    deal(2, 1'b0, 1 << 30);
+    deal(3, 1'b0, 1 << 30);
+    begin
+      int start;
+      start = cycle;
+      while (out_block < blocks_dealt - 2 && cycle - start < 20000) begin
+        @(posedge clk);
+      end
+      repeat (20) @(posedge clk);
+      if (out_block != blocks_dealt - 2 || !merge_idle) begin
+        fail($sformatf("merge not idle with two unfinished blocks (%0d of %0d out)", out_block, blocks_dealt));
+      end
+    end
+
     // Core reset in mid-traffic, then traffic from block 0 again
     ready_percent = 80;
     deal_run(8, 4'b1111, 150, 1200);
