@@ -320,9 +320,6 @@ module svr_train #(
   logic [3:0]   butterfly_tag;
   logic         gradient_valid;
   logic [31:0]  gradient_error;
-  logic         gradient_half;
-  logic         arith_valid;
-  logic         arith_gradient;
   logic [3:0]   arith_tag;
   logic [7:0]   arith_mask;
   logic [127:0] arith_x;
@@ -374,9 +371,7 @@ module svr_train #(
     .spectrum_x     (gradient_spectrum[31:0]),
     .spectrum_y     (gradient_spectrum[63:32]),
     .gradient_round (gradient_round),
-    .tag            (gradient_valid ? {3'd0, gradient_half} : butterfly_tag),
-    .result_valid   (arith_valid),
-    .result_gradient(arith_gradient),
+    .tag            (butterfly_tag),
     .result_tag     (arith_tag),
     .result_mask    (arith_mask),
     .result_x       (arith_x),
@@ -535,17 +530,13 @@ module svr_train #(
   logic         gradient_phase;
   logic [7:0]   gradient_bin;
   logic         gradient_issue;
-  logic [8:0]   stage_valid;
-  logic [7:0]   stage_bin [9];
+  logic [9:0]   stage_valid;
+  logic [7:0]   stage_bin [10];
   logic [63:0]  gradient_error_point;
   logic [33:0]  gradient_xx_re;
   logic [33:0]  gradient_xx_im;
   logic [33:0]  gradient_xy_re;
   logic [33:0]  gradient_xy_im;
-  logic [33:0]  gradient_yx_re;
-  logic [33:0]  gradient_yx_im;
-  logic [33:0]  gradient_yy_re;
-  logic [33:0]  gradient_yy_im;
   logic [127:0] master_capture;
   logic [127:0] updated_master;
   logic         gradient_started;
@@ -577,13 +568,13 @@ module svr_train #(
       if (update_complete) begin
         gradient_started <= 1'b0;
       end
-      stage_valid <= {stage_valid[7:0], gradient_issue};
+      stage_valid <= {stage_valid[8:0], gradient_issue};
     end
   end
 
   always_ff @(posedge clk) begin
     stage_bin[0] <= gradient_bin;
-    for (int s = 1; s < 9; s++) begin
+    for (int s = 1; s < 10; s++) begin
       stage_bin[s] <= stage_bin[s-1];
     end
   end
@@ -608,21 +599,14 @@ module svr_train #(
   end
 
   assign gradient_valid = stage_valid[2] | stage_valid[3];
-  assign gradient_half = stage_valid[3];
   assign gradient_error = stage_valid[3] ? gradient_error_point[63:32] : gradient_error_point[31:0];
 
   always_ff @(posedge clk) begin
-    if (arith_valid && arith_gradient && !arith_tag[0]) begin
+    if (stage_valid[6]) begin
       gradient_xx_re <= arith_x_re;
       gradient_xx_im <= arith_x_im;
       gradient_xy_re <= arith_y_re;
       gradient_xy_im <= arith_y_im;
-    end
-    if (arith_valid && arith_gradient && arith_tag[0]) begin
-      gradient_yx_re <= arith_x_re;
-      gradient_yx_im <= arith_x_im;
-      gradient_yy_re <= arith_y_re;
-      gradient_yy_im <= arith_y_im;
     end
   end
 
@@ -630,15 +614,15 @@ module svr_train #(
   logic [33:0] step_value [8];
 
   always_ff @(posedge clk) begin
-    if (stage_valid[6]) begin
+    if (stage_valid[7]) begin
       step_value[0] <= $signed(gradient_xx_re) >>> step_latched;
       step_value[1] <= $signed(gradient_xx_im) >>> step_latched;
       step_value[2] <= $signed(gradient_xy_re) >>> step_latched;
       step_value[3] <= $signed(gradient_xy_im) >>> step_latched;
-      step_value[4] <= $signed(gradient_yx_re) >>> step_latched;
-      step_value[5] <= $signed(gradient_yx_im) >>> step_latched;
-      step_value[6] <= $signed(gradient_yy_re) >>> step_latched;
-      step_value[7] <= $signed(gradient_yy_im) >>> step_latched;
+      step_value[4] <= $signed(arith_x_re) >>> step_latched;
+      step_value[5] <= $signed(arith_x_im) >>> step_latched;
+      step_value[6] <= $signed(arith_y_re) >>> step_latched;
+      step_value[7] <= $signed(arith_y_im) >>> step_latched;
     end
   end
 
@@ -779,7 +763,7 @@ module svr_train #(
 
   // master capture
   always_ff @(posedge clk) begin
-    if (stage_valid[6] | load_stage_valid[1] | copy_stage_valid[1]) begin
+    if (stage_valid[7] | load_stage_valid[1] | copy_stage_valid[1]) begin
       master_capture <= master_rdata;
     end
   end
@@ -790,17 +774,17 @@ module svr_train #(
       master_ce_q <= 1'b0;
       master_we_q <= 1'b0;
     end else begin
-      master_ce_q <= stage_valid[4] | stage_valid[7] | (load_issue && load_master)
+      master_ce_q <= stage_valid[5] | stage_valid[8] | (load_issue && load_master)
                    | load_stage_valid[2] | copy_issue | read_issue;
-      master_we_q <= stage_valid[7] | load_stage_valid[2];
+      master_we_q <= stage_valid[8] | load_stage_valid[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[4]) begin
-      master_addr_q <= stage_bin[4];
-    end else if (stage_valid[7]) begin
-      master_addr_q <= stage_bin[7];
+    if (stage_valid[5]) begin
+      master_addr_q <= stage_bin[5];
+    end else if (stage_valid[8]) begin
+      master_addr_q <= stage_bin[8];
     end else if (load_issue) begin
       master_addr_q <= load_counter;
     end else if (load_stage_valid[2]) begin
@@ -810,7 +794,7 @@ module svr_train #(
     end else if (read_issue) begin
       master_addr_q <= read_bin_q;
     end
-    if (stage_valid[7]) begin
+    if (stage_valid[8]) begin
       master_wdata_q <= updated_master;
     end else if (load_stage_valid[2]) begin
       master_wdata_q <= merged_master;
@@ -869,11 +853,11 @@ module svr_train #(
 
   always_comb begin
     beat_valid = 1'b0;
-    beat_bin = stage_bin[8];
+    beat_bin = stage_bin[9];
     beat_mask = 5'b01111;
     beat_data = broadcast_word(master_wdata_q);
     if (job == JOB_UPDATE) begin
-      beat_valid = stage_valid[8];
+      beat_valid = stage_valid[9];
     end else if (job == JOB_LOAD) begin
       beat_valid = load_issue;
       beat_bin = load_counter;

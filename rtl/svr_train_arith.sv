@@ -1,8 +1,8 @@
 // Shared multiplier set of the training unit: two complex multipliers (eight real ones).
 // A radix-4 decimation-in-frequency butterfly of both polarizations enters in one cycle
-// and its six twiddle products take three cycles, X1 X2, then X3 Y1, then Y2 Y3. In the
-// gradient the same two multipliers form two complex products a cycle. The combine stage
-// is left combinational so that its result lands straight in the caller's registers.
+// and its six twiddle products go through the multipliers in three cycles, X1 X2, then
+// X3 Y1, then Y2 Y3, so results come out five, six and seven cycles after the entry. In
+// the gradient the same multipliers form two complex products a cycle.
 module svr_train_arith #(
   parameter int TAG_WIDTH = 8
 ) (
@@ -26,13 +26,13 @@ module svr_train_arith #(
 
   input  logic [TAG_WIDTH-1:0] tag,
 
-  // combine stage; result_mask bit 4 pol + m marks output m of polarization pol
-  output logic                 result_valid,
-  output logic                 result_gradient,
+  // saturated butterfly outputs; result_mask bit 4 pol + m marks output m of pol
   output logic [TAG_WIDTH-1:0] result_tag,
   output logic [7:0]           result_mask,
   output logic [127:0]         result_x,
   output logic [127:0]         result_y,
+
+  // gradient sums with the rounding constant, four cycles after gradient_valid
   output logic [33:0]          gradient_x_re,
   output logic [33:0]          gradient_x_im,
   output logic [33:0]          gradient_y_re,
@@ -49,42 +49,41 @@ module svr_train_arith #(
     end
   endfunction
 
-  // butterfly sums, index 4 pol + m
-  logic signed [17:0] y_re [8];
-  logic signed [17:0] y_im [8];
+  // first sums, index 4 pol + k for t0 to t3
+  logic               sum_valid;
+  logic [TAG_WIDTH-1:0] sum_tag;
+  logic signed [16:0] t_re [8];
+  logic signed [16:0] t_im [8];
 
-  for (genvar pol = 0; pol < 2; pol++) begin : g_sums
-    logic signed [16:0] t0_re;
-    logic signed [16:0] t0_im;
-    logic signed [16:0] t1_re;
-    logic signed [16:0] t1_im;
-    logic signed [16:0] t2_re;
-    logic signed [16:0] t2_im;
-    logic signed [16:0] t3_re;
-    logic signed [16:0] t3_im;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= butterfly_valid;
+    end
+  end
 
-    assign t0_re = $signed(point_a[32*pol +: 16]) + $signed(point_c[32*pol +: 16]);
-    assign t0_im = $signed(point_a[32*pol + 16 +: 16]) + $signed(point_c[32*pol + 16 +: 16]);
-    assign t1_re = $signed(point_a[32*pol +: 16]) - $signed(point_c[32*pol +: 16]);
-    assign t1_im = $signed(point_a[32*pol + 16 +: 16]) - $signed(point_c[32*pol + 16 +: 16]);
-    assign t2_re = $signed(point_b[32*pol +: 16]) + $signed(point_d[32*pol +: 16]);
-    assign t2_im = $signed(point_b[32*pol + 16 +: 16]) + $signed(point_d[32*pol + 16 +: 16]);
-    assign t3_re = $signed(point_b[32*pol +: 16]) - $signed(point_d[32*pol +: 16]);
-    assign t3_im = $signed(point_b[32*pol + 16 +: 16]) - $signed(point_d[32*pol + 16 +: 16]);
-
-    assign y_re[4*pol] = t0_re + t2_re;
-    assign y_im[4*pol] = t0_im + t2_im;
-    assign y_re[4*pol + 1] = t1_re + t3_im;
-    assign y_im[4*pol + 1] = t1_im - t3_re;
-    assign y_re[4*pol + 2] = t0_re - t2_re;
-    assign y_im[4*pol + 2] = t0_im - t2_im;
-    assign y_re[4*pol + 3] = t1_re - t3_im;
-    assign y_im[4*pol + 3] = t1_im + t3_re;
+  always_ff @(posedge clk) begin
+    if (butterfly_valid) begin
+      sum_tag <= tag;
+      for (int pol = 0; pol < 2; pol++) begin
+        t_re[4*pol] <= $signed(point_a[32*pol +: 16]) + $signed(point_c[32*pol +: 16]);
+        t_im[4*pol] <= $signed(point_a[32*pol + 16 +: 16]) + $signed(point_c[32*pol + 16 +: 16]);
+        t_re[4*pol + 1] <= $signed(point_a[32*pol +: 16]) - $signed(point_c[32*pol +: 16]);
+        t_im[4*pol + 1] <= $signed(point_a[32*pol + 16 +: 16]) - $signed(point_c[32*pol + 16 +: 16]);
+        t_re[4*pol + 2] <= $signed(point_b[32*pol +: 16]) + $signed(point_d[32*pol +: 16]);
+        t_im[4*pol + 2] <= $signed(point_b[32*pol + 16 +: 16]) + $signed(point_d[32*pol + 16 +: 16]);
+        t_re[4*pol + 3] <= $signed(point_b[32*pol +: 16]) - $signed(point_d[32*pol +: 16]);
+        t_im[4*pol + 3] <= $signed(point_b[32*pol + 16 +: 16]) - $signed(point_d[32*pol + 16 +: 16]);
+      end
+    end
   end
 
   // twiddles of outputs 1 to 3
   logic signed [15:0] twiddle_re [1:3];
   logic signed [15:0] twiddle_im [1:3];
+  logic signed [15:0] held_twiddle_re [1:3];
+  logic signed [15:0] held_twiddle_im [1:3];
 
   for (genvar i = 1; i < 4; i++) begin : g_twiddle
     svr_train_twiddle u_twiddle (
@@ -94,18 +93,40 @@ module svr_train_arith #(
     );
   end
 
-  // held sums and twiddles for the second and third product cycles
+  always_ff @(posedge clk) begin
+    if (butterfly_valid) begin
+      for (int i = 1; i < 4; i++) begin
+        held_twiddle_re[i] <= twiddle_re[i];
+        held_twiddle_im[i] <= twiddle_im[i];
+      end
+    end
+  end
+
+  // second sums, index 4 pol + m for y0 to y3
+  logic signed [17:0] y_re [8];
+  logic signed [17:0] y_im [8];
+
+  for (genvar pol = 0; pol < 2; pol++) begin : g_sums
+    assign y_re[4*pol] = t_re[4*pol] + t_re[4*pol + 2];
+    assign y_im[4*pol] = t_im[4*pol] + t_im[4*pol + 2];
+    assign y_re[4*pol + 1] = t_re[4*pol + 1] + t_im[4*pol + 3];
+    assign y_im[4*pol + 1] = t_im[4*pol + 1] - t_re[4*pol + 3];
+    assign y_re[4*pol + 2] = t_re[4*pol] - t_re[4*pol + 2];
+    assign y_im[4*pol + 2] = t_im[4*pol] - t_im[4*pol + 2];
+    assign y_re[4*pol + 3] = t_re[4*pol + 1] - t_im[4*pol + 3];
+    assign y_im[4*pol + 3] = t_im[4*pol + 1] + t_re[4*pol + 3];
+  end
+
+  // sums for the second and third product cycles
   logic signed [17:0] held_re [8];
   logic signed [17:0] held_im [8];
-  logic signed [15:0] held_twiddle_re [1:3];
-  logic signed [15:0] held_twiddle_im [1:3];
   logic [1:0]         sequence_phase;
   logic [TAG_WIDTH-1:0] held_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sequence_phase <= '0;
-    end else if (butterfly_valid) begin
+    end else if (sum_valid) begin
       sequence_phase <= 2'd1;
     end else if (sequence_phase == 2'd1) begin
       sequence_phase <= 2'd2;
@@ -114,25 +135,23 @@ module svr_train_arith #(
     end
   end
 
+  // X1 and X2 go to the multipliers at once
   always_ff @(posedge clk) begin
-    if (butterfly_valid) begin
-      // X1 and X2 go to the multipliers at once
+    if (sum_valid) begin
       for (int i = 0; i < 8; i++) begin
         if (i != 1 && i != 2) begin
           held_re[i] <= y_re[i];
           held_im[i] <= y_im[i];
         end
       end
-      for (int i = 1; i < 4; i++) begin
-        held_twiddle_re[i] <= twiddle_re[i];
-        held_twiddle_im[i] <= twiddle_im[i];
-      end
-      held_tag <= tag;
+      held_tag <= sum_tag;
     end
   end
 
   // operand stage, lane 0 and lane 1
   // Lane 0 takes X1, X3, Y2 and lane 1 takes X2, Y1, Y3 in the three product cycles.
+  // A gradient product enters as (E.im, -E.re) times (V.im, V.re), which is E times the
+  // conjugate of V in the same sum as a twiddle product.
   logic                 operand_valid;
   logic                 operand_gradient;
   logic [1:0]           operand_phase;
@@ -142,9 +161,17 @@ module svr_train_arith #(
   logic signed [15:0]   operand_b_re [2];
   logic signed [15:0]   operand_b_im [2];
   logic [33:0]          operand_round;
+  logic signed [17:0]   operand_direct_re [2];
+  logic signed [17:0]   operand_direct_im [2];
   logic                 operand_load;
+  logic signed [17:0]   error_re;
+  logic signed [17:0]   error_minus_re;
+  logic signed [17:0]   error_im;
 
-  assign operand_load = butterfly_valid | gradient_valid | (sequence_phase != 2'd0);
+  assign operand_load = sum_valid | gradient_valid | (sequence_phase != 2'd0);
+  assign error_re = 18'($signed(error_point[15:0]));
+  assign error_minus_re = -error_re;
+  assign error_im = 18'($signed(error_point[31:16]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -157,19 +184,23 @@ module svr_train_arith #(
   always_ff @(posedge clk) begin
     if (operand_load) begin
       operand_gradient <= gradient_valid;
-      operand_round <= gradient_round;
+      operand_round <= gradient_valid ? gradient_round : 34'd16384;
     end
-    if (butterfly_valid) begin
+    if (sum_valid) begin
       operand_phase <= 2'd0;
-      operand_tag <= tag;
+      operand_tag <= sum_tag;
       operand_a_re[0] <= y_re[1];
       operand_a_im[0] <= y_im[1];
-      operand_b_re[0] <= twiddle_re[1];
-      operand_b_im[0] <= twiddle_im[1];
+      operand_b_re[0] <= held_twiddle_re[1];
+      operand_b_im[0] <= held_twiddle_im[1];
       operand_a_re[1] <= y_re[2];
       operand_a_im[1] <= y_im[2];
-      operand_b_re[1] <= twiddle_re[2];
-      operand_b_im[1] <= twiddle_im[2];
+      operand_b_re[1] <= held_twiddle_re[2];
+      operand_b_im[1] <= held_twiddle_im[2];
+      operand_direct_re[0] <= y_re[0];
+      operand_direct_im[0] <= y_im[0];
+      operand_direct_re[1] <= y_re[4];
+      operand_direct_im[1] <= y_im[4];
     end else if (sequence_phase == 2'd1) begin
       operand_phase <= 2'd1;
       operand_tag <= held_tag;
@@ -195,108 +226,153 @@ module svr_train_arith #(
     end else if (gradient_valid) begin
       operand_phase <= 2'd0;
       operand_tag <= tag;
-      operand_a_re[0] <= 18'($signed(error_point[15:0]));
-      operand_a_im[0] <= 18'($signed(error_point[31:16]));
-      operand_b_re[0] <= spectrum_x[15:0];
-      operand_b_im[0] <= spectrum_x[31:16];
-      operand_a_re[1] <= 18'($signed(error_point[15:0]));
-      operand_a_im[1] <= 18'($signed(error_point[31:16]));
-      operand_b_re[1] <= spectrum_y[15:0];
-      operand_b_im[1] <= spectrum_y[31:16];
+      operand_a_re[0] <= error_im;
+      operand_a_im[0] <= error_minus_re;
+      operand_b_re[0] <= spectrum_x[31:16];
+      operand_b_im[0] <= spectrum_x[15:0];
+      operand_a_re[1] <= error_im;
+      operand_a_im[1] <= error_minus_re;
+      operand_b_re[1] <= spectrum_y[31:16];
+      operand_b_im[1] <= spectrum_y[15:0];
     end
   end
 
-  // product stage
+  // partial products against the two bytes of the twiddle or spectrum
+  logic                 partial_valid;
+  logic                 partial_gradient;
+  logic [1:0]           partial_phase;
+  logic [TAG_WIDTH-1:0] partial_tag;
+  logic [33:0]          partial_round;
+  logic signed [26:0]   partial_low [2][4];
+  logic signed [25:0]   partial_high [2][4];
+  logic signed [17:0]   partial_direct_re [2];
+  logic signed [17:0]   partial_direct_im [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= operand_valid;
+    end
+  end
+
+  // products rr, ii, ri, ir at index 0 to 3
+  always_ff @(posedge clk) begin
+    if (operand_valid) begin
+      partial_gradient <= operand_gradient;
+      partial_phase <= operand_phase;
+      partial_tag <= operand_tag;
+      partial_round <= operand_round;
+      partial_direct_re <= operand_direct_re;
+      partial_direct_im <= operand_direct_im;
+      for (int i = 0; i < 2; i++) begin
+        partial_low[i][0] <= operand_a_re[i] * $signed({1'b0, operand_b_re[i][7:0]});
+        partial_low[i][1] <= operand_a_im[i] * $signed({1'b0, operand_b_im[i][7:0]});
+        partial_low[i][2] <= operand_a_re[i] * $signed({1'b0, operand_b_im[i][7:0]});
+        partial_low[i][3] <= operand_a_im[i] * $signed({1'b0, operand_b_re[i][7:0]});
+        partial_high[i][0] <= operand_a_re[i] * $signed(operand_b_re[i][15:8]);
+        partial_high[i][1] <= operand_a_im[i] * $signed(operand_b_im[i][15:8]);
+        partial_high[i][2] <= operand_a_re[i] * $signed(operand_b_im[i][15:8]);
+        partial_high[i][3] <= operand_a_im[i] * $signed(operand_b_re[i][15:8]);
+      end
+    end
+  end
+
+  // full products
   logic                 product_valid;
   logic                 product_gradient;
   logic [1:0]           product_phase;
   logic [TAG_WIDTH-1:0] product_tag;
-  logic signed [33:0]   product_rr [2];
-  logic signed [33:0]   product_ii [2];
-  logic signed [33:0]   product_ri [2];
-  logic signed [33:0]   product_ir [2];
-  logic signed [17:0]   direct_re [2];
-  logic signed [17:0]   direct_im [2];
   logic [33:0]          product_round;
+  logic signed [33:0]   product [2][4];
+  logic [31:0]          product_direct [2];
+  logic signed [18:0]   rounded_direct_re [2];
+  logic signed [18:0]   rounded_direct_im [2];
+
+  for (genvar i = 0; i < 2; i++) begin : g_direct
+    assign rounded_direct_re[i] = (19'(partial_direct_re[i]) + 19'sd1) >>> 1;
+    assign rounded_direct_im[i] = (19'(partial_direct_im[i]) + 19'sd1) >>> 1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= operand_valid;
+      product_valid <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (operand_valid) begin
-      product_gradient <= operand_gradient;
-      product_phase <= operand_phase;
-      product_tag <= operand_tag;
-      product_round <= operand_round;
+    if (partial_valid) begin
+      product_gradient <= partial_gradient;
+      product_phase <= partial_phase;
+      product_tag <= partial_tag;
+      product_round <= partial_round;
       for (int i = 0; i < 2; i++) begin
-        product_rr[i] <= operand_a_re[i] * operand_b_re[i];
-        product_ii[i] <= operand_a_im[i] * operand_b_im[i];
-        product_ri[i] <= operand_a_re[i] * operand_b_im[i];
-        product_ir[i] <= operand_a_im[i] * operand_b_re[i];
+        for (int k = 0; k < 4; k++) begin
+          product[i][k] <= (34'(partial_high[i][k]) <<< 8) + 34'(partial_low[i][k]);
+        end
+        product_direct[i] <= {sat16(35'(rounded_direct_im[i])), sat16(35'(rounded_direct_re[i]))};
       end
     end
-    if (operand_valid && !operand_gradient && operand_phase == 2'd0) begin
-      direct_re[0] <= held_re[0];
-      direct_im[0] <= held_im[0];
-      direct_re[1] <= held_re[4];
-      direct_im[1] <= held_im[4];
+  end
+
+  // complex sums with the rounding constant
+  logic                 total_valid;
+  logic                 total_gradient;
+  logic [1:0]           total_phase;
+  logic [TAG_WIDTH-1:0] total_tag;
+  logic signed [34:0]   total_re [2];
+  logic signed [34:0]   total_im [2];
+  logic [31:0]          total_direct [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      total_valid <= 1'b0;
+    end else begin
+      total_valid <= product_valid;
     end
   end
 
-  // combine stage
-  logic signed [34:0] sum_re [2];
-  logic signed [34:0] sum_im [2];
-  logic signed [34:0] round_constant;
-  logic [31:0]        lane_point [2];
-  logic [31:0]        direct_point [2];
-
-  assign round_constant = product_gradient ? 35'($signed({1'b0, product_round})) : 35'sd16384;
-
-  // A gradient product takes the conjugate of the spectrum, so the signs of the
-  // imaginary cross terms swap against the twiddle product.
-  for (genvar i = 0; i < 2; i++) begin : g_combine
-    logic signed [18:0] direct_sum_re;
-    logic signed [18:0] direct_sum_im;
-
-    assign sum_re[i] = product_gradient
-                     ? 35'(product_rr[i]) + 35'(product_ii[i]) + round_constant
-                     : 35'(product_rr[i]) - 35'(product_ii[i]) + round_constant;
-    assign sum_im[i] = product_gradient
-                     ? 35'(product_ir[i]) - 35'(product_ri[i]) + round_constant
-                     : 35'(product_ir[i]) + 35'(product_ri[i]) + round_constant;
-    assign lane_point[i] = {sat16(sum_im[i] >>> 15), sat16(sum_re[i] >>> 15)};
-
-    assign direct_sum_re = (19'(direct_re[i]) + 19'sd1) >>> 1;
-    assign direct_sum_im = (19'(direct_im[i]) + 19'sd1) >>> 1;
-    assign direct_point[i] = {sat16(35'(direct_sum_im)), sat16(35'(direct_sum_re))};
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      total_gradient <= product_gradient;
+      total_phase <= product_phase;
+      total_tag <= product_tag;
+      total_direct <= product_direct;
+      for (int i = 0; i < 2; i++) begin
+        total_re[i] <= 35'(product[i][0]) - 35'(product[i][1]) + 35'($signed({1'b0, product_round}));
+        total_im[i] <= 35'(product[i][2]) + 35'(product[i][3]) + 35'($signed({1'b0, product_round}));
+      end
+    end
   end
 
-  assign result_valid = product_valid;
-  assign result_gradient = product_gradient;
-  assign result_tag = product_tag;
+  // saturated outputs
+  logic [31:0] lane_point [2];
+
+  for (genvar i = 0; i < 2; i++) begin : g_lane
+    assign lane_point[i] = {sat16(total_im[i] >>> 15), sat16(total_re[i] >>> 15)};
+  end
+
+  assign result_tag = total_tag;
 
   always_comb begin
-    case (product_phase)
+    case (total_phase)
       2'd0: result_mask = 8'b0001_0111;
       2'd1: result_mask = 8'b0010_1000;
       default: result_mask = 8'b1100_0000;
     endcase
-    if (!product_valid || product_gradient) begin
+    if (!total_valid || total_gradient) begin
       result_mask = 8'd0;
     end
   end
 
-  assign result_x = {lane_point[0], lane_point[1], lane_point[0], direct_point[0]};
-  assign result_y = {lane_point[1], lane_point[0], lane_point[1], direct_point[1]};
+  assign result_x = {lane_point[0], lane_point[1], lane_point[0], total_direct[0]};
+  assign result_y = {lane_point[1], lane_point[0], lane_point[1], total_direct[1]};
 
-  assign gradient_x_re = sum_re[0][33:0];
-  assign gradient_x_im = sum_im[0][33:0];
-  assign gradient_y_re = sum_re[1][33:0];
-  assign gradient_y_im = sum_im[1][33:0];
+  assign gradient_x_re = total_re[0][33:0];
+  assign gradient_x_im = total_im[0][33:0];
+  assign gradient_y_re = total_re[1][33:0];
+  assign gradient_y_im = total_im[1][33:0];
 
 endmodule

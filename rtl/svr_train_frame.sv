@@ -15,11 +15,13 @@ module svr_train_frame #(
 );
 
   // Once the last group's reads are done, its output stage no longer has to leave
-  // room for reads on the E0 port, so its quarters shrink to the four write steps.
+  // room for reads on the E0 port, so its quarters shrink to the four write steps. In
+  // the second pass its first quarter also starts four steps early, which the input
+  // stage's finish allows there.
   logic short_quarter;
   logic last_step;
 
-  assign short_quarter = SHORT_TAIL && ((group == 4'd15) || (group == 4'd14 && quarter == 2'd3));
+  assign short_quarter = SHORT_TAIL && ((group == 4'd15) || (pass && group == 4'd14 && quarter == 2'd3));
   assign last_step = short_quarter ? (step == 3'd3) : (pass ? (step == 3'd7) : (step == 3'd5));
 
   always_ff @(posedge clk) begin

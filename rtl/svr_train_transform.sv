@@ -40,12 +40,12 @@ module svr_train_transform #(
   // the offsets follow from the read, butterfly and write latencies so that the reads
   // of one group and the writes of an earlier one never meet on the E0 port.
   localparam int FIRST_READ_START = 0;
-  localparam int FIRST_OUTPUT_START = 33;
+  localparam int FIRST_OUTPUT_START = 31;
   localparam int FIRST_WRITE_START = 38;
-  localparam int SECOND_READ_START = 412;
-  localparam int SECOND_OUTPUT_START = 452;
-  localparam int SECOND_WRITE_START = 456;
-  localparam int DONE_CYCLE = 948;
+  localparam int SECOND_READ_START = 414;
+  localparam int SECOND_OUTPUT_START = 459;
+  localparam int SECOND_WRITE_START = 466;
+  localparam int DONE_CYCLE = 958;
 
   // cycle count
   logic [9:0] cycle;
@@ -202,22 +202,22 @@ module svr_train_transform #(
   end
 
   // input-stage tokens
-  // A token enters with the first read of a butterfly and reaches the multipliers seven
-  // cycles later in the first pass and six in the second, when its last input is in the
+  // A token enters with the first read of a butterfly and reaches the multipliers five
+  // cycles later in the first pass and nine in the second, when its last input is in the
   // gather registers and the multipliers are free.
-  logic       token_valid [6];
-  logic       token_pass [6];
-  logic [3:0] token_group [6];
-  logic [1:0] token_butterfly [6];
+  logic       token_valid [8];
+  logic       token_pass [8];
+  logic [3:0] token_group [8];
+  logic [1:0] token_butterfly [8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < 6; k++) begin
+      for (int k = 0; k < 8; k++) begin
         token_valid[k] <= 1'b0;
       end
     end else begin
       token_valid[0] <= read_active && (read_step == 3'd0);
-      for (int k = 1; k < 6; k++) begin
+      for (int k = 1; k < 8; k++) begin
         token_valid[k] <= token_valid[k-1];
       end
     end
@@ -227,7 +227,7 @@ module svr_train_transform #(
     token_pass[0] <= read_pass;
     token_group[0] <= read_group;
     token_butterfly[0] <= read_quarter;
-    for (int k = 1; k < 6; k++) begin
+    for (int k = 1; k < 8; k++) begin
       token_pass[k] <= token_pass[k-1];
       token_group[k] <= token_group[k-1];
       token_butterfly[k] <= token_butterfly[k-1];
@@ -243,10 +243,10 @@ module svr_train_transform #(
   logic [3:0] input_index_group;
   logic [1:0] input_index_butterfly;
 
-  assign input_index_load = (token_valid[5] && !token_pass[5]) || (token_valid[4] && token_pass[4]);
-  assign input_index_pass = token_pass[4] && token_valid[4];
-  assign input_index_group = input_index_pass ? token_group[4] : token_group[5];
-  assign input_index_butterfly = input_index_pass ? token_butterfly[4] : token_butterfly[5];
+  assign input_index_load = (token_valid[3] && !token_pass[3]) || (token_valid[7] && token_pass[7]);
+  assign input_index_pass = token_pass[7] && token_valid[7];
+  assign input_index_group = input_index_pass ? token_group[7] : token_group[3];
+  assign input_index_butterfly = input_index_pass ? token_butterfly[7] : token_butterfly[3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
