@@ -263,9 +263,9 @@ module svr_train_arith #(
       partial_phase <= operand_phase;
       partial_tag <= operand_tag;
       partial_round <= operand_round;
-      partial_direct_re <= operand_direct_re;
-      partial_direct_im <= operand_direct_im;
       for (int i = 0; i < 2; i++) begin
+        partial_direct_re[i] <= operand_direct_re[i];
+        partial_direct_im[i] <= operand_direct_im[i];
         partial_low[i][0] <= operand_a_re[i] * $signed({1'b0, operand_b_re[i][7:0]});
         partial_low[i][1] <= operand_a_im[i] * $signed({1'b0, operand_b_im[i][7:0]});
         partial_low[i][2] <= operand_a_re[i] * $signed({1'b0, operand_b_im[i][7:0]});
@@ -339,8 +339,8 @@ module svr_train_arith #(
       total_gradient <= product_gradient;
       total_phase <= product_phase;
       total_tag <= product_tag;
-      total_direct <= product_direct;
       for (int i = 0; i < 2; i++) begin
+        total_direct[i] <= product_direct[i];
         total_re[i] <= 35'(product[i][0]) - 35'(product[i][1]) + 35'($signed({1'b0, product_round}));
         total_im[i] <= 35'(product[i][2]) + 35'(product[i][3]) + 35'($signed({1'b0, product_round}));
       end
