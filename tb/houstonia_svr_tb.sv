@@ -144,6 +144,7 @@ module houstonia_svr_tb;
   int accepted = 0;
   int offered = -1;
   bit line_rate = 0;
+  bit qam16_stimulus = 0;
   real line_credit = 0.0;
   longint last_progress = 0;
   longint accept_cycle [0:MAX_SAMPLES-1];
@@ -193,7 +194,7 @@ module houstonia_svr_tb;
     end
   endfunction
 
-  // QPSK stimulus at amplitude 256 with up to 16 LSB of noise, a fresh stream after each reset
+  // QPSK stimulus at amplitude 256 (16-QAM adds 85) with up to 16 LSB of noise, a fresh stream after each reset
   function automatic logic [39:0] stimulus(input int stream, input int index);
     logic [31:0] hash;
     logic [39:0] word;
@@ -205,7 +206,8 @@ module houstonia_svr_tb;
     hash = hash * 32'h297A_2D39;
     hash = hash ^ (hash >> 15);
     for (int c = 0; c < 4; c++) begin
-      value = (hash[c] ? -256 : 256) + int'(hash[4 + 5 * c +: 5]) - 16;
+      value = (qam16_stimulus && hash[24 + c]) ? 85 : 256;
+      value = (hash[c] ? -value : value) + int'(hash[4 + 5 * c +: 5]) - 16;
       word[10 * c +: 10] = value[9:0];
     end
     return word;
@@ -1022,6 +1024,10 @@ module houstonia_svr_tb;
 
   // Lanes parked and enabled again in mid-traffic, with loads while parked
   task automatic run_parking();
+    logic [31:0] value;
+    // 16-QAM whose outer points (3a) sit at the stimulus amplitude of 256 times 16
+    qam16_stimulus = 1;
+    reg_wr(ADDR_SLICER, 32'h0001_0556);
     load_identity(MASK_ALL);
     enable_lanes(4'hF, 1);
     traffic_to(14 * SEGMENT);
@@ -1043,6 +1049,11 @@ module houstonia_svr_tb;
     wait_lanes_ready(4'hF);
     wait_accepted(traffic_target);
     finish_stream(0);
+    reg_rd(ADDR_UPDATES, value);
+    $display("note: %0d training updates", value[15:0]);
+    if (value[15:0] == 0) begin
+      fail("no training update while lanes were parked and enabled again");
+    end
   endtask
 
   // BIST with traffic flowing and two lanes parked
