@@ -2,8 +2,10 @@
 // polarizations a cycle.
 // Each bin first gets V = D * X (rounded by 14 bits, saturated to 16), which is also offered
 // for the training spectrum, and then O = H * V (rounded by 10 bits, saturated to 16).
-// Every multiplier has registered inputs and a registered product, so a bin takes six
-// cycles from the input registers to the result and a new bin can enter every cycle.
+// A complex product takes three real multipliers on pre-added operands (k1 = c*(a+b),
+// k2 = a*(d-c), k3 = b*(c+d), re = k1 - k3, im = k1 + k2), every multiplier has registered
+// inputs and a registered product, and each rounding sum is registered ahead of its
+// saturation, so a bin takes nine cycles and a new bin can enter every cycle.
 module svr_bin (
   input  logic         clk,
   input  logic         rst_n,
@@ -18,239 +20,198 @@ module svr_bin (
   output logic         busy
 );
 
-  function automatic logic signed [15:0] saturate16(input logic signed [33:0] value);
-    if (value > 34'sd32767) begin
+  function automatic logic signed [15:0] saturate16(input logic signed [21:0] value);
+    if (value > 22'sd32767) begin
       return 16'sh7FFF;
-    end else if (value < -34'sd32768) begin
+    end else if (value < -22'sd32768) begin
       return 16'sh8000;
     end else begin
       return value[15:0];
     end
   endfunction
 
-  // input registers; the tap word comes registered, one cycle after its point
-  logic               stage0_valid;
-  logic               stage0_train;
-  logic signed [15:0] x_re;
-  logic signed [15:0] x_im;
-  logic signed [15:0] y_re;
-  logic signed [15:0] y_im;
+  // valid and train delay lines
+  logic [8:0] stage_valid;
+  logic [4:0] stage_train;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 9'd0;
+    end else begin
+      stage_valid <= {stage_valid[7:0], in_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_train <= {stage_train[3:0], in_train};
+  end
+
+  // input registers, index 0 is X and 1 is Y
+  // The tap word comes registered, one cycle after its point.
+  logic signed [15:0] point_re [2];
+  logic signed [15:0] point_im [2];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      point_re[p] <= in_point[32 * p +: 16];
+      point_im[p] <= in_point[32 * p + 16 +: 16];
+    end
+  end
+
+  // dispersion multiplier inputs
   logic signed [15:0] d_re;
   logic signed [15:0] d_im;
-  logic [95:0]        stage0_taps;
+  logic signed [15:0] dispersion_re;
+  logic signed [16:0] dispersion_sum;
+  logic signed [16:0] dispersion_difference;
+  logic signed [15:0] factor_re [2];
+  logic signed [15:0] factor_im [2];
+  logic signed [16:0] factor_sum [2];
+  logic [95:0]        stage1_taps;
 
   assign d_re = in_tap[111:96];
   assign d_im = in_tap[127:112];
-  assign stage0_taps = in_tap[95:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage0_valid <= 1'b0;
-    end else begin
-      stage0_valid <= in_valid;
+    dispersion_re <= d_re;
+    dispersion_sum <= 17'(d_re) + 17'(d_im);
+    dispersion_difference <= 17'(d_im) - 17'(d_re);
+    for (int p = 0; p < 2; p++) begin
+      factor_re[p] <= point_re[p];
+      factor_im[p] <= point_im[p];
+      factor_sum[p] <= 17'(point_re[p]) + 17'(point_im[p]);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    stage0_train <= in_train;
-    x_re <= in_point[15:0];
-    x_im <= in_point[31:16];
-    y_re <= in_point[47:32];
-    y_im <= in_point[63:48];
+    stage1_taps <= in_tap[95:0];
   end
 
   // dispersion products
-  logic               stage1_valid;
-  logic               stage1_train;
-  logic signed [31:0] dx_re_re;
-  logic signed [31:0] dx_im_im;
-  logic signed [31:0] dx_re_im;
-  logic signed [31:0] dx_im_re;
-  logic signed [31:0] dy_re_re;
-  logic signed [31:0] dy_im_im;
-  logic signed [31:0] dy_re_im;
-  logic signed [31:0] dy_im_re;
-  logic [95:0]        stage1_taps;
+  logic signed [32:0] dispersion_k1 [2];
+  logic signed [32:0] dispersion_k2 [2];
+  logic signed [32:0] dispersion_k3 [2];
+  logic [95:0]        stage2_taps;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage1_valid <= 1'b0;
-    end else begin
-      stage1_valid <= stage0_valid;
+    for (int p = 0; p < 2; p++) begin
+      dispersion_k1[p] <= dispersion_re * factor_sum[p];
+      dispersion_k2[p] <= factor_re[p] * dispersion_difference;
+      dispersion_k3[p] <= factor_im[p] * dispersion_sum;
+    end
+    stage2_taps <= stage1_taps;
+  end
+
+  // V sums, rounded
+  logic signed [33:0] v_re_full [2];
+  logic signed [33:0] v_im_full [2];
+  logic signed [19:0] v_re_rounded [2];
+  logic signed [19:0] v_im_rounded [2];
+  logic [95:0]        stage3_taps;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      v_re_full[p] = 34'(dispersion_k1[p]) - 34'(dispersion_k3[p]) + 34'sd8192;
+      v_im_full[p] = 34'(dispersion_k1[p]) + 34'(dispersion_k2[p]) + 34'sd8192;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage1_train <= stage0_train;
-    dx_re_re <= d_re * x_re;
-    dx_im_im <= d_im * x_im;
-    dx_re_im <= d_re * x_im;
-    dx_im_re <= d_im * x_re;
-    dy_re_re <= d_re * y_re;
-    dy_im_im <= d_im * y_im;
-    dy_re_im <= d_re * y_im;
-    dy_im_re <= d_im * y_re;
-    stage1_taps <= stage0_taps;
+    for (int p = 0; p < 2; p++) begin
+      v_re_rounded[p] <= v_re_full[p][33:14];
+      v_im_rounded[p] <= v_im_full[p][33:14];
+    end
+    stage3_taps <= stage2_taps;
   end
 
-  // V = D * X, rounded and saturated
-  logic signed [33:0] vx_re_sum;
-  logic signed [33:0] vx_im_sum;
-  logic signed [33:0] vy_re_sum;
-  logic signed [33:0] vy_im_sum;
+  // V saturated, and the MIMO multiplier inputs
+  logic signed [15:0] v_re_saturated [2];
+  logic signed [15:0] v_im_saturated [2];
+  logic signed [15:0] v_re [2];
+  logic signed [15:0] v_im [2];
+  logic signed [16:0] v_sum [2];
+  logic signed [16:0] v_difference [2];
+  logic signed [11:0] tap_re [4];
+  logic signed [11:0] tap_im [4];
+  logic signed [12:0] tap_sum [4];
 
-  assign vx_re_sum = (34'(dx_re_re) - 34'(dx_im_im) + 34'sd8192) >>> 14;
-  assign vx_im_sum = (34'(dx_re_im) + 34'(dx_im_re) + 34'sd8192) >>> 14;
-  assign vy_re_sum = (34'(dy_re_re) - 34'(dy_im_im) + 34'sd8192) >>> 14;
-  assign vy_im_sum = (34'(dy_re_im) + 34'(dy_im_re) + 34'sd8192) >>> 14;
-
-  logic               stage2_valid;
-  logic               stage2_train;
-  logic signed [15:0] vx_re;
-  logic signed [15:0] vx_im;
-  logic signed [15:0] vy_re;
-  logic signed [15:0] vy_im;
-  logic signed [11:0] hxx_re;
-  logic signed [11:0] hxx_im;
-  logic signed [11:0] hxy_re;
-  logic signed [11:0] hxy_im;
-  logic signed [11:0] hyx_re;
-  logic signed [11:0] hyx_im;
-  logic signed [11:0] hyy_re;
-  logic signed [11:0] hyy_im;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage2_valid <= 1'b0;
-    end else begin
-      stage2_valid <= stage1_valid;
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      v_re_saturated[p] = saturate16(22'(v_re_rounded[p]));
+      v_im_saturated[p] = saturate16(22'(v_im_rounded[p]));
     end
   end
 
   always_ff @(posedge clk) begin
-    stage2_train <= stage1_train;
-    vx_re <= saturate16(vx_re_sum);
-    vx_im <= saturate16(vx_im_sum);
-    vy_re <= saturate16(vy_re_sum);
-    vy_im <= saturate16(vy_im_sum);
-    hxx_re <= stage1_taps[11:0];
-    hxx_im <= stage1_taps[23:12];
-    hxy_re <= stage1_taps[35:24];
-    hxy_im <= stage1_taps[47:36];
-    hyx_re <= stage1_taps[59:48];
-    hyx_im <= stage1_taps[71:60];
-    hyy_re <= stage1_taps[83:72];
-    hyy_im <= stage1_taps[95:84];
+    for (int p = 0; p < 2; p++) begin
+      v_re[p] <= v_re_saturated[p];
+      v_im[p] <= v_im_saturated[p];
+      v_sum[p] <= 17'(v_re_saturated[p]) + 17'(v_im_saturated[p]);
+      v_difference[p] <= 17'(v_im_saturated[p]) - 17'(v_re_saturated[p]);
+    end
+    for (int t = 0; t < 4; t++) begin
+      tap_re[t] <= stage3_taps[24 * t +: 12];
+      tap_im[t] <= stage3_taps[24 * t + 12 +: 12];
+      tap_sum[t] <= 13'(signed'(stage3_taps[24 * t +: 12])) + 13'(signed'(stage3_taps[24 * t + 12 +: 12]));
+    end
   end
 
-  assign spec_valid = stage2_valid & stage2_train;
-  assign spec_point = {vy_im, vy_re, vx_im, vx_re};
+  assign spec_valid = stage_valid[4] & stage_train[4];
+  assign spec_point = {v_im[1], v_re[1], v_im[0], v_re[0]};
 
   // MIMO products
-  logic               stage3_valid;
-  logic signed [27:0] xx_re_re;
-  logic signed [27:0] xx_im_im;
-  logic signed [27:0] xx_re_im;
-  logic signed [27:0] xx_im_re;
-  logic signed [27:0] xy_re_re;
-  logic signed [27:0] xy_im_im;
-  logic signed [27:0] xy_re_im;
-  logic signed [27:0] xy_im_re;
-  logic signed [27:0] yx_re_re;
-  logic signed [27:0] yx_im_im;
-  logic signed [27:0] yx_re_im;
-  logic signed [27:0] yx_im_re;
-  logic signed [27:0] yy_re_re;
-  logic signed [27:0] yy_im_im;
-  logic signed [27:0] yy_re_im;
-  logic signed [27:0] yy_im_re;
+  // Tap t (hxx, hxy, hyx, hyy) takes V of polarization t[0] and adds into output t[1].
+  logic signed [28:0] mimo_k1 [4];
+  logic signed [28:0] mimo_k2 [4];
+  logic signed [28:0] mimo_k3 [4];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage3_valid <= 1'b0;
-    end else begin
-      stage3_valid <= stage2_valid;
+    for (int t = 0; t < 4; t++) begin
+      mimo_k1[t] <= v_re[t % 2] * tap_sum[t];
+      mimo_k2[t] <= tap_re[t] * v_difference[t % 2];
+      mimo_k3[t] <= tap_im[t] * v_sum[t % 2];
+    end
+  end
+
+  // product sums per output, rounding constant in the shared term
+  logic signed [29:0] output_k1 [2];
+  logic signed [29:0] output_k2 [2];
+  logic signed [29:0] output_k3 [2];
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < 2; o++) begin
+      output_k1[o] <= 30'(mimo_k1[2 * o]) + 30'(mimo_k1[2 * o + 1]) + 30'sd512;
+      output_k2[o] <= 30'(mimo_k2[2 * o]) + 30'(mimo_k2[2 * o + 1]);
+      output_k3[o] <= 30'(mimo_k3[2 * o]) + 30'(mimo_k3[2 * o + 1]);
+    end
+  end
+
+  // O sums, rounded
+  logic signed [31:0] o_re_full [2];
+  logic signed [31:0] o_im_full [2];
+  logic signed [21:0] o_re_rounded [2];
+  logic signed [21:0] o_im_rounded [2];
+
+  always_comb begin
+    for (int o = 0; o < 2; o++) begin
+      o_re_full[o] = 32'(output_k1[o]) - 32'(output_k3[o]);
+      o_im_full[o] = 32'(output_k1[o]) + 32'(output_k2[o]);
     end
   end
 
   always_ff @(posedge clk) begin
-    xx_re_re <= hxx_re * vx_re;
-    xx_im_im <= hxx_im * vx_im;
-    xx_re_im <= hxx_re * vx_im;
-    xx_im_re <= hxx_im * vx_re;
-    xy_re_re <= hxy_re * vy_re;
-    xy_im_im <= hxy_im * vy_im;
-    xy_re_im <= hxy_re * vy_im;
-    xy_im_re <= hxy_im * vy_re;
-    yx_re_re <= hyx_re * vx_re;
-    yx_im_im <= hyx_im * vx_im;
-    yx_re_im <= hyx_re * vx_im;
-    yx_im_re <= hyx_im * vx_re;
-    yy_re_re <= hyy_re * vy_re;
-    yy_im_im <= hyy_im * vy_im;
-    yy_re_im <= hyy_re * vy_im;
-    yy_im_re <= hyy_im * vy_re;
-  end
-
-  // partial sums, one complex product each
-  logic               stage4_valid;
-  logic signed [28:0] ox_re_first;
-  logic signed [28:0] ox_re_second;
-  logic signed [28:0] ox_im_first;
-  logic signed [28:0] ox_im_second;
-  logic signed [28:0] oy_re_first;
-  logic signed [28:0] oy_re_second;
-  logic signed [28:0] oy_im_first;
-  logic signed [28:0] oy_im_second;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage4_valid <= 1'b0;
-    end else begin
-      stage4_valid <= stage3_valid;
+    for (int o = 0; o < 2; o++) begin
+      o_re_rounded[o] <= o_re_full[o][31:10];
+      o_im_rounded[o] <= o_im_full[o][31:10];
     end
   end
 
+  // O saturated
   always_ff @(posedge clk) begin
-    ox_re_first <= 29'(xx_re_re) - 29'(xx_im_im);
-    ox_re_second <= 29'(xy_re_re) - 29'(xy_im_im);
-    ox_im_first <= 29'(xx_re_im) + 29'(xx_im_re);
-    ox_im_second <= 29'(xy_re_im) + 29'(xy_im_re);
-    oy_re_first <= 29'(yx_re_re) - 29'(yx_im_im);
-    oy_re_second <= 29'(yy_re_re) - 29'(yy_im_im);
-    oy_im_first <= 29'(yx_re_im) + 29'(yx_im_re);
-    oy_im_second <= 29'(yy_re_im) + 29'(yy_im_re);
-  end
-
-  // O = H * V, rounded and saturated
-  logic signed [33:0] ox_re_sum;
-  logic signed [33:0] ox_im_sum;
-  logic signed [33:0] oy_re_sum;
-  logic signed [33:0] oy_im_sum;
-
-  assign ox_re_sum = (34'(ox_re_first) + 34'(ox_re_second) + 34'sd512) >>> 10;
-  assign ox_im_sum = (34'(ox_im_first) + 34'(ox_im_second) + 34'sd512) >>> 10;
-  assign oy_re_sum = (34'(oy_re_first) + 34'(oy_re_second) + 34'sd512) >>> 10;
-  assign oy_im_sum = (34'(oy_im_first) + 34'(oy_im_second) + 34'sd512) >>> 10;
-
-  logic stage5_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage5_valid <= 1'b0;
-    end else begin
-      stage5_valid <= stage4_valid;
+    for (int o = 0; o < 2; o++) begin
+      out_point[32 * o +: 16] <= saturate16(o_re_rounded[o]);
+      out_point[32 * o + 16 +: 16] <= saturate16(o_im_rounded[o]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    out_point[15:0] <= saturate16(ox_re_sum);
-    out_point[31:16] <= saturate16(ox_im_sum);
-    out_point[47:32] <= saturate16(oy_re_sum);
-    out_point[63:48] <= saturate16(oy_im_sum);
-  end
-
-  assign out_valid = stage5_valid;
-  assign busy = stage0_valid | stage1_valid | stage2_valid | stage3_valid | stage4_valid | stage5_valid;
+  assign out_valid = stage_valid[8];
+  assign busy = |stage_valid;
 
 endmodule
