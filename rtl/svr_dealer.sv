@@ -176,11 +176,16 @@ module svr_dealer (
   end
 
   // Partition words
+  // The word registers of a target lane load in every second-half cycle, so
+  // their enable comes from registers alone and the taken word is the last one
+  // they load. Only din_valid depends on the handshake.
+  logic [3:0]        word_target;
   logic [3:0]        send;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      send[p] = word_send & ((old_lane == 2'(p)) | (new_valid & (new_lane == 2'(p))));
+      word_target[p] = second_half & ((old_lane == 2'(p)) | (new_valid & (new_lane == 2'(p))));
+      send[p] = word_target[p] & take;
     end
   end
 
@@ -194,7 +199,7 @@ module svr_dealer (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (send[p]) begin
+      if (word_target[p]) begin
         din_data[128*p +: 128] <= {sample_data, first_sample};
         din_old[p] <= old_lane == 2'(p);
         din_new[p] <= new_valid & (new_lane == 2'(p));

@@ -4,7 +4,7 @@
 // those estimates subtracted. The pipeline stalls as a whole on a registered
 // advance flag, so a two-entry output buffer and a four-entry input buffer cover
 // the registered handshakes on both sides. Without stalls a sample shows on
-// sample_valid eleven cycles after the edge that takes it at the Stokes port.
+// sample_valid fourteen cycles after the edge that takes it at the Stokes port.
 module svr_front (
   input  logic           clk,
   input  logic           rst_n,
@@ -70,6 +70,7 @@ module svr_front (
   logic              advance;
 
   assign input_pop = advance & (input_count != 3'd0);
+
   assign input_count_next = input_count + {2'd0, pin_taken} - {2'd0, input_pop};
 
   always_ff @(posedge clk) begin
@@ -106,23 +107,38 @@ module svr_front (
 
   assign stokes_ready = ready_register & rst_n;
 
+  // Stage valid flags, all moving with advance
+  // Stages: 1 offsets, 2 combination products, 3 combination sums,
+  // 4 estimate add, 5 estimate saturation, 6 beat products, 7 beat sums,
+  // 8 beat add, 9 beat saturation, 10 weight products, 11 corrected sums,
+  // 12 corrected add. Saturation of the corrected fields happens on the way
+  // into the output buffer.
+  localparam int STAGES = 12;
+
+  logic [STAGES:1]   stage_valid;
+  logic [STAGES:1]   stage_load;
+
+  assign stage_load[1] = advance & (input_count != 3'd0);
+  for (genvar n = 2; n <= STAGES; n++) begin : loads
+    assign stage_load[n] = advance & stage_valid[n-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else if (advance) begin
+      stage_valid <= {stage_valid[STAGES-1:1], input_count != 3'd0};
+    end
+  end
+
   // Stage 1: carrier offsets
-  logic              valid1;
   logic signed [10:0] difference [4];
   logic [39:0]       input_head;
 
   assign input_head = input_entry[input_read];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid1 <= 1'b0;
-    end else if (advance) begin
-      valid1 <= input_count != 3'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (input_pop) begin
+    if (stage_load[1]) begin
       for (int i = 0; i < 4; i++) begin
         difference[i] <= $signed({input_head[10*i+9], input_head[10*i +: 10]})
                        - $signed({offset[10*i+9], offset[10*i +: 10]});
@@ -131,7 +147,6 @@ module svr_front (
   end
 
   // Stage 2: combination products, carry-save
-  logic              valid2;
   logic [24:0]       mix_sum [16];
   logic [24:0]       mix_carry [16];
   logic [24:0]       mix_sum_next [16];
@@ -153,22 +168,13 @@ module svr_front (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid2 <= 1'b0;
-    end else if (advance) begin
-      valid2 <= valid1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance & valid1) begin
+    if (stage_load[2]) begin
       mix_sum <= mix_sum_next;
       mix_carry <= mix_carry_next;
     end
   end
 
   // Stage 3: combination sums with the rounding half, carry-save
-  logic              valid3;
   logic [24:0]       field_sum [4];
   logic [24:0]       field_carry [4];
   logic [24:0]       field_sum_next [4];
@@ -196,23 +202,14 @@ module svr_front (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid3 <= 1'b0;
-    end else if (advance) begin
-      valid3 <= valid2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance & valid2) begin
+    if (stage_load[3]) begin
       field_sum <= field_sum_next;
       field_carry <= field_carry_next;
     end
   end
 
-  // Stage 4: first field estimates
-  logic              valid4;
-  logic signed [15:0] field [4];
+  // Stage 4: estimate add and shift
+  logic [18:0]       field_rounded [4];
   logic [24:0]       field_total [4];
 
   for (genvar j = 0; j < 4; j++) begin : field_add
@@ -226,24 +223,26 @@ module svr_front (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid4 <= 1'b0;
-    end else if (advance) begin
-      valid4 <= valid3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance & valid3) begin
+    if (stage_load[4]) begin
       for (int j = 0; j < 4; j++) begin
-        field[j] <= saturate16(32'($signed(field_total[j]) >>> 6));
+        field_rounded[j] <= field_total[j][24:6];
       end
     end
   end
 
-  // Stage 5: beat products, carry-save
+  // Stage 5: first field estimates
+  logic signed [15:0] field [4];
+
+  always_ff @(posedge clk) begin
+    if (stage_load[5]) begin
+      for (int j = 0; j < 4; j++) begin
+        field[j] <= saturate16(32'($signed(field_rounded[j])));
+      end
+    end
+  end
+
+  // Stage 6: beat products, carry-save
   // Order: f0*f0, f1*f1, f2*f2, f3*f3, f0*f2, f1*f3, f1*f2, f0*f3
-  logic              valid5;
   logic [32:0]       beat_product_sum [8];
   logic [32:0]       beat_product_carry [8];
   logic [32:0]       beat_product_sum_next [8];
@@ -268,24 +267,15 @@ module svr_front (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid5 <= 1'b0;
-    end else if (advance) begin
-      valid5 <= valid4;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance & valid4) begin
+    if (stage_load[6]) begin
       beat_product_sum <= beat_product_sum_next;
       beat_product_carry <= beat_product_carry_next;
     end
   end
 
-  // Stage 6: beat sums with the rounding half, carry-save
+  // Stage 7: beat sums with the rounding half, carry-save
   // The last term is a difference, so its second product enters inverted and
   // the two missing ones join the rounding constant.
-  logic              valid6;
   logic [32:0]       beat_sum [4];
   logic [32:0]       beat_carry [4];
   logic [32:0]       beat_sum_next [4];
@@ -319,23 +309,14 @@ module svr_front (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid6 <= 1'b0;
-    end else if (advance) begin
-      valid6 <= valid5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance & valid5) begin
+    if (stage_load[7]) begin
       beat_sum <= beat_sum_next;
       beat_carry <= beat_carry_next;
     end
   end
 
-  // Stage 7: beat terms
-  logic              valid7;
-  logic signed [15:0] beat [4];
+  // Stage 8: beat add and shift
+  logic [17:0]       beat_rounded [4];
   logic [32:0]       beat_total [4];
 
   for (genvar k = 0; k < 4; k++) begin : beat_add
@@ -349,23 +330,25 @@ module svr_front (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid7 <= 1'b0;
-    end else if (advance) begin
-      valid7 <= valid6;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance & valid6) begin
+    if (stage_load[8]) begin
       for (int k = 0; k < 4; k++) begin
-        beat[k] <= saturate16(32'($signed(beat_total[k]) >>> 15));
+        beat_rounded[k] <= beat_total[k][32:15];
       end
     end
   end
 
-  // Stage 8: weight products, carry-save
-  logic              valid8;
+  // Stage 9: beat terms
+  logic signed [15:0] beat [4];
+
+  always_ff @(posedge clk) begin
+    if (stage_load[9]) begin
+      for (int k = 0; k < 4; k++) begin
+        beat[k] <= saturate16(32'($signed(beat_rounded[k])));
+      end
+    end
+  end
+
+  // Stage 10: weight products, carry-save
   logic [29:0]       weight_sum [16];
   logic [29:0]       weight_carry [16];
   logic [29:0]       weight_sum_next [16];
@@ -387,45 +370,30 @@ module svr_front (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid8 <= 1'b0;
-    end else if (advance) begin
-      valid8 <= valid7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance & valid7) begin
+    if (stage_load[10]) begin
       weight_sum <= weight_sum_next;
       weight_carry <= weight_carry_next;
     end
   end
 
-  // Field estimates delayed to stage 8
-  logic signed [15:0] field_delay [4][4];
-  logic              delay_valid [4];
-
-  assign delay_valid[0] = valid4;
-  assign delay_valid[1] = valid5;
-  assign delay_valid[2] = valid6;
-  assign delay_valid[3] = valid7;
+  // Field estimates delayed from stage 5 to stage 10
+  logic signed [15:0] field_delay [5][4];
 
   always_ff @(posedge clk) begin
-    if (advance & delay_valid[0]) begin
+    if (stage_load[6]) begin
       field_delay[0] <= field;
     end
-    for (int d = 1; d < 4; d++) begin
-      if (advance & delay_valid[d]) begin
+    for (int d = 1; d < 5; d++) begin
+      if (stage_load[d+6]) begin
         field_delay[d] <= field_delay[d-1];
       end
     end
   end
 
-  // Stage 9: corrected fields in carry-save form
+  // Stage 11: corrected fields in carry-save form
   // With x the weighted beat sum, f - rnd(x, 10) equals floor(z / 1024) for
   // z = 1024 f - x + 511, so the subtraction joins the tree. Each inverted
   // row of x misses a one, and the eight ones join the constant.
-  logic              valid9;
   logic [29:0]       corrected_sum [4];
   logic [29:0]       corrected_carry [4];
   logic [29:0]       corrected_sum_next [4];
@@ -439,7 +407,7 @@ module svr_front (
         rows[2*k] = ~weight_sum[4*j+k];
         rows[2*k+1] = ~weight_carry[4*j+k];
       end
-      rows[8] = 30'(field_delay[3][j]) << 10;
+      rows[8] = 30'(field_delay[4][j]) << 10;
       rows[9] = 30'd519;
     end
 
@@ -454,21 +422,14 @@ module svr_front (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid9 <= 1'b0;
-    end else if (advance) begin
-      valid9 <= valid8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance & valid8) begin
+    if (stage_load[11]) begin
       corrected_sum <= corrected_sum_next;
       corrected_carry <= corrected_carry_next;
     end
   end
 
-  // Corrected fields, added on the way into the output buffer
+  // Stage 12: corrected add and shift
+  logic [19:0]       corrected_rounded [4];
   logic [29:0]       corrected_total [4];
   logic [63:0]       corrected;
 
@@ -482,9 +443,17 @@ module svr_front (
     );
   end
 
+  always_ff @(posedge clk) begin
+    if (stage_load[12]) begin
+      for (int j = 0; j < 4; j++) begin
+        corrected_rounded[j] <= corrected_total[j][29:10];
+      end
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      corrected[16*j +: 16] = saturate16(32'($signed(corrected_total[j]) >>> 10));
+      corrected[16*j +: 16] = saturate16(32'($signed(corrected_rounded[j])));
     end
   end
 
@@ -495,7 +464,7 @@ module svr_front (
   logic [1:0]        output_count_next;
   logic [63:0]       output_spare;
 
-  assign output_push = advance & valid9;
+  assign output_push = advance & stage_valid[STAGES];
   assign output_pop = sample_valid & sample_ready;
   assign output_count_next = output_count + {1'b0, output_push} - {1'b0, output_pop};
 
@@ -527,8 +496,7 @@ module svr_front (
   // the pin registers sit behind the gate and a held-open gate would cost idle power.
   logic              pipeline_busy;
 
-  assign pipeline_busy = pin_valid | (input_count != 3'd0) | valid1 | valid2 | valid3 | valid4
-                       | valid5 | valid6 | valid7 | valid8 | valid9 | (output_count != 2'd0);
+  assign pipeline_busy = pin_valid | (input_count != 3'd0) | (stage_valid != '0) | (output_count != 2'd0);
   assign clock_request = stokes_valid | pipeline_busy | (ready_register == input_hold);
 
 endmodule

@@ -169,7 +169,7 @@ module svr_front_tb;
     // Full rate, then random gaps on both sides
     run_setting(0, 100, 100);
     $display("latency: the dealer can take a sample %0d edges after its Stokes transfer", first_valid - first_taken);
-    if (first_valid - first_taken != 12) begin
+    if (first_valid - first_taken != 15) begin
       $display("FAIL: front latency changed, svr_train's FRONT_LATENCY must follow");
       errors++;
     end
