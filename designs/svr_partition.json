@@ -4,9 +4,9 @@
     "rtl/svr_clock_gate.sv",
     "rtl/svr_sram_256x128.sv",
     "rtl/svr_fft_bank_map.sv",
-    "rtl/svr_fft_twiddle_rom.sv",
-    "rtl/svr_fft_twiddle.sv",
     "rtl/svr_fft_butterfly.sv",
+    "rtl/svr_fft_twiddle.sv",
+    "rtl/svr_fft_twiddle_rom.sv",
     "rtl/svr_fft.sv",
     "rtl/svr_bin.sv",
     "rtl/svr_part_fifo.sv",
@@ -33,18 +33,21 @@
       "rtl/svr_sync.sv",
       "rtl/svr_sram_256x64.sv",
       "rtl/svr_clocks.sv",
-      "rtl/svr_regs_front.sv",
       "rtl/svr_regs_core.sv",
+      "rtl/svr_regs_front.sv",
       "rtl/svr_regs.sv",
       "rtl/svr_mbist.sv",
+      "rtl/svr_front_adder.sv",
+      "rtl/svr_front_compress.sv",
+      "rtl/svr_front_multiplier.sv",
       "rtl/svr_front.sv",
       "rtl/svr_dealer.sv",
       "rtl/svr_merge.sv",
-      "rtl/svr_train_twiddle.sv",
       "rtl/svr_train_arith.sv",
+      "rtl/svr_train_frame.sv",
       "rtl/svr_train_slicer.sv",
       "rtl/svr_train_transform.sv",
-      "rtl/svr_train_frame.sv",
+      "rtl/svr_train_twiddle.sv",
       "rtl/svr_train.sv",
       "rtl/houstonia_svr.sv",
       "tb/houstonia_svr_tb.sv"
