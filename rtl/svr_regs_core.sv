@@ -160,8 +160,6 @@ module svr_regs_core (
       step_shift <= 5'd16;
       slicer_spacing <= 16'h1000;
       slicer_qam16 <= 1'b0;
-      offset <= '0;
-      beat_weight <= '0;
       tap_bin <= 8'd0;
       tap_xx <= 24'd0;
       tap_xy <= 24'd0;
@@ -207,18 +205,32 @@ module svr_regs_core (
           default: begin
           end
         endcase
-
-        if (is_offset) begin
-          offset[access_addr[1:0] * 10 +: 10] <= access_wdata[9:0];
-        end
-
-        if (is_beat) begin
-          beat_weight[access_addr[3:0] * 12 +: 12] <= access_wdata[11:0];
-        end
       end
 
       if (state == LOAD_WAIT && load_done && bin_increment) begin
         tap_bin <= tap_bin + 8'd1;
+      end
+    end
+  end
+
+  // Offsets and beat weights, one field per address. Each field gets its own
+  // compare, because Yosys mapped the variable part-select write wrongly.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      if (!rst_n) begin
+        offset[index * 10 +: 10] <= 10'd0;
+      end else if (decode_write && is_offset && access_addr[1:0] == index[1:0]) begin
+        offset[index * 10 +: 10] <= access_wdata[9:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 16; index++) begin
+      if (!rst_n) begin
+        beat_weight[index * 12 +: 12] <= 12'd0;
+      end else if (decode_write && is_beat && access_addr[3:0] == index[3:0]) begin
+        beat_weight[index * 12 +: 12] <= access_wdata[11:0];
       end
     end
   end
@@ -273,12 +285,16 @@ module svr_regs_core (
       ADDR_TAP_DISP: read_value = tap_disp;
       ADDR_MASTER_BIN: read_value = {24'd0, master_bin};
       default: begin
-        if (is_offset) begin
-          read_value = {22'd0, offset[access_addr[1:0] * 10 +: 10]};
-        end else if (is_combine) begin
-          read_value = {20'd0, combine[access_addr[3:0] * 12 +: 12]};
-        end else if (is_beat) begin
-          read_value = {20'd0, beat_weight[access_addr[3:0] * 12 +: 12]};
+        for (int index = 0; index < 16; index++) begin
+          if (is_offset && index < 4 && access_addr[1:0] == index[1:0]) begin
+            read_value = {22'd0, offset[(index % 4) * 10 +: 10]};
+          end
+          if (is_combine && access_addr[3:0] == index[3:0]) begin
+            read_value = {20'd0, combine[index * 12 +: 12]};
+          end
+          if (is_beat && access_addr[3:0] == index[3:0]) begin
+            read_value = {20'd0, beat_weight[index * 12 +: 12]};
+          end
         end
       end
     endcase
