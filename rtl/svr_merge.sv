@@ -56,10 +56,9 @@ module svr_merge (
   endfunction
 
   // Partition pin registers
-  // The end of a block is taken from the word count, which also addresses the
-  // store, so dout_last is not needed here.
   logic [3:0]        word_valid;
   logic [127:0]      word_data [4];
+  logic [3:0]        word_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,6 +72,7 @@ module svr_merge (
     for (int p = 0; p < 4; p++) begin
       if (dout_valid[p]) begin
         word_data[p] <= dout_data[128*p +: 128];
+        word_last[p] <= dout_last[p];
       end
     end
   end
@@ -152,7 +152,7 @@ module svr_merge (
   assign arrive_slot = mode_valid[arrive_lane] ? mode_slot[arrive_lane] : free_slot;
   assign arrive = word_valid[arrive_lane] & has_block[arrive_lane]
                 & (mode_valid[arrive_lane] | in_turn[arrive_lane] | free_slot_found);
-  assign block_end = arrive & (word_index[arrive_lane] == 6'd63);
+  assign block_end = arrive & word_last[arrive_lane];
 
   logic [3:0]        lane_push;
 
@@ -176,7 +176,9 @@ module svr_merge (
       end
       for (int p = 0; p < 4; p++) begin
         lane_count[p] <= lane_count[p] + {4'd0, lane_push[p]} - {4'd0, lane_end[p]};
-        if (arrive && arrive_lane == 2'(p)) begin
+        if (lane_end[p]) begin
+          word_index[p] <= 6'd0;
+        end else if (arrive && arrive_lane == 2'(p)) begin
           word_index[p] <= word_index[p] + 6'd1;
         end
       end
@@ -197,7 +199,7 @@ module svr_merge (
 
   // Merge buffer
   logic [127:0]      buffer_data [16];
-  logic [8:0]        buffer_tag [16];
+  logic [9:0]        buffer_tag [16];
   logic [3:0]        buffer_write;
   logic [3:0]        buffer_read;
   logic [4:0]        buffer_count;
@@ -207,19 +209,21 @@ module svr_merge (
   logic              head_stream;
   logic              head_slot;
   logic [5:0]        head_index;
+  logic              head_last;
   logic              head_word_train;
   logic [63:0]       head_sample;
   logic              pop;
 
   assign head_valid = buffer_count != 5'd0;
   assign head_data = buffer_data[buffer_read];
-  assign {head_stream, head_slot, head_index, head_word_train} = buffer_tag[buffer_read];
+  assign {head_stream, head_slot, head_index, head_last, head_word_train} = buffer_tag[buffer_read];
   assign head_sample = head_half ? head_data[127:64] : head_data[63:0];
 
   always_ff @(posedge clk) begin
     if (arrive) begin
       buffer_data[buffer_write] <= word_data[arrive_lane];
-      buffer_tag[buffer_write] <= {arrive_stream, arrive_slot, word_index[arrive_lane], head_train[arrive_lane]};
+      buffer_tag[buffer_write] <= {arrive_stream, arrive_slot, word_index[arrive_lane], word_last[arrive_lane],
+                                   head_train[arrive_lane]};
     end
   end
 
@@ -284,7 +288,7 @@ module svr_merge (
           out_seq <= out_seq + 6'd1;
         end
       end
-      if (pop && head_stream && head_index == 6'd63) begin
+      if (pop && head_stream && head_last) begin
         out_seq <= out_seq + 6'd1;
       end
     end
@@ -505,7 +509,7 @@ module svr_merge (
         end else if (read_issue && play_slot == 1'(s) && play_index == 7'd127) begin
           slot_busy[s] <= 1'b0;
         end
-        if (pop && !head_stream && head_slot == 1'(s) && head_index == 6'd63) begin
+        if (pop && !head_stream && head_slot == 1'(s) && head_last) begin
           slot_done[s] <= 1'b1;
         end
       end

@@ -126,6 +126,7 @@ module svr_merge_tb;
   logic [3:0] ready_register = 4'd0;
   logic [3:0] valid_stage [3];
   logic [127:0] data_stage [3][4];
+  logic [3:0] last_stage [3];
   int  words_after_fall [4];
   int  two_words_in_one_cycle = 0;
 
@@ -151,6 +152,7 @@ module svr_merge_tb;
         int word;
         word = lane_word[p];
         data_stage[0][p] <= {sample_value(block, 2 * word + 1), sample_value(block, 2 * word)};
+        last_stage[0][p] <= word == 63;
         if (word == 63) begin
           void'(lane_blocks[p].pop_front());
           lane_word[p] <= 0;
@@ -161,10 +163,12 @@ module svr_merge_tb;
       for (int d = 1; d < 3; d++) begin
         valid_stage[d][p] <= rst_n && valid_stage[d-1][p];
         data_stage[d][p] <= data_stage[d-1][p];
+        last_stage[d][p] <= last_stage[d-1][p];
       end
       dout_valid[p] <= rst_n && (extra == 0 ? ready_register[p] && has_word : valid_stage[extra - 1][p]);
       dout_data[128*p +: 128] <= extra == 0 ? {sample_value(block, 2 * lane_word[p] + 1), sample_value(block, 2 * lane_word[p])}
                                             : data_stage[extra - 1][p];
+      dout_last[p] <= extra == 0 ? lane_word[p] == 63 : last_stage[extra - 1][p];
     end
   end
 
