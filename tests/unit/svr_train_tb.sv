@@ -1,5 +1,4 @@
-// Unit testbench of svr_train: register loads, lane copy, one training update against the
-// reference of tests/unit/svr_train_ref.py, and a load and a master read that meet the update
+// Unit testbench of svr_train, checked against svr_train_ref.py and the model's training case
 module svr_train_tb;
 
   logic clk = 1'b0;
