@@ -318,6 +318,34 @@ module svr_train_arith #(
   end
 
   // complex sums with the rounding constant
+  // Each sum of three goes through one carry-save step and a single carry-propagate
+  // adder; the subtraction's carry-in takes the free lowest carry bit.
+  logic signed [34:0]   sum_save_re [2];
+  logic signed [34:0]   carry_save_re [2];
+  logic signed [34:0]   sum_save_im [2];
+  logic signed [34:0]   carry_save_im [2];
+
+  for (genvar i = 0; i < 2; i++) begin : g_save
+    logic [34:0] rr;
+    logic [34:0] ii_inverted;
+    logic [34:0] ri;
+    logic [34:0] ir;
+    logic [34:0] round;
+
+    assign rr = 35'(product[i][0]);
+    assign ii_inverted = ~35'(product[i][1]);
+    assign ri = 35'(product[i][2]);
+    assign ir = 35'(product[i][3]);
+    assign round = {1'b0, product_round};
+
+    assign sum_save_re[i] = rr ^ ii_inverted ^ round;
+    assign carry_save_re[i] = {((rr[33:0] & ii_inverted[33:0]) | (rr[33:0] & round[33:0])
+                               | (ii_inverted[33:0] & round[33:0])), 1'b1};
+    assign sum_save_im[i] = ri ^ ir ^ round;
+    assign carry_save_im[i] = {((ri[33:0] & ir[33:0]) | (ri[33:0] & round[33:0])
+                               | (ir[33:0] & round[33:0])), 1'b0};
+  end
+
   logic                 total_valid;
   logic                 total_gradient;
   logic [1:0]           total_phase;
@@ -341,8 +369,8 @@ module svr_train_arith #(
       total_tag <= product_tag;
       for (int i = 0; i < 2; i++) begin
         total_direct[i] <= product_direct[i];
-        total_re[i] <= 35'(product[i][0]) - 35'(product[i][1]) + 35'($signed({1'b0, product_round}));
-        total_im[i] <= 35'(product[i][2]) + 35'(product[i][3]) + 35'($signed({1'b0, product_round}));
+        total_re[i] <= sum_save_re[i] + carry_save_re[i];
+        total_im[i] <= sum_save_im[i] + carry_save_im[i];
       end
     end
   end
