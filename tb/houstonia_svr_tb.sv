@@ -48,7 +48,9 @@ module houstonia_svr_tb;
   localparam int TOLERANCE = 2;
   localparam real LINE_RATE = 512.0 / 1100.0;
 
-  // Expected output of a block, by output index
+  // Expected output of a block, by output index. With identity taps, a flat dispersion response and the front
+  // end at its reset values, output sample n is input sample n + 128 within the rounding of the two transforms
+  // (TOLERANCE), so most runs need no model. The model cases compare exactly.
   localparam int RULE_IDENTITY = 0;
   localparam int RULE_SWAP_NEGATE = 1;
   localparam int RULE_ZERO = 2;
