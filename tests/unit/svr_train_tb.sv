@@ -391,6 +391,18 @@ module svr_train_tb;
   logic [43:0] model_registers [3];
   logic [95:0] model_taps [256];
 
+  // broadcast rounding, sat12(rnd(m, 4)) for each of the eight fields
+  function automatic logic [95:0] rounded_taps(input logic [127:0] master);
+    for (int i = 0; i < 8; i++) begin
+      int value;
+      value = ($signed(master[16*i +: 16]) + 8) >>> 4;
+      if (value > 2047) begin
+        value = 2047;
+      end
+      rounded_taps[12*i +: 12] = 12'(value);
+    end
+  endfunction
+
   task automatic model_run();
     $readmemh({directory, "/regs.hex"}, model_registers);
     $readmemh({directory, "/results.hex"}, results);
@@ -413,6 +425,19 @@ module svr_train_tb;
 
     lane_enable = 4'b1111;
     while (lane_ready != 4'b1111) @(negedge clk);
+    for (int p = 0; p < 4; p++) begin
+      int bad = 0;
+      for (int k = 0; k < 256; k++) begin
+        if (tap_memory[p][k][95:0] !== rounded_taps(master_before[k])) begin
+          if (bad < 4) begin
+            $display("ERROR partition %0d bin %0d copy %024h, expected %024h",
+                     p, k, tap_memory[p][k][95:0], rounded_taps(master_before[k]));
+          end
+          bad++;
+        end
+      end
+      errors += bad;
+    end
     training_block();
     report_update();
     check_master("model case", master_after);
