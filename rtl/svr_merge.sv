@@ -144,14 +144,34 @@ module svr_merge (
   // The first word of a block fixes its path: the stream when the block is in
   // turn, else a free slot. A permit for a block out of turn is only given
   // while a slot is free, and no other partition sends before that first word.
+  // The first word comes at least three cycles after its permit, so the block
+  // state it looks at can be a cycle old.
+  logic [3:0]        seen_block;
+  logic [3:0]        seen_in_turn;
+  logic              seen_slot_found;
+  logic              seen_slot;
   logic              arrive_stream;
   logic              arrive_slot;
   logic              slot_claim;
 
-  assign arrive_stream = mode_valid[arrive_lane] ? mode_stream[arrive_lane] : in_turn[arrive_lane];
-  assign arrive_slot = mode_valid[arrive_lane] ? mode_slot[arrive_lane] : free_slot;
-  assign arrive = word_valid[arrive_lane] & has_block[arrive_lane]
-                & (mode_valid[arrive_lane] | in_turn[arrive_lane] | free_slot_found);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_block <= 4'd0;
+      seen_in_turn <= 4'd0;
+      seen_slot_found <= 1'b0;
+      seen_slot <= 1'b0;
+    end else begin
+      seen_block <= has_block;
+      seen_in_turn <= in_turn;
+      seen_slot_found <= free_slot_found;
+      seen_slot <= free_slot;
+    end
+  end
+
+  assign arrive_stream = mode_valid[arrive_lane] ? mode_stream[arrive_lane] : seen_in_turn[arrive_lane];
+  assign arrive_slot = mode_valid[arrive_lane] ? mode_slot[arrive_lane] : seen_slot;
+  assign arrive = word_valid[arrive_lane] & seen_block[arrive_lane]
+                & (mode_valid[arrive_lane] | seen_in_turn[arrive_lane] | seen_slot_found);
   assign block_end = arrive & word_last[arrive_lane];
 
   logic [3:0]        lane_push;
@@ -163,9 +183,15 @@ module svr_merge (
     end
   end
 
+  // A finished block leaves its lane queue one cycle later, which keeps the
+  // queue registers off the arrival path. The next block of that lane cannot
+  // arrive sooner, because its first permit follows the last word.
+  logic [3:0]        lane_pop;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dealt_seq <= 6'd0;
+      lane_pop <= 4'd0;
       for (int p = 0; p < 4; p++) begin
         lane_count[p] <= 5'd0;
         word_index[p] <= 6'd0;
@@ -174,8 +200,9 @@ module svr_merge (
       if (queue_valid) begin
         dealt_seq <= dealt_seq + 6'd1;
       end
+      lane_pop <= lane_end;
       for (int p = 0; p < 4; p++) begin
-        lane_count[p] <= lane_count[p] + {4'd0, lane_push[p]} - {4'd0, lane_end[p]};
+        lane_count[p] <= lane_count[p] + {4'd0, lane_push[p]} - {4'd0, lane_pop[p]};
         if (lane_end[p]) begin
           word_index[p] <= 6'd0;
         end else if (arrive && arrive_lane == 2'(p)) begin
@@ -188,9 +215,9 @@ module svr_merge (
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < 16; i++) begin
-        if (lane_push[p] && 5'(i) == lane_count[p] - {4'd0, lane_end[p]}) begin
+        if (lane_push[p] && 5'(i) == lane_count[p] - {4'd0, lane_pop[p]}) begin
           lane_entry[p][i] <= {queue_train, dealt_seq};
-        end else if (lane_end[p] && i < 15) begin
+        end else if (lane_pop[p] && i < 15) begin
           lane_entry[p][i] <= lane_entry[p][(i + 1) % 16];
         end
       end
@@ -219,8 +246,10 @@ module svr_merge (
   assign {head_stream, head_slot, head_index, head_last, head_word_train} = buffer_tag[buffer_read];
   assign head_sample = head_half ? head_data[127:64] : head_data[63:0];
 
+  // Any word at the pins is written at the tail, and the tail only moves on
+  // for a word that belongs to a dealt block, so the write enable stays short.
   always_ff @(posedge clk) begin
-    if (arrive) begin
+    if (word_valid != 4'd0) begin
       buffer_data[buffer_write] <= word_data[arrive_lane];
       buffer_tag[buffer_write] <= {arrive_stream, arrive_slot, word_index[arrive_lane], word_last[arrive_lane],
                                    head_train[arrive_lane]};
@@ -326,7 +355,7 @@ module svr_merge (
     end else if (write_go) begin
       ram_addr <= {head_slot, head_index, head_half};
     end
-    if (write_go) begin
+    if (head_valid && !playing) begin
       ram_wdata <= head_sample;
     end
     if (read_return) begin
@@ -414,7 +443,7 @@ module svr_merge (
   assign want_switch = ~holder_valid
                      | ~candidate[holder]
                      | (holder_idle & (others != 4'd0))
-                     | (lane_end[holder] & turn_found & (turn_lane != holder));
+                     | (lane_pop[holder] & turn_found & (turn_lane != holder));
 
   // Next holder: the lane of the block in turn, else the nearest block
   always_comb begin
@@ -438,7 +467,7 @@ module svr_merge (
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       permit[p] = holder_valid & (holder == 2'(p)) & ~want_switch & (gap == 3'd0)
-                & block_room[p] & buffer_room & ~lane_end[p];
+                & block_room[p] & buffer_room & ~lane_end[p] & ~lane_pop[p];
     end
   end
 
@@ -503,7 +532,7 @@ module svr_merge (
       end
 
       for (int s = 0; s < 2; s++) begin
-        if (slot_claim && free_slot == 1'(s)) begin
+        if (slot_claim && seen_slot == 1'(s)) begin
           slot_busy[s] <= 1'b1;
           slot_done[s] <= 1'b0;
         end else if (read_issue && play_slot == 1'(s) && play_index == 7'd127) begin
@@ -526,8 +555,8 @@ module svr_merge (
 
   always_ff @(posedge clk) begin
     if (slot_claim) begin
-      slot_seq[free_slot] <= head_seq[arrive_lane];
-      slot_train[free_slot] <= head_train[arrive_lane];
+      slot_seq[seen_slot] <= head_seq[arrive_lane];
+      slot_train[seen_slot] <= head_train[arrive_lane];
     end
   end
 
