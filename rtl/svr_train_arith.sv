@@ -26,7 +26,7 @@ module svr_train_arith #(
 
   input  logic [TAG_WIDTH-1:0] tag,
 
-  // saturated butterfly outputs; result_mask bit 4 pol + m marks output m of pol
+  // saturated butterfly outputs, result_mask bit 4 pol + m for output m of pol
   output logic [TAG_WIDTH-1:0] result_tag,
   output logic [7:0]           result_mask,
   output logic [127:0]         result_x,
@@ -319,7 +319,7 @@ module svr_train_arith #(
 
   // complex sums with the rounding constant
   // Each sum of three goes through one carry-save step and a single carry-propagate
-  // adder; the subtraction's carry-in takes the free lowest carry bit.
+  // adder. The carry-in of the subtraction takes the free lowest carry bit.
   logic signed [34:0]   sum_save_re [2];
   logic signed [34:0]   carry_save_re [2];
   logic signed [34:0]   sum_save_im [2];
