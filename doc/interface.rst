@@ -153,7 +153,7 @@ the next access once ``reg_ack`` is low again. A write is acknowledged when it
 has taken effect, so a tap load is acknowledged only once the master taps and
 every partition hold the new value. A typical access takes 12 to 16
 ``clk_reg`` cycles, a tap load about 100 more core cycles, a load that waits
-for a training update up to 600, and a self-test request about 3,000.
+for a training update up to about 850, and a self-test request about 3,000.
 
 Register-domain reset alone. The front forgets the access in flight and drops
 ``reg_ack``. If the core was still working on an access, it finishes it, but
