@@ -70,7 +70,6 @@ module svr_front (
   logic              advance;
 
   assign input_pop = advance & (input_count != 3'd0);
-
   assign input_count_next = input_count + {2'd0, pin_taken} - {2'd0, input_pop};
 
   always_ff @(posedge clk) begin
@@ -96,7 +95,6 @@ module svr_front (
   // admit both need an entry, so ready needs two free entries after this edge.
   // The reset gates the pin as well, because the ready register only clears at
   // the first edge of a reset and the port must not take a sample before that.
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_register <= 1'b0;
