@@ -277,6 +277,8 @@ module houstonia_svr (
     .sample_data  (sample_data)
   );
 
+  // The dealer marks every sixteenth block while training is on. svr_train skips a
+  // marked block by itself when the previous update still needs E0 and E1.
   svr_dealer u_dealer (
     .clk              (dealer_clk),
     .rst_n            (core_rst_n),
@@ -287,7 +289,7 @@ module houstonia_svr (
     .lane_enable      (lane_enable),
     .lane_ready       (lane_ready),
     .train_enable     (train_enable),
-    .update_busy      (update_busy),
+    .update_busy      (1'b0),
     .input_hold       (input_hold),
     .din_valid        (din_valid),
     .din_ready        (din_ready),

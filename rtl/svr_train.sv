@@ -203,15 +203,19 @@ module svr_train #(
     .bist_fail   (bist_fail[2])
   );
 
-  // training block progress
+  // training block streams
+  // Every training block brings one spectrum of 256 beats and one stream of 128 results,
+  // each in block order, and the streams carry no block number. So the blocks are counted
+  // on both streams, and whichever stream of a block starts first decides for the whole
+  // block: it is trained if no earlier block still holds E0 and E1, else both of its
+  // streams are ignored.
   logic         result_valid_q;
   logic         error_valid;
+  logic [6:0]   error_position;
   logic [63:0]  error_q;
   logic [63:0]  result_data_q;
   logic [63:0]  error_point;
-  logic [7:0]   error_count;
   logic         errors_done;
-  logic [7:0]   spectrum_count;
   logic         spectrum_done;
   logic         spectrum_beat;
   logic [63:0]  spectrum_point;
@@ -221,6 +225,28 @@ module svr_train #(
   logic         transform_finishing;
   logic         transform_complete;
   logic         update_complete;
+
+  logic [7:0]   spectrum_position;
+  logic [6:0]   result_position;
+  logic [1:0]   spectrum_block;
+  logic [1:0]   result_block;
+  logic [3:0]   block_decided;
+  logic [3:0]   block_kept;
+  logic         spectrum_start;
+  logic         result_start;
+  logic         spectrum_leads;
+  logic         result_leads;
+  logic         spectrum_accept;
+  logic         result_accept;
+  logic         spectrum_keep_now;
+  logic         result_keep_now;
+  logic         spectrum_keep;
+  logic         result_keep;
+  logic         spectrum_write;
+  logic         result_write;
+  logic         capture_owned;
+  logic [1:0]   capture_block;
+  logic         capture_release;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -245,20 +271,6 @@ module svr_train #(
     .error         (error_point)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      error_valid <= 1'b0;
-    end else begin
-      error_valid <= result_valid_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (result_valid_q) begin
-      error_q <= error_point;
-    end
-  end
-
   always_comb begin
     spectrum_beat = |spec_valid_q;
     spectrum_point = '0;
@@ -269,33 +281,132 @@ module svr_train #(
     end
   end
 
+  // decision at the first stream of a block
+  // Both streams of one block starting in the same cycle share the spectrum's decision.
+  // A result stream that would start a second new block in that cycle is ignored.
+  assign spectrum_start = spectrum_beat && (spectrum_position == 8'd0);
+  assign result_start = result_valid_q && (result_position == 7'd0);
+  assign spectrum_leads = spectrum_start && !block_decided[spectrum_block];
+  assign result_leads = result_start && !block_decided[result_block];
+  assign spectrum_accept = spectrum_leads && !capture_owned;
+  assign result_accept = result_leads && !spectrum_leads && !capture_owned;
+
+  always_comb begin
+    if (spectrum_leads) begin
+      spectrum_keep_now = spectrum_accept;
+    end else begin
+      spectrum_keep_now = block_kept[spectrum_block];
+    end
+    if (result_leads && spectrum_leads && (result_block == spectrum_block)) begin
+      result_keep_now = spectrum_accept;
+    end else if (result_leads) begin
+      result_keep_now = result_accept;
+    end else begin
+      result_keep_now = block_kept[result_block];
+    end
+  end
+
+  assign spectrum_write = spectrum_beat && (spectrum_start ? spectrum_keep_now : spectrum_keep);
+  assign result_write = result_valid_q && (result_start ? result_keep_now : result_keep);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error_count <= '0;
+      spectrum_position <= '0;
+      result_position <= '0;
+      spectrum_block <= '0;
+      result_block <= '0;
+      block_decided <= '0;
+      block_kept <= '0;
+      spectrum_keep <= 1'b0;
+      result_keep <= 1'b0;
+    end else begin
+      if (spectrum_beat) begin
+        spectrum_position <= spectrum_position + 8'd1;
+        if (spectrum_position == 8'd255) begin
+          spectrum_block <= spectrum_block + 2'd1;
+        end
+      end
+      if (result_valid_q) begin
+        result_position <= result_position + 7'd1;
+        if (result_position == 7'd127) begin
+          result_block <= result_block + 2'd1;
+        end
+      end
+      if (spectrum_start) begin
+        spectrum_keep <= spectrum_keep_now;
+      end
+      if (result_start) begin
+        result_keep <= result_keep_now;
+      end
+
+      for (int k = 0; k < 4; k++) begin
+        if ((spectrum_start && spectrum_block == 2'(k)) || (result_start && result_block == 2'(k))) begin
+          if (spectrum_leads && spectrum_block == 2'(k) && !(result_start && result_block == 2'(k))) begin
+            block_decided[k] <= 1'b1;
+            block_kept[k] <= spectrum_accept;
+          end else if (result_leads && result_block == 2'(k) && !(spectrum_start && spectrum_block == 2'(k))) begin
+            block_decided[k] <= 1'b1;
+            block_kept[k] <= result_accept;
+          end else begin
+            block_decided[k] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ownership of E0 and E1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_owned <= 1'b0;
+    end else if (spectrum_accept || result_accept) begin
+      capture_owned <= 1'b1;
+    end else if (capture_release) begin
+      capture_owned <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spectrum_accept) begin
+      capture_block <= spectrum_block;
+    end else if (result_accept) begin
+      capture_block <= result_block;
+    end
+  end
+
+  // errors of the kept results
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_valid <= 1'b0;
+    end else begin
+      error_valid <= result_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_write) begin
+      error_q <= error_point;
+      error_position <= result_position;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       errors_done <= 1'b0;
-      spectrum_count <= '0;
       spectrum_done <= 1'b0;
       transform_started <= 1'b0;
       transform_complete <= 1'b0;
-    end else if (update_complete) begin
-      error_count <= '0;
+    end else if (capture_release) begin
       errors_done <= 1'b0;
-      spectrum_count <= '0;
       spectrum_done <= 1'b0;
       transform_started <= 1'b0;
       transform_complete <= 1'b0;
     end else begin
-      if (error_valid && !errors_done) begin
-        error_count <= error_count + 8'd1;
-        if (error_count == 8'd127) begin
-          errors_done <= 1'b1;
-        end
+      if (error_valid && error_position == 7'd127) begin
+        errors_done <= 1'b1;
       end
-      if (spectrum_beat && !spectrum_done) begin
-        spectrum_count <= spectrum_count + 8'd1;
-        if (spectrum_count == 8'd255) begin
-          spectrum_done <= 1'b1;
-        end
+      if (spectrum_write && spectrum_position == 8'd255) begin
+        spectrum_done <= 1'b1;
       end
       if (errors_done && !transform_started) begin
         transform_started <= 1'b1;
@@ -542,6 +653,10 @@ module svr_train #(
   logic         gradient_started;
 
   assign gradient_issue = gradient_active && !gradient_phase;
+
+  // The gradient's last read of E0 and E1 frees them for the next training block, which
+  // may write them from the following cycle on, while this update is still broadcast.
+  assign capture_release = gradient_issue && (gradient_bin == 8'd255);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -807,8 +922,8 @@ module svr_train #(
       e0_ce_q <= 1'b0;
       e0_we_q <= 1'b0;
     end else begin
-      e0_ce_q <= transform_e0_ce | gradient_issue | (error_valid && !errors_done);
-      e0_we_q <= transform_e0_we | (error_valid && !errors_done);
+      e0_ce_q <= transform_e0_ce | gradient_issue | error_valid;
+      e0_we_q <= transform_e0_we | error_valid;
     end
   end
 
@@ -819,7 +934,7 @@ module svr_train #(
     end else if (gradient_issue) begin
       e0_addr_q <= digit_reverse(gradient_bin);
     end else if (error_valid) begin
-      e0_addr_q <= {1'b1, error_count[6:0]};
+      e0_addr_q <= {1'b1, error_position};
       e0_wdata_q <= error_q;
     end
   end
@@ -831,16 +946,16 @@ module svr_train #(
       e1_ce_q <= 1'b0;
       e1_we_q <= 1'b0;
     end else begin
-      e1_ce_q <= gradient_issue | (spectrum_beat && !spectrum_done);
-      e1_we_q <= spectrum_beat && !spectrum_done;
+      e1_ce_q <= gradient_issue | spectrum_write;
+      e1_we_q <= spectrum_write;
     end
   end
 
   always_ff @(posedge clk) begin
     if (gradient_issue) begin
       e1_addr_q <= gradient_bin;
-    end else if (spectrum_beat) begin
-      e1_addr_q <= digit_reverse(spectrum_count);
+    end else if (spectrum_write) begin
+      e1_addr_q <= digit_reverse(spectrum_position);
       e1_wdata_q <= spectrum_point;
     end
   end
@@ -889,9 +1004,6 @@ module svr_train #(
   end
 
   // completion pulses, lanes, counters
-  logic        latency_running;
-  logic [15:0] latency_count;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_done <= 1'b0;
@@ -899,9 +1011,6 @@ module svr_train #(
       lane_ready <= '0;
       update_busy <= 1'b0;
       update_count <= '0;
-      train_latency <= '0;
-      latency_running <= 1'b0;
-      latency_count <= '0;
     end else begin
       load_done <= (job == JOB_LOAD) && job_finished;
       master_read_done <= read_stage_valid[1];
@@ -912,24 +1021,60 @@ module svr_train #(
         lane_ready <= lane_ready & lane_enable;
       end
 
+      update_busy <= capture_owned || spectrum_accept || result_accept
+                   || ((job == JOB_UPDATE) && !update_complete);
       if (update_complete) begin
-        update_busy <= 1'b0;
         update_count <= update_count + 16'd1;
-      end else if (train_sample_done | result_valid_q | spectrum_beat) begin
-        update_busy <= 1'b1;
       end
+    end
+  end
 
+  // training latency
+  // Each training block's last sample is stamped from a cycle counter, since the next
+  // block can be on its way before the previous update is in use. The stamps are
+  // numbered like the block streams. A stamp stays pending until its block is skipped or
+  // its update is in use, and the counter and the unit clock run only meanwhile.
+  logic [15:0] cycle_count;
+  logic [15:0] block_stamp [4];
+  logic [1:0]  stamp_block;
+  logic [3:0]  stamp_pending;
+  logic [1:0]  update_block;
+
+  always_ff @(posedge clk) begin
+    if (claim_update) begin
+      update_block <= capture_block;
+    end
+    if (train_sample_done) begin
+      block_stamp[stamp_block] <= cycle_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+      stamp_block <= '0;
+      stamp_pending <= '0;
+      train_latency <= '0;
+    end else begin
+      if (train_sample_done || (|stamp_pending)) begin
+        cycle_count <= cycle_count + 16'd1;
+      end
       if (train_sample_done) begin
-        latency_running <= 1'b1;
-        latency_count <= 16'(FRONT_LATENCY + 1);
-      end else if (latency_running) begin
-        if (latency_count != 16'hffff) begin
-          latency_count <= latency_count + 16'd1;
+        stamp_block <= stamp_block + 2'd1;
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (train_sample_done && stamp_block == 2'(k)) begin
+          stamp_pending[k] <= 1'b1;
+        end else if (spectrum_leads && !spectrum_accept && spectrum_block == 2'(k)) begin
+          stamp_pending[k] <= 1'b0;
+        end else if (result_leads && !result_keep_now && result_block == 2'(k)) begin
+          stamp_pending[k] <= 1'b0;
+        end else if (update_complete && update_block == 2'(k)) begin
+          stamp_pending[k] <= 1'b0;
         end
-        if (update_complete) begin
-          latency_running <= 1'b0;
-          train_latency <= latency_count;
-        end
+      end
+      if (update_complete) begin
+        train_latency <= cycle_count - block_stamp[update_block] + 16'(FRONT_LATENCY);
       end
     end
   end
@@ -938,7 +1083,8 @@ module svr_train #(
 
   assign train_idle = (job == JOB_NONE) && !update_busy && !load_pending && !read_pending
                     && !(|read_stage_valid)
-                    && !(|copy_lanes) && !transform_busy && !latency_running;
+                    && !(|copy_lanes) && !transform_busy && !(|stamp_pending)
+                    && (spectrum_position == 8'd0) && (result_position == 7'd0);
 
   // The unit gate must stay open for any event that arrives in this cycle, since a
   // pulse from another unit is taken only at the next edge.

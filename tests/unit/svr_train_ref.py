@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reference of one training update (slicer, error transform, gradient, master taps and
+"""Reference of training updates (slicer, error transform, gradient, master taps and
 broadcast rounding) and vector writer for the svr_train unit testbench."""
 
 import argparse
@@ -101,6 +101,54 @@ def hex_word(fields, width):
     return word
 
 
+def training_results(generator, spacing, qam16):
+    """128 results near the decision points, with a few extremes."""
+    levels = [-3, -1, 1, 3] if qam16 else [-1, 1]
+    results = []
+    for n in range(128):
+        if n % 31 == 7:
+            results.append((32767, -32768, -32768, 32767))
+        elif n % 29 == 11:
+            results.append((100, -100, 5, -5))
+        else:
+            results.append(tuple(sat(generator.choice(levels) * spacing
+                                     + generator.randint(-1500, 1500), 16) for _ in range(4)))
+    return results
+
+
+def write_lines(directory, name, lines):
+    with open(os.path.join(directory, name), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def chain(options, generator):
+    """Five training blocks in a row: A, C, B, D and E. C and D come while an update still
+    holds E0 and E1 and are skipped, so the master taps follow A, B and E."""
+    master = []
+    for k in range(256):
+        if k % 13 == 5:
+            master.append([32767, -32768, 32760, -32760, 32767, 32767, -32768, -32768])
+        else:
+            master.append([signed_random(generator, 16) for _ in range(8)])
+    write_lines(options.directory, "master0.hex", ["%032x" % hex_word(m, 16) for m in master])
+    write_lines(options.directory, "taps0.hex", ["%024x" % hex_word(broadcast(m), 12) for m in master])
+    for name in "ACBDE":
+        results = training_results(generator, options.spacing, options.qam16)
+        spectrum = [tuple(signed_random(generator, 16) for _ in range(4)) for _ in range(256)]
+        write_lines(options.directory, "results_%s.hex" % name, ["%016x" % hex_word(r, 16) for r in results])
+        write_lines(options.directory, "spectrum_%s.hex" % name, ["%016x" % hex_word(v, 16) for v in spectrum])
+        if name in "ABE":
+            master, _ = update(master, results, spectrum, options.spacing, options.qam16, options.step)
+            number = "ABE".index(name) + 1
+            write_lines(options.directory, "master%d.hex" % number, ["%032x" % hex_word(m, 16) for m in master])
+            write_lines(options.directory, "taps%d.hex" % number,
+                        ["%024x" % hex_word(broadcast(m), 12) for m in master])
+    write_lines(options.directory, "settings.hex", ["%02x" % options.step, "%04x" % options.spacing,
+                                                     "%x" % options.qam16])
+    saturated = sum(1 for word in master for m in word if m in (32767, -32768))
+    print("reference chain: %d saturated master fields after three updates" % saturated)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("directory")
@@ -108,9 +156,13 @@ def main():
     parser.add_argument("--step", type=int, default=14)
     parser.add_argument("--spacing", type=int, default=4096)
     parser.add_argument("--qam16", type=int, default=1)
+    parser.add_argument("--chain", action="store_true", help="five training blocks in a row")
     options = parser.parse_args()
     generator = random.Random(options.seed)
     os.makedirs(options.directory, exist_ok=True)
+    if options.chain:
+        chain(options, generator)
+        return
 
     # start taps, extremes included so that the update saturates somewhere
     taps = []
@@ -123,16 +175,7 @@ def main():
     master = [[t * 16 for t in word] for word in taps]
 
     # training block: results near the decision points plus a few extremes
-    levels = [-3, -1, 1, 3] if options.qam16 else [-1, 1]
-    results = []
-    for n in range(128):
-        if n % 31 == 7:
-            results.append((32767, -32768, -32768, 32767))
-        elif n % 29 == 11:
-            results.append((100, -100, 5, -5))
-        else:
-            results.append(tuple(sat(generator.choice(levels) * options.spacing
-                                     + generator.randint(-1500, 1500), 16) for _ in range(4)))
+    results = training_results(generator, options.spacing, options.qam16)
     spectrum = [tuple(signed_random(generator, 16) for _ in range(4)) for _ in range(256)]
 
     new_master, errors = update(master, results, spectrum, options.spacing, options.qam16, options.step)
@@ -143,8 +186,7 @@ def main():
     new_master[late_bin] = [t * 16 for t in late_taps]
 
     def write(name, lines):
-        with open(os.path.join(options.directory, name), "w") as handle:
-            handle.write("\n".join(lines) + "\n")
+        write_lines(options.directory, name, lines)
 
     def tap_word(tap_fields, disp):
         return hex_word(tap_fields, 12) | ((disp[0] & 0xFFFF) << 96) | ((disp[1] & 0xFFFF) << 112)

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Builds the svr_train unit bench and runs it on own vectors of two settings and on the model's case
+# Builds the svr_train unit bench and runs it on own vectors of two settings, the model's case and five blocks in a row
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -22,4 +22,7 @@ for setting in "1 14 4096 1" "2 20 40000 0"; do
 done
 "$work/obj/Vsvr_train_tb" "+model=$root/tests/cases/train_update" | tee "$work/run_model.log"
 grep -q "^PASS svr_train" "$work/run_model.log" || status=1
+python3 "$here/svr_train_ref.py" "$work/chain" --chain --seed 3 --step 14 --spacing 4096 --qam16 1
+"$work/obj/Vsvr_train_tb" "+chain=$work/chain" | tee "$work/run_chain.log"
+grep -q "^PASS svr_train" "$work/run_chain.log" || status=1
 exit $status

@@ -236,13 +236,43 @@ module svr_train_tb;
   logic late_sent = 1'b0;
   logic [15:0] count_seen = '0;
 
+  int update_beats = 0;
+  int marks = 0;
+  int mark_cycle [8];
+  int done_cycle [8];
+  int latency_seen [8];
+
   always @(posedge clk) begin
     if (tap_valid[0] && update_busy && tap_mask[4:0] == 5'b01111 && lane_ready[0]) begin
       last_update_beat <= cycle;
+      update_beats <= update_beats + 1;
     end
     if (update_count != count_seen) begin
       count_seen <= update_count;
       update_done_cycle <= cycle;
+      if (update_count >= 1 && update_count <= 8) begin
+        done_cycle[update_count - 1] <= cycle;
+        latency_seen[update_count - 1] <= train_latency;
+      end
+    end
+    if (train_sample_done && marks < 8) begin
+      mark_cycle[marks] <= cycle;
+      marks <= marks + 1;
+    end
+  end
+
+  // decisions at the edge of E0 and E1 being freed
+  logic release_seen = 1'b0;
+  int   accepted_after_release = 0;
+  int   skipped_at_release = 0;
+
+  always @(posedge clk) begin
+    release_seen <= dut.capture_release;
+    if (dut.spectrum_start && dut.spectrum_accept && release_seen) begin
+      accepted_after_release <= accepted_after_release + 1;
+    end
+    if (dut.result_start && dut.capture_release && !dut.result_keep_now) begin
+      skipped_at_release <= skipped_at_release + 1;
     end
   end
 
@@ -250,28 +280,26 @@ module svr_train_tb;
   logic [127:0] word;
   int copy_beats_parked;
 
-  // one training block: the dealer's mark, the spectrum of partition 0, then the results
-  task automatic training_block();
-    train_enable = 1'b1;
-    repeat (20) @(negedge clk);
+  // block streams: the dealer's mark, a spectrum from one partition, the results
+  task automatic mark_block();
     train_sample_done = 1'b1;
     @(negedge clk);
     train_sample_done = 1'b0;
-    repeat (30) @(negedge clk);
-    if (!update_busy) begin
-      $display("ERROR update_busy low after the training block was dealt");
-      errors++;
-    end
+  endtask
+
+  task automatic send_spectrum(input int p, ref logic [63:0] beats [256]);
     for (int n = 0; n < 256; n++) begin
-      spec_valid[0] = 1'b1;
-      spec_data[63:0] = spectrum[n];
+      spec_valid[p] = 1'b1;
+      spec_data[64*p +: 64] = beats[n];
       @(negedge clk);
     end
-    spec_valid[0] = 1'b0;
-    repeat (200) @(negedge clk);
+    spec_valid[p] = 1'b0;
+  endtask
+
+  task automatic send_results(ref logic [63:0] samples [128]);
     for (int n = 0; n < 128; n++) begin
       result_valid = 1'b1;
-      result_data = results[n];
+      result_data = samples[n];
       @(negedge clk);
       if (n % 5 == 4) begin
         result_valid = 1'b0;
@@ -280,6 +308,21 @@ module svr_train_tb;
     end
     result_valid = 1'b0;
     last_result_cycle = cycle - 1;
+  endtask
+
+  // one training block with spectrum from partition 0
+  task automatic training_block();
+    train_enable = 1'b1;
+    repeat (20) @(negedge clk);
+    mark_block();
+    repeat (30) @(negedge clk);
+    send_spectrum(0, spectrum);
+    if (!update_busy) begin
+      $display("ERROR update_busy low after the training block's spectrum");
+      errors++;
+    end
+    repeat (200) @(negedge clk);
+    send_results(results);
   endtask
 
   task automatic report_update();
@@ -456,6 +499,158 @@ module svr_train_tb;
     end
   endtask
 
+  // Five training blocks in a row. C streams its spectrum while update 1 still reads E0
+  // and E1, and D its results while update 2 reads its last bin, so both are skipped
+  // whole, although the other stream of each comes when E0 and E1 are free. B streams its
+  // spectrum from the first cycle after update 1's last read, while update 1 is still
+  // broadcast, and is trained.
+  logic [95:0]  chain_taps [4][256];
+  logic [127:0] chain_master [256];
+  logic [63:0]  results_a [128];
+  logic [63:0]  results_b [128];
+  logic [63:0]  results_c [128];
+  logic [63:0]  results_d [128];
+  logic [63:0]  results_e [128];
+  logic [63:0]  spectrum_a [256];
+  logic [63:0]  spectrum_b [256];
+  logic [63:0]  spectrum_c [256];
+  logic [63:0]  spectrum_d [256];
+  logic [63:0]  spectrum_e [256];
+
+  task automatic check_rounded(input int set, input string name);
+    for (int p = 0; p < 4; p++) begin
+      int bad = 0;
+      for (int k = 0; k < 256; k++) begin
+        if (tap_memory[p][k][95:0] !== chain_taps[set][k]) begin
+          if (bad < 4) begin
+            $display("ERROR partition %0d bin %0d taps %024h, expected %024h (%s)",
+                     p, k, tap_memory[p][k][95:0], chain_taps[set][k], name);
+          end
+          bad++;
+        end
+      end
+      errors += bad;
+    end
+  endtask
+
+  task automatic expect_updates(input int count, input string name);
+    if (update_count != 16'(count)) begin
+      $display("ERROR %0d updates %s, expected %0d", update_count, name, count);
+      errors++;
+    end
+  endtask
+
+  task automatic chain_run();
+    logic [95:0] rounded [256];
+    logic [127:0] master [256];
+    int block_of [3];
+    int spectrum_b_cycle;
+
+    $readmemh({directory, "/settings.hex"}, settings);
+    $readmemh({directory, "/master0.hex"}, master);
+    $readmemh({directory, "/results_A.hex"}, results_a);
+    $readmemh({directory, "/results_B.hex"}, results_b);
+    $readmemh({directory, "/results_C.hex"}, results_c);
+    $readmemh({directory, "/results_D.hex"}, results_d);
+    $readmemh({directory, "/results_E.hex"}, results_e);
+    $readmemh({directory, "/spectrum_A.hex"}, spectrum_a);
+    $readmemh({directory, "/spectrum_B.hex"}, spectrum_b);
+    $readmemh({directory, "/spectrum_C.hex"}, spectrum_c);
+    $readmemh({directory, "/spectrum_D.hex"}, spectrum_d);
+    $readmemh({directory, "/spectrum_E.hex"}, spectrum_e);
+    for (int set = 0; set < 4; set++) begin
+      $readmemh({directory, $sformatf("/taps%0d.hex", set)}, rounded);
+      chain_taps[set] = rounded;
+    end
+    step_shift = settings[0][4:0];
+    slicer_spacing = settings[1];
+    slicer_qam16 = settings[2][0];
+    for (int k = 0; k < 256; k++) begin
+      dut.u_master_ram.u_macro.mem[k] = master[k];
+    end
+    lane_enable = 4'b1111;
+    while (lane_ready != 4'b1111) @(negedge clk);
+    check_rounded(0, "lane copy");
+    train_enable = 1'b1;
+
+    // A, trained
+    mark_block();
+    repeat (30) @(negedge clk);
+    send_spectrum(0, spectrum_a);
+    repeat (200) @(negedge clk);
+    send_results(results_a);
+
+    // C, spectrum while update 1 reads E1
+    while (update_beats < 1) @(negedge clk);
+    mark_block();
+    send_spectrum(1, spectrum_c);
+    if (update_beats >= 250 || update_count != 16'd0) begin
+      $display("ERROR block C's spectrum ended after update 1 had read E1");
+      errors++;
+    end
+    mark_block();
+
+    // B's spectrum and C's results from the first cycle after update 1's last read
+    while (!dut.capture_release) @(negedge clk);
+    expect_updates(0, "when update 1 frees E0 and E1");
+    spectrum_b_cycle = cycle;
+    fork
+      send_spectrum(2, spectrum_b);
+      send_results(results_c);
+    join
+    while (update_count != 16'd1) @(negedge clk);
+    check_rounded(1, "after update 1");
+    repeat (100) @(negedge clk);
+    send_results(results_b);
+
+    // D, results first while update 2 reads its last bin, spectrum once update 2 is in use
+    mark_block();
+    while (!(dut.gradient_active && dut.gradient_phase && dut.gradient_bin == 8'd254)) @(negedge clk);
+    expect_updates(1, "when block D's results start");
+    send_results(results_d);
+    while (update_count != 16'd2) @(negedge clk);
+    check_rounded(2, "after update 2");
+    repeat (50) @(negedge clk);
+    send_spectrum(3, spectrum_d);
+    repeat (3) @(negedge clk);
+    if (update_busy) begin
+      $display("ERROR update_busy high after block D's spectrum, which must be skipped");
+      errors++;
+    end
+
+    // E, trained
+    repeat (50) @(negedge clk);
+    mark_block();
+    repeat (30) @(negedge clk);
+    send_spectrum(0, spectrum_e);
+    repeat (100) @(negedge clk);
+    send_results(results_e);
+    while (update_count != 16'd3) @(negedge clk);
+    repeat (3000) @(negedge clk);
+    expect_updates(3, "at the end");
+
+    $readmemh({directory, "/master3.hex"}, master);
+    check_master("after three updates", master);
+    check_rounded(3, "after update 3");
+    if (accepted_after_release != 1 || skipped_at_release != 1) begin
+      $display("ERROR decisions at the release of E0 and E1: %0d accepted, %0d skipped, expected 1 and 1",
+               accepted_after_release, skipped_at_release);
+      errors++;
+    end
+
+    // latency of each update from its block's mark (A, B, E are marks 0, 2, 4)
+    block_of = '{0, 2, 4};
+    for (int u = 0; u < 3; u++) begin
+      if (latency_seen[u] != done_cycle[u] - 1 - mark_cycle[block_of[u]]) begin
+        $display("ERROR update %0d: TRAIN_LATENCY %0d, expected %0d", u + 1, latency_seen[u],
+                 done_cycle[u] - 1 - mark_cycle[block_of[u]]);
+        errors++;
+      end
+      $display("FIGURE chain_update%0d_latency %0d", u + 1, latency_seen[u]);
+    end
+    $display("FIGURE block_b_spectrum_ahead_of_update1_in_use %0d", done_cycle[0] - spectrum_b_cycle);
+  endtask
+
   initial begin
     for (int p = 0; p < 4; p++) begin
       beats[p] = 0;
@@ -471,8 +666,10 @@ module svr_train_tb;
       own_run();
     end else if ($value$plusargs("model=%s", directory)) begin
       model_run();
+    end else if ($value$plusargs("chain=%s", directory)) begin
+      chain_run();
     end else begin
-      $display("ERROR neither +vectors= nor +model= given");
+      $display("ERROR none of +vectors=, +model= or +chain= given");
       errors++;
     end
 
