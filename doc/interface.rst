@@ -305,8 +305,11 @@ counted from 0 after reset. Its errors against the nearest decision points
 update the master taps, and the rounded master taps are then written into every
 enabled partition. TRAIN_LATENCY records how long that took for the latest
 training block. Parked partitions are not updated, and get a fresh copy when
-their lane is enabled again. A block that would be a training block while the
-previous update is still in flight is not trained.
+their lane is enabled again. A training block is skipped as a whole, with no
+update, when its spectrum or its results reach the training unit while the
+previous update is still reading the errors and spectrum of its own block. That
+read ends about 20 cycles before the previous update is in use, so at full load
+every training block is trained.
 
 Memory self-test
 ----------------

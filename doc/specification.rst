@@ -102,9 +102,14 @@ Training blocks
 ~~~~~~~~~~~~~~~
 
 With training enabled, dealt block b is a training block when b mod 16 = 0,
-counted from 0 after reset, unless the previous update is still in flight, in
-which case the block is not marked. With four lanes the training block always
-lands in ``u_part0``, since 16 is a multiple of 4.
+counted from 0 after reset. With four lanes the training block always lands in
+``u_part0``, since 16 is a multiple of 4. ``svr_train`` decides for each
+training block when the first of its two streams arrives (the spectrum from
+the partition or the results from the merge). If the previous update's
+gradient has not yet read the last bin of E0 and E1 by then, the block is
+skipped as a whole, so both of its streams are ignored and no update follows.
+At full load the spectrum of a training block arrives more than 1,000 cycles
+after the previous update is in use, so every training block is trained.
 
 Number formats
 --------------
