@@ -6,6 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= $(PROJECT)/build
 NUM_CORES ?= 4
 REPAIR_TIMING ?= 1
+PLACE_TIMING_DRIVEN ?= 1
 export PROJECT FLOW_HOME
 
 # DFFHQx4 has no scan twin, so it never enters the netlist
@@ -16,7 +17,7 @@ PART_RTL ?= $(shell python3 flow/scripts/rtl_files.py designs/svr_partition.json
 TOP_RTL ?= $(shell python3 flow/scripts/rtl_files.py design.json)
 
 ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS="$(DONT_USE)" REPAIR_TIMING=$(REPAIR_TIMING)
+  DONT_USE_CELLS="$(DONT_USE)" REPAIR_TIMING=$(REPAIR_TIMING) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
 ORFS_RESULTS = orfs/results/asap7
 
 # Partition
@@ -46,11 +47,14 @@ $(PART)/scan.odb: $(PART)/pdn.odb flow/scripts/scan.tcl $(PART_STAGE)
 $(PART)/global_place.odb: $(PART)/scan.odb flow/scripts/global_place.tcl $(PART_STAGE)
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/global_place.tcl RUN_LOG_NAME_STEM=5_global_place
 
-$(PART)/placed.odb: $(PART)/global_place.odb flow/scripts/detail_place.tcl $(PART_STAGE)
-	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_place.tcl RUN_LOG_NAME_STEM=6_detail_place
+$(PART)/stitched.odb: $(PART)/global_place.odb flow/scripts/stitch.tcl $(PART_STAGE)
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/stitch.tcl RUN_LOG_NAME_STEM=6_stitch
+
+$(PART)/placed.odb: $(PART)/stitched.odb flow/scripts/detail_place.tcl flow/scripts/flow_checks.tcl $(PART_STAGE)
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_place.tcl RUN_LOG_NAME_STEM=7_detail_place
 
 $(PART)/svr_partition.lef: $(PART)/placed.odb flow/svr_partition/abstract.tcl $(PART_STAGE)
-	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/svr_partition/abstract.tcl RUN_LOG_NAME_STEM=7_abstract
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/svr_partition/abstract.tcl RUN_LOG_NAME_STEM=8_abstract
 
 # Top level
 TOP_CHAINS := clk_core {scan_in[16] scan_out[16] scan_in[17] scan_out[17] scan_in[18] scan_out[18] scan_in[19] scan_out[19]} clk_reg {scan_in[20] scan_out[20]}
@@ -67,7 +71,7 @@ $(TOP)/synth.v: $(TOP_RTL) flow/houstonia_svr/config.mk flow/houstonia_svr/houst
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 
 $(TOP)/synth.odb: $(TOP)/synth.v $(PART)/svr_partition.lef
-	$(TOP_ORFS) synth
+	$(TOP_ORFS) do-1_synth
 	cp $(TOP_RESULTS)/1_synth.odb $@
 
 $(TOP)/floorplan.odb: $(TOP)/synth.odb flow/houstonia_svr/floorplan.tcl $(TOP_STAGE)
@@ -82,8 +86,11 @@ $(TOP)/scan.odb: $(TOP)/pdn.odb flow/scripts/scan.tcl $(TOP_STAGE)
 $(TOP)/global_place.odb: $(TOP)/scan.odb flow/scripts/global_place.tcl $(TOP_STAGE)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/global_place.tcl RUN_LOG_NAME_STEM=5_global_place
 
-$(TOP)/placed.odb: $(TOP)/global_place.odb flow/scripts/detail_place.tcl $(TOP_STAGE)
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_place.tcl RUN_LOG_NAME_STEM=6_detail_place
+$(TOP)/stitched.odb: $(TOP)/global_place.odb flow/scripts/stitch.tcl $(TOP_STAGE)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/stitch.tcl RUN_LOG_NAME_STEM=6_stitch
+
+$(TOP)/placed.odb: $(TOP)/stitched.odb flow/scripts/detail_place.tcl flow/scripts/flow_checks.tcl $(TOP_STAGE)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_place.tcl RUN_LOG_NAME_STEM=7_detail_place
 
 .PHONY: synth-part floorplan-part global-place-part place-part abstract-part
 .PHONY: synth-top floorplan-top place-top place

@@ -9,7 +9,9 @@ set block [ord::get_db_block]
 # macros at the starting utilization; the channels count as room too.
 set utilization 0.53
 set margin 1.08
-set channel 12.0
+# place_macro snaps each partition onto its pin tracks, which can move it by
+# up to 0.05 um, so the channel is drawn a little under its 12 um limit.
+set channel 11.95
 set halo 2.0
 set partitions [macros_of svr_partition]
 if {[llength $partitions] != 4} {
@@ -116,6 +118,12 @@ foreach inst [$block getInsts] {
   }
   set x [expr {$margin + [snap [expr {$x - $margin}] $site_width]}]
   set y [expr {$margin + [snap [expr {$pin_y - $margin}] $row_height]}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == [dbu $y] && [$box xMin] <= [dbu $x] && [$box xMax] > [dbu $x]} {
+      $inst setOrient [$row getOrient]
+    }
+  }
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus FIRM
   puts "Root gate [$inst getName] at ($x, $y) beside u_part$index/clk_core"

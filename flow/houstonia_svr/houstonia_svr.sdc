@@ -1,9 +1,11 @@
 # houstonia_svr constraints, in ps and fF
 source /opt/signoff/sdc.tcl
 
-# Modes: func and shift for sign-off. The flow runs without a mode and leaves
-# scan_en free, so that shift paths are timed at the core period and get hold repair.
-set mode flow
+# Modes: func (the flow's too) and shift, named by SIGNOFF_MODE
+# The flow holds scan_en low like the functional mode: left free at the core
+# period, its 10,000-load net would lead timing repair, while in shift mode
+# it has 10 ns.
+set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
@@ -22,10 +24,10 @@ set_clock_uncertainty -setup 25 [get_clocks {clk_core clk_reg}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_reg}]
 
 # Scan enable by mode
-if {$mode eq "func"} {
-  set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
+if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Drivers and loads
@@ -93,8 +95,9 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[20]}]
 # Resets
 # Both reset inputs are asynchronous and pass a two-flop synchronizer in their
 # own domain; the raw path is bounded to one core period and has no hold check.
-set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+set asynchronous_inputs {rst_core_n rst_reg_n}
+set_max_delay 888 -ignore_clock_latency -from [get_ports $asynchronous_inputs]
+set_false_path -hold -from [get_ports $asynchronous_inputs]
 
 # Register port crossing
 # Request and acknowledge cross through synchronizers, and the address and

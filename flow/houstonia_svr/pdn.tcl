@@ -19,16 +19,17 @@ set bump_start 25.0
 set strap_width 1.6
 set strap_spacing [expr {$bump_pitch / 2 - $strap_width}]
 
-define_pdn_grid -name core -voltage_domains CORE
+# The M9 straps are the cluster's supply pins, under the bumps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_start - $core_y - $strap_width / 2}]
+  -offset [expr {$bump_start - $core_y}] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_start - $core_x - $strap_width / 2}]
+  -offset [expr {$bump_start - $core_x}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

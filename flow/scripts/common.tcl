@@ -16,11 +16,26 @@ proc strict_read_sdc {file} {
   foreach command $queries {
     rename ::$command ::loose_$command
     proc ::$command {args} [string map [list COMMAND $command] {
-      set found [::loose_COMMAND {*}$args]
-      if {[llength $found] == 0 && "-quiet" ni $args} {
-        error "COMMAND $args matches nothing"
+      set flags {}
+      set patterns {}
+      for {set i 0} {$i < [llength $args]} {incr i} {
+        set word [lindex $args $i]
+        if {$word in {-filter -of_objects}} {
+          lappend flags $word [lindex $args [incr i]]
+        } elseif {[string match -* $word]} {
+          lappend flags $word
+        } else {
+          lappend patterns {*}$word
+        }
       }
-      return $found
+      if {"-quiet" ni $flags && "-of_objects" ni $flags} {
+        foreach pattern $patterns {
+          if {[llength [::loose_COMMAND -quiet {*}$flags $pattern]] == 0} {
+            error "COMMAND $pattern matches nothing"
+          }
+        }
+      }
+      return [::loose_COMMAND {*}$args]
     }]
   }
   set failed [catch {read_sdc $file} message]

@@ -1,7 +1,8 @@
 # Repair and detailed placement
 source $::env(PROJECT)/flow/scripts/common.tcl
-open_stage $::env(LEVEL_DIR)/global_place.odb
+open_stage $::env(LEVEL_DIR)/stitched.odb
 set block [ord::get_db_block]
+source $::env(PROJECT)/flow/scripts/flow_checks.tcl
 
 # Electrical repair and timing repair on placement parasitics
 estimate_parasitics -placement
@@ -20,25 +21,9 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 optimize_mirroring
+global_connect
 check_placement -verbose
 save_stage placed
-
-# Checks the flow stops on
-global_connect
-if {![check_setup -verbose]} {
-  error "timing setup is incomplete: unconstrained endpoints or missing clocks or delays"
-}
-set unconnected 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr unconnected
-    }
-  }
-}
-if {$unconnected} {
-  error "$unconnected supply pins are unconnected"
-}
 
 # Report
 estimate_parasitics -placement
@@ -46,5 +31,16 @@ report_design_area
 report_worst_slack -max
 report_tns
 report_wns
-set cells [llength [$block getInsts]]
-puts "Placed: $cells instances, cell area [format %.0f [cell_area]] um2"
+set flavors {L 0 R 0 SL 0}
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor]} {
+    dict incr flavors $flavor
+  }
+}
+puts "Placed: $cells cells, cell area [format %.0f [cell_area]] um2, SLVT [format %.1f [expr {100.0 * [dict get $flavors SL] / $cells}]]% ($flavors)"

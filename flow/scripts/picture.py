@@ -76,6 +76,8 @@ for inst in block.getInsts():
 
 # Pins
 for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
     for bpin in bterm.getBPins():
         box = bpin.getBBox()
         center_x = (box.xMin() + box.xMax()) // 2

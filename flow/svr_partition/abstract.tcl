@@ -1,11 +1,22 @@
 # Partition views for the top level: LEF abstract and a slow-corner timing model
 source $::env(PROJECT)/flow/scripts/common.tcl
 open_stage $::env(LEVEL_DIR)/placed.odb
-estimate_parasitics -placement
 
 # The top level's M7 reaches the M6 supply pins; every layer the
 # partition uses is closed to it.
 write_abstract_lef -bloat_occupied_layers $::env(LEVEL_DIR)/svr_partition.lef
+
+# Trial clock tree
+# The placed partition has no tree yet, and its bare clock net would give the
+# model nanoseconds of insertion and the whole net's load on clk_core. A
+# tree built here, and not saved, gives the top level a realistic latency
+# and pin load until the routed partition's views replace these.
+set_dont_use $::env(DONT_USE_CELLS)
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency
 
 # The model leaves out the ports' driving cell, which would otherwise
 # count into every arc from an input.

@@ -1,9 +1,11 @@
 # svr_partition constraints, in ps and fF
 source /opt/signoff/sdc.tcl
 
-# Modes: func and shift for sign-off. The flow runs without a mode and leaves
-# scan_en free, so that shift paths are timed at the core period and get hold repair.
-set mode flow
+# Modes: func (the flow's too) and shift, named by SIGNOFF_MODE
+# The flow holds scan_en low like the functional mode: left free at the core
+# period, its 10,000-load net would lead timing repair, while in shift mode
+# it has 10 ns.
+set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
@@ -19,10 +21,10 @@ set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Scan enable by mode
-if {$mode eq "func"} {
-  set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
+if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Drivers and loads
