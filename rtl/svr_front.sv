@@ -153,12 +153,12 @@ module svr_front (
   for (genvar j = 0; j < 4; j++) begin : mix_row
     for (genvar i = 0; i < 4; i++) begin : mix_term
       svr_front_multiplier #(
-        .A    (12),
-        .B    (11),
+        .A    (11),
+        .B    (12),
         .WIDTH(25)
       ) u_multiplier (
-        .multiplicand(combine[12*(4*j+i) +: 12]),
-        .multiplier  (difference[i]),
+        .multiplicand(difference[i]),
+        .multiplier  (combine[12*(4*j+i) +: 12]),
         .sum         (mix_sum_next[4*j+i]),
         .carry       (mix_carry_next[4*j+i])
       );

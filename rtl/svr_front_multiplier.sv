@@ -12,30 +12,49 @@ module svr_front_multiplier #(
   output logic [WIDTH-1:0]    carry
 );
 
-  // Partial products without sign extension (Baugh-Wooley)
-  // Each row inverts the bits of negative weight, and one constant row takes
-  // the sum of all the offsets this introduces.
-  localparam logic [WIDTH-1:0] OFFSETS = WIDTH'((longint'(1) << (A - 1)) + (longint'(1) << (B - 1))
-                                                - (longint'(1) << (A + B - 1)));
+  // Radix-4 Booth digits, one row each
+  localparam int DIGITS = (B + 1) / 2;
 
-  logic [B:0][WIDTH-1:0] partial;
+  // A row holds the selected multiple with its sign bit inverted, which adds
+  // 2^A to the row. The last row takes back all those offsets and adds the
+  // one that completes each negated row.
+  localparam logic [WIDTH-1:0] OFFSETS = offsets();
+
+  function automatic logic [WIDTH-1:0] offsets();
+    logic [WIDTH-1:0] total;
+    total = '0;
+    for (int k = 0; k < DIGITS; k++) begin
+      total = total - (WIDTH'(1) << (A + 2 * k));
+    end
+    return total;
+  endfunction
+
+  logic [2*DIGITS:0]          bits;
+  logic [DIGITS:0][WIDTH-1:0] partial;
+
+  assign bits = {(2 * DIGITS)'(multiplier), 1'b0};
 
   always_comb begin
-    for (int i = 0; i < B; i++) begin
-      logic [A-1:0] bits;
-      bits = multiplicand & {A{multiplier[i]}};
-      if (i < B - 1) begin
-        bits[A-1] = ~bits[A-1];
-      end else begin
-        bits[A-2:0] = ~bits[A-2:0];
-      end
-      partial[i] = WIDTH'(bits) << i;
+    partial[DIGITS] = OFFSETS;
+    for (int k = 0; k < DIGITS; k++) begin
+      logic one;
+      logic two;
+      logic negative;
+      logic [A:0] selected;
+      logic [A:0] row;
+      one = bits[2*k+1] ^ bits[2*k];
+      two = (bits[2*k+2] & ~bits[2*k+1] & ~bits[2*k]) | (~bits[2*k+2] & bits[2*k+1] & bits[2*k]);
+      negative = bits[2*k+2];
+      selected = one ? {multiplicand[A-1], multiplicand} : (two ? {multiplicand, 1'b0} : '0);
+      row = negative ? ~selected : selected;
+      row[A] = ~row[A];
+      partial[k] = WIDTH'(row) << (2 * k);
+      partial[DIGITS][2*k] = negative;
     end
-    partial[B] = OFFSETS;
   end
 
   svr_front_compress #(
-    .ROWS (B + 1),
+    .ROWS (DIGITS + 1),
     .WIDTH(WIDTH)
   ) u_tree (
     .rows (partial),

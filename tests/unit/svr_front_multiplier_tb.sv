@@ -6,8 +6,8 @@ module svr_front_multiplier_tb;
   logic [32:0]        beat_sum;
   logic [32:0]        beat_carry;
   logic [32:0]        beat_total;
-  logic signed [11:0] mix_a;
-  logic signed [10:0] mix_b;
+  logic signed [10:0] mix_a;
+  logic signed [11:0] mix_b;
   logic [24:0]        mix_sum;
   logic [24:0]        mix_carry;
   logic signed [15:0] weight_a;
@@ -17,7 +17,7 @@ module svr_front_multiplier_tb;
 
   svr_front_multiplier #(.A(16), .B(16), .WIDTH(33)) u_beat (
     .multiplicand(beat_a), .multiplier(beat_b), .sum(beat_sum), .carry(beat_carry));
-  svr_front_multiplier #(.A(12), .B(11), .WIDTH(25)) u_mix (
+  svr_front_multiplier #(.A(11), .B(12), .WIDTH(25)) u_mix (
     .multiplicand(mix_a), .multiplier(mix_b), .sum(mix_sum), .carry(mix_carry));
   svr_front_multiplier #(.A(16), .B(12), .WIDTH(30)) u_weight (
     .multiplicand(weight_a), .multiplier(weight_b), .sum(weight_sum), .carry(weight_carry));
@@ -29,15 +29,15 @@ module svr_front_multiplier_tb;
     for (int n = 0; n < 200000; n++) begin
       beat_a = 16'($urandom);
       beat_b = 16'($urandom);
-      mix_a = 12'($urandom);
-      mix_b = 11'($urandom);
+      mix_a = 11'($urandom);
+      mix_b = 12'($urandom);
       weight_a = 16'($urandom);
       weight_b = 12'($urandom);
       if (n < 4) begin
         beat_a = -16'sd32768;
         beat_b = n[0] ? -16'sd32768 : 16'sd32767;
-        mix_a = -12'sd2048;
-        mix_b = n[1] ? -11'sd1024 : 11'sd1023;
+        mix_a = n[1] ? -11'sd1024 : 11'sd1023;
+        mix_b = -12'sd2048;
         weight_a = n[0] ? -16'sd32768 : 16'sd32767;
         weight_b = -12'sd2048;
       end
