@@ -167,8 +167,10 @@ module svr_front (
 
   always_ff @(posedge clk) begin
     if (stage_load[2]) begin
-      mix_sum <= mix_sum_next;
-      mix_carry <= mix_carry_next;
+      for (int n = 0; n < 16; n++) begin
+        mix_sum[n] <= mix_sum_next[n];
+        mix_carry[n] <= mix_carry_next[n];
+      end
     end
   end
 
@@ -201,8 +203,10 @@ module svr_front (
 
   always_ff @(posedge clk) begin
     if (stage_load[3]) begin
-      field_sum <= field_sum_next;
-      field_carry <= field_carry_next;
+      for (int n = 0; n < 4; n++) begin
+        field_sum[n] <= field_sum_next[n];
+        field_carry[n] <= field_carry_next[n];
+      end
     end
   end
 
@@ -248,8 +252,22 @@ module svr_front (
   logic [15:0]       beat_left [8];
   logic [15:0]       beat_right [8];
 
-  assign beat_left = '{field[0], field[1], field[2], field[3], field[0], field[1], field[1], field[0]};
-  assign beat_right = '{field[0], field[1], field[2], field[3], field[2], field[3], field[2], field[3]};
+  assign beat_left[0] = field[0];
+  assign beat_left[1] = field[1];
+  assign beat_left[2] = field[2];
+  assign beat_left[3] = field[3];
+  assign beat_left[4] = field[0];
+  assign beat_left[5] = field[1];
+  assign beat_left[6] = field[1];
+  assign beat_left[7] = field[0];
+  assign beat_right[0] = field[0];
+  assign beat_right[1] = field[1];
+  assign beat_right[2] = field[2];
+  assign beat_right[3] = field[3];
+  assign beat_right[4] = field[2];
+  assign beat_right[5] = field[3];
+  assign beat_right[6] = field[2];
+  assign beat_right[7] = field[3];
 
   for (genvar k = 0; k < 8; k++) begin : beat_term
     svr_front_multiplier #(
@@ -266,8 +284,10 @@ module svr_front (
 
   always_ff @(posedge clk) begin
     if (stage_load[6]) begin
-      beat_product_sum <= beat_product_sum_next;
-      beat_product_carry <= beat_product_carry_next;
+      for (int n = 0; n < 8; n++) begin
+        beat_product_sum[n] <= beat_product_sum_next[n];
+        beat_product_carry[n] <= beat_product_carry_next[n];
+      end
     end
   end
 
@@ -308,8 +328,10 @@ module svr_front (
 
   always_ff @(posedge clk) begin
     if (stage_load[7]) begin
-      beat_sum <= beat_sum_next;
-      beat_carry <= beat_carry_next;
+      for (int n = 0; n < 4; n++) begin
+        beat_sum[n] <= beat_sum_next[n];
+        beat_carry[n] <= beat_carry_next[n];
+      end
     end
   end
 
@@ -369,8 +391,10 @@ module svr_front (
 
   always_ff @(posedge clk) begin
     if (stage_load[10]) begin
-      weight_sum <= weight_sum_next;
-      weight_carry <= weight_carry_next;
+      for (int n = 0; n < 16; n++) begin
+        weight_sum[n] <= weight_sum_next[n];
+        weight_carry[n] <= weight_carry_next[n];
+      end
     end
   end
 
@@ -378,12 +402,14 @@ module svr_front (
   logic signed [15:0] field_delay [5][4];
 
   always_ff @(posedge clk) begin
-    if (stage_load[6]) begin
-      field_delay[0] <= field;
-    end
-    for (int d = 1; d < 5; d++) begin
-      if (stage_load[d+6]) begin
-        field_delay[d] <= field_delay[d-1];
+    for (int j = 0; j < 4; j++) begin
+      if (stage_load[6]) begin
+        field_delay[0][j] <= field[j];
+      end
+      for (int d = 1; d < 5; d++) begin
+        if (stage_load[d+6]) begin
+          field_delay[d][j] <= field_delay[d-1][j];
+        end
       end
     end
   end
@@ -421,8 +447,10 @@ module svr_front (
 
   always_ff @(posedge clk) begin
     if (stage_load[11]) begin
-      corrected_sum <= corrected_sum_next;
-      corrected_carry <= corrected_carry_next;
+      for (int n = 0; n < 4; n++) begin
+        corrected_sum[n] <= corrected_sum_next[n];
+        corrected_carry[n] <= corrected_carry_next[n];
+      end
     end
   end
 

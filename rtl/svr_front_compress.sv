@@ -44,7 +44,9 @@ module svr_front_compress #(
         assign current[r] = rows[r];
       end
     end else begin : later
-      assign current = reduce[l-1].next;
+      for (genvar r = 0; r < COUNT; r++) begin : inputs
+        assign current[r] = reduce[l-1].next[r];
+      end
     end
 
     for (genvar g = 0; g < GROUPS; g++) begin : adder
