@@ -114,13 +114,16 @@ check-floorplan-top:
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/tests/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DATABASE=$(CHECK_TOP)
 
 # Continuous integration: sign-off's quick groups on both levels, the
-# partition through placement with its early checks, the top's netlist
+# partition through placement with the flow's own checks, early sign-off on
+# the placed partition and the top's netlist, and the floorplan check. CI
+# places without timing-driven passes and timing repair to stay near 20
+# minutes; the checks it runs do not depend on them.
 SIGNOFF_OUT = $(BUILD)/signoff
 .PHONY: ci
 ci:
 	signoff run signoff/houstonia_svr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/houstonia_svr.bench
 	signoff run signoff/svr_partition.toml --only lock,design,bench --out $(SIGNOFF_OUT)/svr_partition.bench
-	$(MAKE) -j2 REPAIR_TIMING=0 $(PART)/placed.odb $(TOP)/synth.v
+	$(MAKE) -j2 REPAIR_TIMING=0 PLACE_TIMING_DRIVEN=0 $(PART)/placed.odb $(TOP)/synth.v
 	signoff run signoff/svr_partition.toml --early $(PART)/placed.odb --out $(SIGNOFF_OUT)/svr_partition.early
 	signoff run signoff/houstonia_svr.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/houstonia_svr.early
 	$(MAKE) check-floorplan-part

@@ -8,7 +8,7 @@ set failed 0
 
 proc expect {condition message} {
   global passed failed
-  if {$condition} {
+  if {[uplevel 1 [list expr $condition]]} {
     puts "pass  $message"
     incr passed
   } else {
@@ -97,9 +97,7 @@ proc pin_side {bterm} {
   global die_box
   lassign $die_box west south east north
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set x [microns [$box xCenter]]
-  set y [microns [$box yCenter]]
-  if {[near $x $east] || [microns [$box xMax]] >= $east - 0.01} {
+  if {[microns [$box xMax]] >= $east - 0.01} {
     return east
   } elseif {[microns [$box xMin]] <= $west + 0.01} {
     return west

@@ -23,6 +23,11 @@ detailed_placement
 optimize_mirroring
 global_connect
 check_placement -verbose
+
+# Every placed cell on the grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 save_stage placed
 
 # Report
