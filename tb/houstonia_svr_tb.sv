@@ -278,8 +278,213 @@ module houstonia_svr_tb;
     end
   endfunction
 
+  // Reference arithmetic of the datapath for the front end at its reset values and one tap set for every bin:
+  // forward transform, dispersion and MIMO, inverse transform and output rounding, as the specification's
+  // number formats give them. Runs without training compare exactly against it.
+  int twiddle_re [0:255];
+  int twiddle_im [0:255];
+  longint point_re [0:1][0:255];
+  longint point_im [0:1][0:255];
+  logic [39:0] reference_block [0:SEGMENT-1];
+  int reference_number = -1;
+  int reference_epoch = -1;
+  int reference_kind = -1;
+  bit exact = 0;
+
+  function automatic void make_twiddles();
+    real angle;
+    for (int e = 0; e < 256; e++) begin
+      angle = 6.283185307179586 * real'(e) / 256.0;
+      twiddle_re[e] = int'($floor(16384.0 * $cos(angle) + 0.5));
+      twiddle_im[e] = int'($floor(-16384.0 * $sin(angle) + 0.5));
+    end
+  endfunction
+
+  function automatic longint round_shift(input longint value, input int shift);
+    return (value + (longint'(1) <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic longint saturate(input longint value, input int bits);
+    longint top;
+    top = (longint'(1) <<< (bits - 1)) - 1;
+    if (value > top) begin
+      return top;
+    end
+    if (value < -top - 1) begin
+      return -top - 1;
+    end
+    return value;
+  endfunction
+
+  function automatic void forward_transform(input int pol);
+    int span;
+    int quarter;
+    int position [0:3];
+    longint a_re, a_im, b_re, b_im, c_re, c_im, d_re, d_im;
+    longint y_re [0:3];
+    longint y_im [0:3];
+    longint w_re, w_im;
+    for (int stage = 0; stage < 4; stage++) begin
+      span = 256 >> (2 * stage);
+      quarter = span / 4;
+      for (int group = 0; group < 256; group += span) begin
+        for (int n = 0; n < quarter; n++) begin
+          for (int m = 0; m < 4; m++) begin
+            position[m] = group + n + m * quarter;
+          end
+          a_re = point_re[pol][position[0]] + point_re[pol][position[2]];
+          a_im = point_im[pol][position[0]] + point_im[pol][position[2]];
+          b_re = point_re[pol][position[0]] - point_re[pol][position[2]];
+          b_im = point_im[pol][position[0]] - point_im[pol][position[2]];
+          c_re = point_re[pol][position[1]] + point_re[pol][position[3]];
+          c_im = point_im[pol][position[1]] + point_im[pol][position[3]];
+          d_re = point_re[pol][position[1]] - point_re[pol][position[3]];
+          d_im = point_im[pol][position[1]] - point_im[pol][position[3]];
+          y_re[0] = a_re + c_re;
+          y_im[0] = a_im + c_im;
+          y_re[2] = a_re - c_re;
+          y_im[2] = a_im - c_im;
+          y_re[1] = b_re + d_im;
+          y_im[1] = b_im - d_re;
+          y_re[3] = b_re - d_im;
+          y_im[3] = b_im + d_re;
+          for (int m = 0; m < 4; m++) begin
+            w_re = twiddle_re[(m * n * (256 / span)) % 256];
+            w_im = twiddle_im[(m * n * (256 / span)) % 256];
+            point_re[pol][position[m]] = saturate(round_shift(y_re[m] * w_re - y_im[m] * w_im, 15), 16);
+            point_im[pol][position[m]] = saturate(round_shift(y_re[m] * w_im + y_im[m] * w_re, 15), 16);
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void inverse_transform(input int pol);
+    int span;
+    int quarter;
+    int position [0:3];
+    longint v_re [0:3];
+    longint v_im [0:3];
+    longint t0_re, t0_im, t1_re, t1_im, t2_re, t2_im, t3_re, t3_im;
+    longint w_re, w_im;
+    for (int stage = 0; stage < 4; stage++) begin
+      span = 4 << (2 * stage);
+      quarter = span / 4;
+      for (int group = 0; group < 256; group += span) begin
+        for (int n = 0; n < quarter; n++) begin
+          for (int m = 0; m < 4; m++) begin
+            position[m] = group + n + m * quarter;
+            v_re[m] = point_re[pol][position[m]];
+            v_im[m] = point_im[pol][position[m]];
+            if (m > 0) begin
+              w_re = twiddle_re[(m * n * (256 / span)) % 256];
+              w_im = twiddle_im[(m * n * (256 / span)) % 256];
+              v_re[m] = round_shift(point_re[pol][position[m]] * w_re + point_im[pol][position[m]] * w_im, 14);
+              v_im[m] = round_shift(point_im[pol][position[m]] * w_re - point_re[pol][position[m]] * w_im, 14);
+            end
+          end
+          t0_re = v_re[0] + v_re[2];
+          t0_im = v_im[0] + v_im[2];
+          t1_re = v_re[0] - v_re[2];
+          t1_im = v_im[0] - v_im[2];
+          t2_re = v_re[1] + v_re[3];
+          t2_im = v_im[1] + v_im[3];
+          t3_re = v_re[1] - v_re[3];
+          t3_im = v_im[1] - v_im[3];
+          point_re[pol][position[0]] = saturate(round_shift(t0_re + t2_re, 1), 16);
+          point_im[pol][position[0]] = saturate(round_shift(t0_im + t2_im, 1), 16);
+          point_re[pol][position[2]] = saturate(round_shift(t0_re - t2_re, 1), 16);
+          point_im[pol][position[2]] = saturate(round_shift(t0_im - t2_im, 1), 16);
+          point_re[pol][position[1]] = saturate(round_shift(t1_re - t3_im, 1), 16);
+          point_im[pol][position[1]] = saturate(round_shift(t1_im + t3_re, 1), 16);
+          point_re[pol][position[3]] = saturate(round_shift(t1_re + t3_im, 1), 16);
+          point_im[pol][position[3]] = saturate(round_shift(t1_im - t3_re, 1), 16);
+        end
+      end
+    end
+  endfunction
+
+  // Tap word of one bin: taps {hyy, hyx, hxy, hxx} of {im, re} 12 bits, then D {im, re} 16 bits
+  function automatic logic [127:0] tap_word(input int kind, input int bin);
+    if (kind == RULE_MODEL) begin
+      return {case_disp[bin], case_taps[bin]};
+    end else if (kind == RULE_SWAP_NEGATE) begin
+      return {DISP_MINUS_ONE, 24'h0, 24'h000400, 24'h000400, 24'h0};
+    end else if (kind == RULE_ZERO) begin
+      return {32'h0, 24'h000400, 24'h0, 24'h0, 24'h000400};
+    end
+    return {DISP_ONE, 24'h000400, 24'h0, 24'h0, 24'h000400};
+  endfunction
+
+  function automatic void compute_block(input int number, input int kind);
+    logic [39:0] sample;
+    logic [127:0] word;
+    int bin;
+    longint x_re, x_im, y_re, y_im, d_re, d_im;
+    longint vx_re, vx_im, vy_re, vy_im;
+    longint h_re [0:3];
+    longint h_im [0:3];
+
+    // front end at its reset values: each component times 16
+    for (int p = 0; p < 256; p++) begin
+      sample = traffic_from_case ? case_stokes[SEGMENT * number + p][39:0] : stimulus(epoch, SEGMENT * number + p);
+      for (int c = 0; c < 4; c++) begin
+        if (c % 2 == 0) begin
+          point_re[c / 2][p] = longint'($signed(sample[10 * c +: 10])) * 16;
+        end else begin
+          point_im[c / 2][p] = longint'($signed(sample[10 * c +: 10])) * 16;
+        end
+      end
+    end
+    forward_transform(0);
+    forward_transform(1);
+
+    // position p holds bin digrev4(p)
+    for (int p = 0; p < 256; p++) begin
+      bin = {p[1:0], p[3:2], p[5:4], p[7:6]};
+      word = tap_word(kind, bin);
+      for (int t = 0; t < 4; t++) begin
+        h_re[t] = longint'($signed(word[24 * t +: 12]));
+        h_im[t] = longint'($signed(word[24 * t + 12 +: 12]));
+      end
+      d_re = longint'($signed(word[111:96]));
+      d_im = longint'($signed(word[127:112]));
+      x_re = point_re[0][p];
+      x_im = point_im[0][p];
+      y_re = point_re[1][p];
+      y_im = point_im[1][p];
+      vx_re = saturate(round_shift(d_re * x_re - d_im * x_im, 14), 16);
+      vx_im = saturate(round_shift(d_re * x_im + d_im * x_re, 14), 16);
+      vy_re = saturate(round_shift(d_re * y_re - d_im * y_im, 14), 16);
+      vy_im = saturate(round_shift(d_re * y_im + d_im * y_re, 14), 16);
+      point_re[0][p] = saturate(round_shift(h_re[0] * vx_re - h_im[0] * vx_im + h_re[1] * vy_re - h_im[1] * vy_im, 10), 16);
+      point_im[0][p] = saturate(round_shift(h_re[0] * vx_im + h_im[0] * vx_re + h_re[1] * vy_im + h_im[1] * vy_re, 10), 16);
+      point_re[1][p] = saturate(round_shift(h_re[2] * vx_re - h_im[2] * vx_im + h_re[3] * vy_re - h_im[3] * vy_im, 10), 16);
+      point_im[1][p] = saturate(round_shift(h_re[2] * vx_im + h_im[2] * vx_re + h_re[3] * vy_im + h_im[3] * vy_re, 10), 16);
+    end
+    inverse_transform(0);
+    inverse_transform(1);
+
+    // kept half, rounded to 10 bits
+    for (int i = 0; i < SEGMENT; i++) begin
+      reference_block[i] = {10'(saturate(round_shift(point_im[1][SEGMENT + i], 4), 10)),
+                            10'(saturate(round_shift(point_re[1][SEGMENT + i], 4), 10)),
+                            10'(saturate(round_shift(point_im[0][SEGMENT + i], 4), 10)),
+                            10'(saturate(round_shift(point_re[0][SEGMENT + i], 4), 10))};
+    end
+    reference_number = number;
+    reference_epoch = epoch;
+    reference_kind = kind;
+  endfunction
+
+  function automatic logic [39:0] reference_sample(input int index, input int kind);
+    if (reference_number != index / SEGMENT || reference_epoch != epoch || reference_kind != kind) begin
+      compute_block(index / SEGMENT, kind);
+    end
+    return reference_block[index % SEGMENT];
+  endfunction
+
   function automatic void check_output(input logic [39:0] got);
-    logic [39:0] source;
     logic [39:0] want;
     int kind;
     if (outputs < MAX_SAMPLES) begin
@@ -295,15 +500,8 @@ module houstonia_svr_tb;
         fail($sformatf("output %0d is %010h, model %010h", outputs, got, case_expected[outputs][39:0]));
       end
     end else begin
-      source = stimulus(epoch, outputs + SEGMENT);
-      if (kind == RULE_SWAP_NEGATE) begin
-        want = {negate(source[19:10]), negate(source[9:0]), negate(source[39:30]), negate(source[29:20])};
-      end else if (kind == RULE_ZERO) begin
-        want = '0;
-      end else begin
-        want = source;
-      end
-      if (kind == RULE_ZERO ? got != want : !close(got, want)) begin
+      want = reference_sample(outputs, kind);
+      if (exact || kind == RULE_ZERO ? got != want : !close(got, want)) begin
         fail($sformatf("output %0d (epoch %0d) is %010h, expected %010h (input sample %0d, rule %0d)",
                        outputs, epoch, got, want, outputs + SEGMENT, kind));
       end
@@ -750,7 +948,7 @@ module houstonia_svr_tb;
   task automatic run_idle();
     logic [31:0] status;
     load_identity(MASK_ALL);
-    enable_lanes(4'hF, 1);
+    enable_lanes(4'hF, 0);
     wait_core(200);
     print_figure("idle_start_ns", longint'($realtime));
     wait_core(2500);
@@ -1198,6 +1396,16 @@ module houstonia_svr_tb;
     traffic_from_case = 1;
     rule_kind[0] = RULE_MODEL;
 
+    // the basic case leaves the front end at its reset values, so the bench's own reference must agree
+    if (case_name == "basic") begin
+      for (int i = 0; i < case_outputs; i++) begin
+        if (reference_sample(i, RULE_MODEL) != case_expected[i][39:0]) begin
+          fail($sformatf("bench reference gives %010h for output %0d of the basic case, model %010h",
+                         reference_sample(i, RULE_MODEL), i, case_expected[i][39:0]));
+        end
+      end
+    end
+
     // taps and dispersion first, since CONTROL in the register list starts the lane copies
     uniform_taps = 1;
     uniform_disp = 1;
@@ -1293,6 +1501,7 @@ module houstonia_svr_tb;
     scan_in = '0;
     rule_start[0] = 0;
     rule_kind[0] = RULE_IDENTITY;
+    make_twiddles();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("lanes=%d", lane_override));
@@ -1300,6 +1509,8 @@ module houstonia_svr_tb;
     $display("note: test %s, core period %0.3f ns, register period %0.1f ns", test_name, core_period, reg_period);
 
     power_up();
+    // training moves the taps a little, so those runs compare within TOLERANCE
+    exact = test_name != "workload" && test_name != "parking";
     case (test_name)
       "workload": run_workload();
       "partial": run_partial();
