@@ -37,9 +37,9 @@
       "rtl/svr_regs_front.sv",
       "rtl/svr_regs.sv",
       "rtl/svr_mbist.sv",
-      "rtl/svr_front_adder.sv",
-      "rtl/svr_front_compress.sv",
-      "rtl/svr_front_multiplier.sv",
+      "rtl/svr_adder.sv",
+      "rtl/svr_compress.sv",
+      "rtl/svr_multiplier.sv",
       "rtl/svr_front.sv",
       "rtl/svr_dealer.sv",
       "rtl/svr_merge.sv",

@@ -152,7 +152,7 @@ module svr_front (
 
   for (genvar j = 0; j < 4; j++) begin : mix_row
     for (genvar i = 0; i < 4; i++) begin : mix_term
-      svr_front_multiplier #(
+      svr_multiplier #(
         .A    (11),
         .B    (12),
         .WIDTH(25)
@@ -191,7 +191,7 @@ module svr_front (
       rows[8] = 25'd32;
     end
 
-    svr_front_compress #(
+    svr_compress #(
       .ROWS (9),
       .WIDTH(25)
     ) u_compress (
@@ -215,7 +215,7 @@ module svr_front (
   logic [24:0]       field_total [4];
 
   for (genvar j = 0; j < 4; j++) begin : field_add
-    svr_front_adder #(
+    svr_adder #(
       .WIDTH(25)
     ) u_adder (
       .a    (field_sum[j]),
@@ -270,7 +270,7 @@ module svr_front (
   assign beat_right[7] = field[3];
 
   for (genvar k = 0; k < 8; k++) begin : beat_term
-    svr_front_multiplier #(
+    svr_multiplier #(
       .A    (16),
       .B    (16),
       .WIDTH(33)
@@ -316,7 +316,7 @@ module svr_front (
       end
     end
 
-    svr_front_compress #(
+    svr_compress #(
       .ROWS (5),
       .WIDTH(33)
     ) u_compress (
@@ -340,7 +340,7 @@ module svr_front (
   logic [32:0]       beat_total [4];
 
   for (genvar k = 0; k < 4; k++) begin : beat_add
-    svr_front_adder #(
+    svr_adder #(
       .WIDTH(33)
     ) u_adder (
       .a    (beat_sum[k]),
@@ -376,7 +376,7 @@ module svr_front (
 
   for (genvar j = 0; j < 4; j++) begin : weight_row
     for (genvar k = 0; k < 4; k++) begin : weight_term
-      svr_front_multiplier #(
+      svr_multiplier #(
         .A    (16),
         .B    (12),
         .WIDTH(30)
@@ -435,7 +435,7 @@ module svr_front (
       rows[9] = 30'd519;
     end
 
-    svr_front_compress #(
+    svr_compress #(
       .ROWS (10),
       .WIDTH(30)
     ) u_compress (
@@ -460,7 +460,7 @@ module svr_front (
   logic [63:0]       corrected;
 
   for (genvar j = 0; j < 4; j++) begin : corrected_add
-    svr_front_adder #(
+    svr_adder #(
       .WIDTH(30)
     ) u_adder (
       .a    (corrected_sum[j]),

@@ -3,7 +3,7 @@
 set -e
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 SCRATCH=${SCRATCH:-/var/cache/houstonia-svr/scratch/topdata/unit}
-UNITS=${*:-"svr_front_multiplier svr_front svr_dealer svr_merge"}
+UNITS=${*:-"svr_multiplier svr_front svr_dealer svr_merge"}
 mkdir -p "$SCRATCH"
 status=0
 
@@ -14,10 +14,11 @@ for unit in $UNITS; do
   sources="$ROOT/rtl/$unit.sv $(ls $ROOT/rtl/${unit}_*.sv 2>/dev/null | tr "\n" " ") $ROOT/rtl/svr_clock_gate.sv $ROOT/tb/models/ICGx1_ASAP7_75t_R.sv"
   plusargs=""
   case $unit in
-    svr_front_multiplier)
-      sources="$ROOT/rtl/svr_front_multiplier.sv $ROOT/rtl/svr_front_compress.sv $ROOT/rtl/svr_front_adder.sv"
+    svr_multiplier)
+      sources="$ROOT/rtl/svr_multiplier.sv $ROOT/rtl/svr_compress.sv $ROOT/rtl/svr_adder.sv"
       ;;
     svr_front)
+      sources="$sources $ROOT/rtl/svr_multiplier.sv $ROOT/rtl/svr_compress.sv $ROOT/rtl/svr_adder.sv"
       python3 "$ROOT/tests/unit/svr_front_reference.py" "$work/vectors"
       plusargs="+vectors=$work/vectors"
       ;;

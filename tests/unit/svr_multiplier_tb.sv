@@ -1,5 +1,5 @@
 // Carry-save multipliers and prefix adder of the front end against plain products
-module svr_front_multiplier_tb;
+module svr_multiplier_tb;
 
   logic signed [15:0] beat_a;
   logic signed [15:0] beat_b;
@@ -15,13 +15,13 @@ module svr_front_multiplier_tb;
   logic [29:0]        weight_sum;
   logic [29:0]        weight_carry;
 
-  svr_front_multiplier #(.A(16), .B(16), .WIDTH(33)) u_beat (
+  svr_multiplier #(.A(16), .B(16), .WIDTH(33)) u_beat (
     .multiplicand(beat_a), .multiplier(beat_b), .sum(beat_sum), .carry(beat_carry));
-  svr_front_multiplier #(.A(11), .B(12), .WIDTH(25)) u_mix (
+  svr_multiplier #(.A(11), .B(12), .WIDTH(25)) u_mix (
     .multiplicand(mix_a), .multiplier(mix_b), .sum(mix_sum), .carry(mix_carry));
-  svr_front_multiplier #(.A(16), .B(12), .WIDTH(30)) u_weight (
+  svr_multiplier #(.A(16), .B(12), .WIDTH(30)) u_weight (
     .multiplicand(weight_a), .multiplier(weight_b), .sum(weight_sum), .carry(weight_carry));
-  svr_front_adder #(.WIDTH(33)) u_adder (.a(beat_sum), .b(beat_carry), .total(beat_total));
+  svr_adder #(.WIDTH(33)) u_adder (.a(beat_sum), .b(beat_carry), .total(beat_total));
 
   int errors = 0;
 
@@ -53,9 +53,9 @@ module svr_front_multiplier_tb;
       end
     end
     if (errors == 0) begin
-      $display("PASS svr_front_multiplier: 200000 operand sets");
+      $display("PASS svr_multiplier: 200000 operand sets");
     end else begin
-      $display("FAIL svr_front_multiplier: %0d errors", errors);
+      $display("FAIL svr_multiplier: %0d errors", errors);
     end
     $finish;
   end

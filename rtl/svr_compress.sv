@@ -1,5 +1,5 @@
 // Carry-save reduction of a set of rows to two rows with the same sum (modulo 2^WIDTH)
-module svr_front_compress #(
+module svr_compress #(
   parameter int ROWS = 3,
   parameter int WIDTH = 8
 ) (

@@ -1,7 +1,7 @@
 // Parallel-prefix (Kogge-Stone) adder for the carry-propagate step of a stage
 // Written out because the default adder mapping ripples and misses 888 ps at
-// SS for the 25- to 33-bit sums of the front end.
-module svr_front_adder #(
+// SS for the 25- to 33-bit sums.
+module svr_adder #(
   parameter int WIDTH = 32
 ) (
   input  logic [WIDTH-1:0] a,

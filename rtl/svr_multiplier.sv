@@ -1,7 +1,7 @@
 // Signed multiplier that stops at two carry-save rows (modulo 2^WIDTH)
 // The final carry-propagate add is left to the adder stage that follows,
 // because a full 16x16 product with its adder does not fit one cycle at SS.
-module svr_front_multiplier #(
+module svr_multiplier #(
   parameter int A = 16,
   parameter int B = 16,
   parameter int WIDTH = 32
@@ -53,7 +53,7 @@ module svr_front_multiplier #(
     end
   end
 
-  svr_front_compress #(
+  svr_compress #(
     .ROWS (DIGITS + 1),
     .WIDTH(WIDTH)
   ) u_tree (
