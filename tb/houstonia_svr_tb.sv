@@ -1091,6 +1091,8 @@ module houstonia_svr_tb;
     reg_expect(ADDR_TAP_BIN, 255, "TAP_BIN after DISP_LOAD");
     reg_wr(ADDR_DISP_LOAD, DISP_ONE);
     reg_expect(ADDR_TAP_BIN, 0, "TAP_BIN after DISP_LOAD at bin 255");
+    master_expect(254, {32'h8000_8000, 32'h0100_FFF0, 32'hFFF0_0010, 32'h0030_4000}, "master after DISP_LOAD");
+    master_expect(255, {32'h8000_8000, 32'h0100_FFF0, 32'hFFF0_0010, 32'h0030_4000}, "master after DISP_LOAD");
 
     // lane enables start the master copy
     reg_wr(ADDR_CONTROL, 32'h0000_000F);
@@ -1313,16 +1315,27 @@ module houstonia_svr_tb;
     master_expect(0, '0, "master after BIST");
     master_expect(200, '0, "master after BIST");
 
-    // taps loaded again but not the dispersion, so every partition must give zeros
-    load_identity(MASK_TAPS);
+    // lanes first, so the copy of the zero master taps comes before the loads
     enable_lanes(4'hF, 0);
+
+    // XX and YY loaded one field at a time, with 1.0 standing in the other tap registers
+    reg_wr(ADDR_TAP_XX, TAP_ONE);
+    reg_wr(ADDR_TAP_XY, TAP_ONE);
+    reg_wr(ADDR_TAP_YX, TAP_ONE);
+    reg_wr(ADDR_TAP_YY, TAP_ONE);
+    reg_wr(ADDR_TAP_DISP, DISP_ONE);
+    reg_wr(ADDR_TAP_WRITE, WRITE_EVERY_BIN | 32'h01);
+    reg_wr(ADDR_TAP_WRITE, WRITE_EVERY_BIN | 32'h08);
+    master_expect(9, {32'h0000_4000, 32'h0, 32'h0, 32'h0000_4000}, "master after masked loads");
+
+    // no dispersion yet, so every partition must give zeros
     rule_kind[0] = RULE_ZERO;
     traffic_to(5 * SEGMENT);
     wait_accepted(traffic_target);
     wait_outputs(4 * SEGMENT, 12000);
 
-    // dispersion loaded too
-    load_identity(MASK_DISP);
+    // dispersion loaded alone, taps XY and YX must still be zero
+    reg_wr(ADDR_TAP_WRITE, WRITE_EVERY_BIN | 32'(MASK_DISP));
     add_rule(4 * SEGMENT, RULE_IDENTITY);
     traffic_to(9 * SEGMENT);
     wait_accepted(traffic_target);
