@@ -5,6 +5,9 @@
     "rtl/svr_clock_gate.sv",
     "rtl/svr_sram_256x128.sv",
     "rtl/svr_sram_256x64.sv",
+    "rtl/svr_adder.sv",
+    "rtl/svr_compress.sv",
+    "rtl/svr_multiplier.sv",
     "rtl/svr_fft_bank_map.sv",
     "rtl/svr_fft_butterfly.sv",
     "rtl/svr_fft_twiddle.sv",
@@ -19,9 +22,6 @@
     "rtl/svr_regs_front.sv",
     "rtl/svr_regs.sv",
     "rtl/svr_mbist.sv",
-    "rtl/svr_adder.sv",
-    "rtl/svr_compress.sv",
-    "rtl/svr_multiplier.sv",
     "rtl/svr_front.sv",
     "rtl/svr_dealer.sv",
     "rtl/svr_merge.sv",

@@ -3,6 +3,9 @@
   "files": [
     "rtl/svr_clock_gate.sv",
     "rtl/svr_sram_256x128.sv",
+    "rtl/svr_adder.sv",
+    "rtl/svr_compress.sv",
+    "rtl/svr_multiplier.sv",
     "rtl/svr_fft_bank_map.sv",
     "rtl/svr_fft_butterfly.sv",
     "rtl/svr_fft_twiddle.sv",
@@ -32,14 +35,14 @@
       "tb/models/fakeram_256x64.sv",
       "rtl/svr_sync.sv",
       "rtl/svr_sram_256x64.sv",
+      "rtl/svr_adder.sv",
+      "rtl/svr_compress.sv",
+      "rtl/svr_multiplier.sv",
       "rtl/svr_clocks.sv",
       "rtl/svr_regs_core.sv",
       "rtl/svr_regs_front.sv",
       "rtl/svr_regs.sv",
       "rtl/svr_mbist.sv",
-      "rtl/svr_adder.sv",
-      "rtl/svr_compress.sv",
-      "rtl/svr_multiplier.sv",
       "rtl/svr_front.sv",
       "rtl/svr_dealer.sv",
       "rtl/svr_merge.sv",
