@@ -15,7 +15,8 @@ fi
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module svr_partition_tb -Mdir "$build" \
   tests/unit/svr_partition_tb.sv \
-  rtl/svr_partition.sv rtl/svr_part_ctl.sv rtl/svr_part_fifo.sv rtl/svr_bin.sv \
+  rtl/svr_partition.sv rtl/svr_part_ctl.sv rtl/svr_part_fifo.sv \
+  rtl/svr_adder.sv rtl/svr_compress.sv rtl/svr_multiplier.sv rtl/svr_bin.sv \
   rtl/svr_fft_bank_map.sv $engine \
   rtl/svr_sram_256x128.sv rtl/svr_clock_gate.sv \
   tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv > "$build.log" 2>&1
