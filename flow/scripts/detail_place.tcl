@@ -7,8 +7,11 @@ source $::env(PROJECT)/flow/scripts/flow_checks.tcl
 # Electrical repair and timing repair on placement parasitics
 estimate_parasitics -placement
 repair_design
+# Timing repair sizes and swaps along the worst tenth of the failing
+# endpoints; buffering and the last-gasp pass took over twenty minutes a
+# pass at this size without moving the worst path.
 if {$::env(REPAIR_TIMING)} {
-  repair_timing -setup -repair_tns 50
+  repair_timing -setup -sequence "unbuffer,sizeup,swap" -skip_last_gasp -repair_tns 10
 }
 
 # Detailed placement

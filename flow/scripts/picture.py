@@ -23,7 +23,6 @@ block_color = (150, 190, 140)
 pin_color = (200, 40, 40)
 
 pixels = [[white] * width_px for _ in range(height_px)]
-coverage = [[0.0] * width_px for _ in range(height_px)]
 
 
 def span(low, high, size):
@@ -45,25 +44,38 @@ def fill(box, color, frame=None):
 # Core
 fill(block.getCoreArea(), core_color)
 
-# Standard cells as coverage
+# Standard cells, by unit, as density over 4-pixel tiles
+tile = 4
+unit_colors = {"u_fft": (220, 130, 40), "u_bin": (60, 150, 80), "u_ctl": (140, 90, 170),
+               "u_front": (220, 130, 40), "u_train": (60, 150, 80), "u_merge": (140, 90, 170),
+               "u_dealer": (200, 170, 40), "u_regs": (40, 150, 170), "u_mbist": (170, 60, 60)}
+columns = width_px // tile + 1
+rows = height_px // tile + 1
+tiles = [[{} for _ in range(columns)] for _ in range(rows)]
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock() or master.getType() == "CORE_WELLTAP":
         continue
     box = inst.getBBox()
-    x0, x1 = span(box.xMin(), box.xMax(), width_px)
-    y0, y1 = span(box.yMin(), box.yMax(), height_px)
-    share = ((box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) * scale * scale) / ((x1 - x0 + 1) * (y1 - y0 + 1))
-    for y in range(y0, y1 + 1):
-        for x in range(x0, x1 + 1):
-            coverage[y][x] += share
-for y in range(height_px):
-    row = pixels[height_px - 1 - y]
-    for x in range(width_px):
-        amount = min(1.0, coverage[y][x])
-        if amount > 0:
-            base = row[x]
-            row[x] = tuple(int(base[i] + (cell_color[i] - base[i]) * amount) for i in range(3))
+    x = int(((box.xMin() + box.xMax()) / 2 - die.xMin()) * scale) // tile
+    y = int(((box.yMin() + box.yMax()) / 2 - die.yMin()) * scale) // tile
+    unit = inst.getName().split("/")[0].split(".")[0]
+    area = (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) * scale * scale
+    if 0 <= x < columns and 0 <= y < rows:
+        tiles[y][x][unit] = tiles[y][x].get(unit, 0.0) + area
+for y in range(rows):
+    for x in range(columns):
+        if not tiles[y][x]:
+            continue
+        unit = max(tiles[y][x], key=tiles[y][x].get)
+        color = unit_colors.get(unit, cell_color)
+        amount = min(1.0, sum(tiles[y][x].values()) / (tile * tile))
+        amount = round(amount * 4) / 4
+        for py in range(y * tile, min(height_px, (y + 1) * tile)):
+            row = pixels[height_px - 1 - py]
+            for px in range(x * tile, min(width_px, (x + 1) * tile)):
+                base = row[px]
+                row[px] = tuple(int(base[i] + (color[i] - base[i]) * amount) for i in range(3))
 
 # Macros: SRAMs in blue, hardened blocks in green
 for inst in block.getInsts():

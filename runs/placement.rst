@@ -1,0 +1,117 @@
+Synthesis and placement runs
+============================
+
+Each row is one run of the flow (``make place``) on the RTL of its date, at
+the slow corner (SS, 0.63 V, 100 C) with ideal clocks and placement
+parasitics. Hold, overflow after routing and DRC come with the clock tree and
+routing stages, which these runs did not reach. The SRAMs have a
+typical-only view with 10% derate, so every slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Cells
+     - Cell area (um2)
+     - Utilization
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - GPL overflow
+     - DRC
+   * - 1
+     - svr_partition
+     - placed, no timing repair
+     - 111,218
+     - 13,910
+     - 59.0%
+     - -325
+     - -180
+     - not run
+     - 0.10
+     - not run
+
+First full-size synthesis
+-------------------------
+
+The first synthesis of the real RTL came out far above the plan's cell
+estimates. The locked limits plan 52,000 cells for the partition and 36,000
+for the top level, and the ``size`` check allows 1.5 times that, so both
+levels are over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plan estimate
+     - Synthesized cells
+     - Standard-cell area (um2)
+     - Flops
+     - Clock gates
+   * - svr_partition
+     - 26,000
+     - 95,068
+     - 11,894
+     - 9,611
+     - 62
+   * - houstonia_svr (without partitions)
+     - 18,000 (25,000 to 30,000 expected)
+     - 127,872
+     - 16,192
+     - 12,827
+     - 208
+
+In the partition, the bin unit (36,800 cells) and the transform engine's
+butterfly (28,500) hold two thirds of the cells. In the top level, the front
+end alone has 53,700 cells and the training arithmetic 30,200. The mapping is
+for speed (no ABC area script, no adder map, three Vt flavours), which the
+sign-off notes put at about a quarter more area than an area-driven mapping.
+
+The outlines follow from these areas at 53% utilization. The partition is
+200.4 x 182.3 um instead of 154 x 134, and the cluster 493.7 x 378.8 um
+instead of 364 x 280, still 1.3 times as wide as it is tall. The top level's
+strip is 90.7 um wide instead of 56.
+
+Partition placement, run 1
+--------------------------
+
+The first placement on the real RTL stopped at timing repair. With ``scan_en``
+left free in the flow's constraints, the placer's electrical repair strung
+about forty buffers in series on its 9,600 loads, and timing repair then led
+with::
+
+    u_ctl/bank_wdata[118]$_DFFE_PP_/SE ... -1794.8   slack (VIOLATED)
+
+The enable has 10 ns in shift mode and is held low in the functional mode, so
+the flow's constraints now hold it low too. The second attempt then met a
+netlist fault after timing-driven placement (``invalid command name
+"fo_..._dbMaster"`` while stitching), so scan stitching runs in its own
+session from the saved placement.
+
+Placed without timing repair, the worst paths are the bin unit's 16 x 16
+complex products, each done in one cycle::
+
+    Startpoint: u_ctl/bin_in_tap[97]$_DFFE_PP_
+    Endpoint: u_bin/dy_re_re[31]$_DFF_P_
+    ...  38 cells, 1165 ps data arrival against 840 ps required
+                -325   slack (VIOLATED)
+
+The transform engine's paths are not among the worst. The multipliers need a
+second pipeline stage in the RTL, since sizing and Vt swaps cannot recover
+a third of a period.
+
+The floorplan check passes on the placed partition (26 items) and fails on a
+copy spoiled by script (tap memory turned to R0, ``din_valid`` moved to the
+north edge, one chain link cut)::
+
+    FAIL  every port on its edge {din_valid (north)}
+    FAIL  orientations MY R0 MY R0 MY face each bank pair and the tap memory's pins (MY R0 MY R0 R0)
+    FAIL  chain scan_in[1] reaches  through 1492 flops 0 scan loads after 1492 flops
+    FAIL  the chains hold all 9611 scan flops (8700)
+    20 passed, 6 failed
+
+The placed partition is shown in ``svr_partition_placed.png``: SRAMs in
+blue, the transform engine in orange, the bin unit in green and the
+partition control in purple, ports in red on the east edge.
