@@ -9,6 +9,7 @@ python3 "$root/tests/unit/svr_fft_reference.py" "$out/svr_fft_input.hex" "$out/s
 
 sources="$root/tests/unit/svr_fft_tb.sv $root/rtl/svr_fft.sv $root/rtl/svr_fft_bank_map.sv
   $root/rtl/svr_fft_butterfly.sv $root/rtl/svr_fft_twiddle.sv $root/rtl/svr_fft_twiddle_rom.sv
+  $root/rtl/svr_multiplier.sv $root/rtl/svr_compress.sv $root/rtl/svr_adder.sv
   $root/rtl/svr_sram_256x128.sv $root/rtl/svr_clock_gate.sv $root/tb/models/fakeram_256x128.sv
   $root/tb/models/ICGx1_ASAP7_75t_R.sv"
 
