@@ -6,7 +6,9 @@ export DESIGN_NICKNAME = houstonia_svr
 # Sources and constraints (PROJECT, RTL_FILES and PARTITION_DIR come from the top Makefile)
 export VERILOG_FILES = $(RTL_FILES)
 export SDC_FILE = $(PROJECT)/flow/houstonia_svr/houstonia_svr.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 888
+# ABC maps each stage only until its own estimate, without derates, input
+# delay or wires, reaches the target, so it gets 700 ps to leave room for them
+export ABC_CLOCK_PERIOD_IN_PS = 700
 
 # The partition is hardened on its own and enters as a macro from its abstract
 export SYNTH_BLACKBOXES = svr_partition
@@ -25,7 +27,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
 export SYNTH_SCRIPT = $(PROJECT)/flow/scripts/synth.tcl
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -booth
 export ADDER_MAP_FILE :=
 export CLOCK_GATE_MIN_REGISTERS = 4
 

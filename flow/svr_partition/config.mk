@@ -6,7 +6,9 @@ export DESIGN_NICKNAME = svr_partition
 # Sources and constraints (PROJECT and RTL_FILES come from the top Makefile)
 export VERILOG_FILES = $(RTL_FILES)
 export SDC_FILE = $(PROJECT)/flow/svr_partition/svr_partition.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 888
+# ABC maps each stage only until its own estimate, without derates, input
+# delay or wires, reaches the target, so it gets 700 ps to leave room for them
+export ABC_CLOCK_PERIOD_IN_PS = 700
 
 # Kit macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -19,7 +21,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
 export SYNTH_SCRIPT = $(PROJECT)/flow/scripts/synth.tcl
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -booth
 export ADDER_MAP_FILE :=
 export CLOCK_GATE_MIN_REGISTERS = 4
 
