@@ -37,7 +37,7 @@ module houstonia_svr (
   // The training latency counts from the Stokes port, so it includes the 12
   // cycles from a sample taken at the pins to the dealer taking it from svr_front.
   // This must follow any change of the front end's pipeline.
-  localparam int FRONT_LATENCY = 12;
+  localparam int FRONT_LATENCY = 15;
 
   // resets and clocks
   logic       core_rst_n;
