@@ -34,7 +34,7 @@ module houstonia_svr (
   output logic [20:0] scan_out
 );
 
-  // The training latency counts from the Stokes port, so it includes the 12
+  // The training latency counts from the Stokes port, so it includes the 15
   // cycles from a sample taken at the pins to the dealer taking it from svr_front.
   // This must follow any change of the front end's pipeline.
   localparam int FRONT_LATENCY = 15;
