@@ -797,11 +797,11 @@ module houstonia_svr_tb;
   endfunction
 
   // Sustained full load with training. The input first runs at the line rate (512 samples per 1,100 cycles),
-  // so that training blocks meet no queue, and then as fast as the cluster takes it, so that every lane holds
-  // a backlog while block 32 is trained.
+  // so that training blocks 0, 16 and 32 meet no other block waiting, and then as fast as the cluster takes
+  // it, so that every lane holds a backlog while block 48 is trained.
   task automatic run_workload();
-    localparam int SWITCH = 34 * SEGMENT;
-    localparam int SAMPLES = 58 * SEGMENT;
+    localparam int SWITCH = 50 * SEGMENT;
+    localparam int SAMPLES = 98 * SEGMENT;
     logic [31:0] value;
     int updates_seen;
     int latency [0:7];
@@ -817,6 +817,8 @@ module houstonia_svr_tb;
     realtime window_start;
     realtime window_end;
 
+    // a small step keeps the taps within TOLERANCE of identity over seven updates of noise
+    reg_wr(ADDR_STEP, 32'd22);
     load_identity(MASK_ALL);
     enable_lanes(4'hF, 1);
     line_rate = 1;
@@ -898,14 +900,14 @@ module houstonia_svr_tb;
       fail($sformatf("block %0d was dealt after the last update and never trained", expected_block));
     end
 
-    // capacity from the output rate while every lane holds a backlog
-    print_figure("cycles_per_512_samples", cycles_per_512(SWITCH + 4 * SEGMENT, SAMPLES - 6 * SEGMENT));
+    // capacity from the output rate once every lane holds a backlog
+    print_figure("cycles_per_512_samples", cycles_per_512(SWITCH + 16 * SEGMENT, SAMPLES - 8 * SEGMENT));
 
-    // training blocks that entered at the line rate met no queue
+    // updates that were in use before the input sped up met no other block waiting
     worst = 0;
     loaded = -1;
     for (int u = 0; u < updates_seen; u++) begin
-      if (block_of[u] >= 0 && SEGMENT * (block_of[u] + 2) <= SWITCH) begin
+      if (block_of[u] >= 0 && accept_cycle[SEGMENT * (block_of[u] + 2) - 1] + latency[u] < accept_cycle[SWITCH]) begin
         worst = latency[u] > worst ? latency[u] : worst;
       end else if (block_of[u] >= 0) begin
         $display("note: update %0d waited behind a backlog: %0d cycles", u + 1, latency[u]);
