@@ -35,9 +35,6 @@
       "tb/models/fakeram_256x64.sv",
       "rtl/svr_sync.sv",
       "rtl/svr_sram_256x64.sv",
-      "rtl/svr_adder.sv",
-      "rtl/svr_compress.sv",
-      "rtl/svr_multiplier.sv",
       "rtl/svr_clocks.sv",
       "rtl/svr_regs_core.sv",
       "rtl/svr_regs_front.sv",
