@@ -21,7 +21,7 @@ typical-only view with 10% derate, so every slack here is an estimate.
      - Hold
      - GPL overflow
      - DRC
-   * - 1
+   * - 1 (RTL of 10:20)
      - svr_partition
      - placed, no timing repair
      - 111,218
@@ -29,6 +29,28 @@ typical-only view with 10% derate, so every slack here is an estimate.
      - 59.0%
      - -325
      - -180
+     - not run
+     - 0.10
+     - not run
+   * - 1 (RTL of 10:00)
+     - houstonia_svr
+     - placed, no timing repair
+     - 158,542
+     - 19,793
+     - 45% of the strip and channels
+     - -747
+     - -958
+     - not run
+     - 0.10
+     - not run
+   * - 2 (commit e3c6e45)
+     - svr_partition
+     - placed, no timing repair
+     - 104,685
+     - 13,302
+     - 59.0%
+     - -243
+     - -91
      - not run
      - 0.10
      - not run

@@ -40,7 +40,14 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
+# At the top level the partitions' own area is left out of both sides
 set core_area [expr {($core_east - $core_west) * ($core_north - $core_south)}]
+foreach inst [macros_of svr_partition] {
+  set master [$inst getMaster]
+  set block_area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set used [expr {$used - $block_area}]
+  set core_area [expr {$core_area - $block_area}]
+}
 set utilization [expr {$used / $core_area}]
 expect {$utilization >= 0.50 && $utilization <= 0.70} \
   "utilization [format %.1f [expr {100 * $utilization}]]% lies within 50 to 70% (53% at synthesis, routable after repair)"
@@ -213,7 +220,8 @@ if {$level eq "svr_partition"} {
     lassign $place orientation horizontal vertical
     lassign [box_of $inst] x0 y0 x1 y1
     dict set boxes $name [box_of $inst]
-    set at_side [expr {($horizontal eq "west" ? [near $x0 $core_west] : [near $x1 $core_east]) && ($vertical eq "south" ? [near $y0 $core_south] : [near $y1 $core_north])}]
+    # place_macro snaps a partition onto its pin tracks, a fraction of a micron
+    set at_side [expr {($horizontal eq "west" ? abs($x0 - $core_west) : abs($x1 - $core_east)) < 0.5 && ($vertical eq "south" ? abs($y0 - $core_south) : abs($y1 - $core_north)) < 0.5}]
     expect {[$inst getOrient] eq $orientation && $at_side} "$name at $vertical $horizontal in $orientation ([$inst getOrient])"
   }
   if {[dict size $boxes] == 4} {

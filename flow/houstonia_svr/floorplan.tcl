@@ -66,8 +66,8 @@ foreach inst $partitions {
 # The master taps and E0 stand north of the channel mouths, the merge store
 # and E1 south of them, which leaves the south end for the register port,
 # BIST and the clock entry. Rows between the column and the east partitions
-# stay 14 um wide for their taps.
-set column_x [expr {$strip_east - $halo - 14.0 - $halo - 16.72}]
+# stay over 14 um wide for their taps.
+set column_x [expr {$strip_east - $halo - 14.5 - $halo - 16.72}]
 set column [dict create]
 foreach inst [concat [macros_of fakeram_256x128] [macros_of fakeram_256x64]] {
   set name [$inst getName]

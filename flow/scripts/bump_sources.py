@@ -1,12 +1,9 @@
-"""Print the [power] sources of the top level's bumps for its sign-off configuration.
-
-VDD bumps stand on a 50 um grid from (25, 25) and VSS bumps on the same grid
-shifted by 25 um; each 16 um pad feeds its net's M9 strap at three points.
-Usage: bump_sources.py DIE_WIDTH DIE_HEIGHT
-"""
+"""Print the top level's bump feed points as [power] sources, for a die width and height in um."""
 import sys
 
 width, height = (float(value) for value in sys.argv[1:3])
+# VDD bumps on a 50 um grid from (25, 25), VSS bumps shifted by 25 um; each
+# 16 um pad feeds its net's M9 strap at three points
 pitch = 50.0
 pad = 16.0
 for net, start in (("VDD", 25.0), ("VSS", 50.0)):
