@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second time later in the same way. Each row
 below is a fault they showed with a concrete case, the fix now in the
 specification, and the testbench run or flow run that covers it. Bench runs are
-named by their plusargs (``+test=NAME``).
+named by their plusargs.
 
 First review
 ------------
@@ -28,7 +28,7 @@ First review
        partition still gets the new half of the block it holds, the merge
        follows the dealer's queue, and a root gate closes only after
        ``ctl_idle``.
-     - bench ``park``
+     - bench ``+test=parking``
    * - R2
      - Flops behind a closed root gate never see the synchronous reset, and a
        one-cycle ``rst_core_n`` pulse ends before it reaches a partition, so
@@ -36,7 +36,7 @@ First review
      - serious
      - The synchronized core reset is stretched to 16 cycles and opens every
        clock gate while it lasts.
-     - bench ``reset_core``; four-state reset simulation
+     - bench ``+test=reset_core``; four-state reset simulation
    * - R3
      - Parked and idle partitions miss tap updates and register loads, and come
        back with stale taps or lost dispersion coefficients.
@@ -44,7 +44,7 @@ First review
      - ``tap_req``, register loads, self-test and reset open the root gates;
        register loads go to every partition; an enabled lane first receives a
        copy of the master taps.
-     - bench ``park``
+     - bench ``+test=parking``
    * - R4
      - A self-test with lanes parked or traffic flowing reports passes for
        macros it never read, collides with bank accesses, and leaves zero taps
@@ -53,7 +53,7 @@ First review
      - The self-test request drains the block first, holds every gate open
        while it runs, clears the core state at the end, and the interface
        document says what must be loaded again.
-     - bench ``bist``
+     - bench ``+test=bist``
    * - R5
      - A register-domain reset during a slow tap load lets the late
        acknowledge complete the next access, which is never performed.
@@ -61,14 +61,14 @@ First review
      - The core takes a request only after seeing the request low and
        acknowledges only a request that stayed high; the front raises a new
        request only after seeing the acknowledge low.
-     - bench ``reset_reg``
+     - bench ``+test=reset_reg``
    * - R6
      - Register tap loads never reach the master taps, so the first update
        broadcasts the random power-up contents.
      - serious
      - A tap load writes the master taps first and then broadcasts that bin; it
        waits while an update is in flight.
-     - bench ``train``
+     - bench ``+test=model +case=train``
    * - R7
      - The top's macros do not fit north of the channel mouths (168 um needed,
        132 um available).
@@ -86,31 +86,31 @@ First review
      - The training budget left out the wait for every grant.
      - minor
      - The row is added (total 4,200 of 4,400 cycles).
-     - bench ``workload`` (training latency figure)
+     - bench ``+test=workload`` (training latency figure)
    * - M2
      - Tap updates hold back bin passes, which was not counted.
      - minor
      - Counted; the sustained workload runs with training on.
-     - bench ``workload`` (throughput figure)
+     - bench ``+test=workload`` (throughput figure)
    * - M3
      - A master tap at 0x7FFF plus the rounding half wraps to -2.0, and 16-bit
        results at 0x7FE0 and above round to -512.
      - minor
      - Saturation after rounding in both places.
-     - model self-test; bench ``disp``
+     - model self-check (``model/test_model.py``); bench ``+test=model +case=disp``
    * - M4
      - With one lane a segment is both halves in one partition, which
        ``din_new`` alone cannot say.
      - minor
      - ``din_old`` and ``din_new`` together; the partition writes two slots in
        one cycle.
-     - bench ``one_lane``
+     - bench ``+test=model +case=train +lanes=1``
    * - M5
      - A centred dispersion response reaches outputs 242 to 255 from wrapped
        points.
      - minor
      - D includes a 64-sample bulk delay.
-     - model; bench ``disp``
+     - model self-check; bench ``+test=model +case=disp``
    * - M6
      - An 8-point engine cannot reach 600 cycles with these banks.
      - minor
@@ -121,7 +121,7 @@ First review
        power.
      - minor
      - Sign-off power is taken over the window that the workload run marks.
-     - bench ``workload``; sign-off power and drop
+     - bench ``+test=workload``; sign-off power and drop
    * - M8
      - The training block always lands in ``u_part0`` with four lanes.
      - minor
@@ -137,18 +137,18 @@ First review
      - Registered ready signals add a four-cycle round trip.
      - minor
      - Skid buffers of 16 words with ready dropped below 8 free entries.
-     - bench ``workload``
+     - bench ``+test=workload``
    * - M11
      - The first segment after reset never reaches the output.
      - minor
      - Stated in the model and the interface document.
-     - bench ``basic``
+     - bench ``+test=model +case=basic``
    * - M12
      - Switching training off during an update closes the training gate with
        grants outstanding.
      - minor
      - Training switches only between updates.
-     - bench ``train``
+     - bench ``+test=model +case=train``
    * - M13
      - Boundary register pairs fail hold at FF by about 9 ps before skew.
      - minor
@@ -179,37 +179,38 @@ Second review
      - ``ctl_idle`` means no complete block, buffered word, result or tap
        transfer pending. A half-loaded block survives a stopped clock and is
        discarded by the clear at the end of the test.
-     - bench ``bist``
+     - bench ``+test=bist``
    * - S2
      - A register-domain reset during a tap load that waits for an update
        leaves the next request high with no rising edge, so it is never taken.
      - serious
      - The core remembers having seen the request low (also at reset) and takes
        a high request when idle if it has.
-     - bench ``reset_reg``
+     - bench ``+test=reset_reg``
    * - S3
      - The clear at the end of the self-test erases the fail bits before they
        can be read.
      - serious
      - BIST_FAIL and the done bit are reset only by a core reset and a new
        start.
-     - bench ``bist``
+     - bench ``+test=bist``
    * - S4
      - A stale ``tap_grant`` lets a tap load start during a bin pass.
      - serious
      - The tap bus is four-phase: ``tap_req`` rises again only after every
        addressed partition's grant was seen low.
-     - bench ``train``
+     - training unit bench (``tests/unit/svr_train_run.sh``, a load and a
+       master read arriving during an update); bench ``+test=parking``
    * - S5
      - With one lane, ``din_train`` cannot say which of the two blocks on a
        word is the training block.
      - serious
      - ``din_train`` belongs to the block whose old half is written.
-     - bench ``one_lane``
+     - bench ``+test=model +case=train +lanes=1``
    * - S6
      - A tap update holds a bin pass for about 490 cycles, more than the spare
        engine cycles, so the cluster misses 1,100 cycles a block.
      - serious
      - While a bin pass is held, the engine works ahead on forward transforms
        of later blocks, and inverses catch up afterwards.
-     - bench ``workload`` (throughput figure)
+     - bench ``+test=workload`` (throughput figure)
