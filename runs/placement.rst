@@ -37,7 +37,7 @@ typical-only view with 10% derate, so every slack here is an estimate.
      - placed, no timing repair
      - 158,542
      - 19,793
-     - 45% of the strip and channels
+     - 60.2% outside the partitions
      - -747
      - -958
      - not run
@@ -51,6 +51,17 @@ typical-only view with 10% derate, so every slack here is an estimate.
      - 59.0%
      - -243
      - -91
+     - not run
+     - 0.10
+     - not run
+   * - 2 (commit e3c6e45)
+     - houstonia_svr
+     - placed, no timing repair, placement not timing-driven
+     - 142,938
+     - 19,130
+     - 55.9% outside the partitions
+     - -405
+     - -123
      - not run
      - 0.10
      - not run
@@ -137,3 +148,37 @@ north edge, one chain link cut)::
 The placed partition is shown in ``svr_partition_placed.png``: SRAMs in
 blue, the transform engine in orange, the bin unit in green and the
 partition control in purple, ports in red on the east edge.
+
+Final runs on commit e3c6e45
+----------------------------
+
+Both levels were synthesized again from the RTL of commit e3c6e45 and placed
+at full size. The partition came out at 91,172 cells (11,316 um2) and the
+top level at 131,650 cells (17,152 um2, with 15,957 flops). The outlines are
+196.7 x 181.4 um for the partition and 491.7 x 377.2 um for the cluster,
+with a 96.1 um strip.
+
+The partition's worst paths are now the butterfly's twiddle products and
+the bin unit's dispersion products, both a single cycle deep::
+
+    Endpoint: u_fft/u_butterfly/imaginary_part_low[0][79]$_DFFE_PP_
+              -243   slack (VIOLATED)
+    u_bin/dispersion_k1[0][30]$_DFF_P_/D   835  1041  -206 (VIOLATED)
+
+At the top level the worst endpoint is ``scan_out[0]``, which the partition's
+timing model reaches through its trial clock tree (about 500 to 640 ps of
+insertion) while the top's clock is still ideal, so it belongs to the tree
+stage. Then come the training arithmetic's partial products::
+
+    scan_out[0] (output)                   508   913  -405 (VIOLATED)
+    u_train/u_arith/partial_high[1][51]$_DFFE_PP_/D   839  1186  -347 (VIOLATED)
+
+SLVT cells are 17.1% of the partition and 26.9% of the top level, 19.6%
+over the cluster (four partitions and the top).
+
+Both levels pass the floorplan check (26 and 36 items), and the early
+sign-off run passes on the placed partition (lock, taps, exceptions,
+constrained, sdc). Timing repair at this size was stopped after twenty
+minutes in its first pass without a change of the worst slack, so these
+slacks are before repair. The top level's timing-driven placement takes
+about 45 minutes, and CI places without it.

@@ -19,7 +19,7 @@ white = (255, 255, 255)
 core_color = (236, 236, 236)
 cell_color = (120, 120, 120)
 sram_color = (70, 110, 190)
-block_color = (150, 190, 140)
+block_color = (205, 205, 220)
 pin_color = (200, 40, 40)
 
 pixels = [[white] * width_px for _ in range(height_px)]
