@@ -3,7 +3,7 @@ source /opt/signoff/sdc.tcl
 
 # Modes: func (the flow's too) and shift, named by SIGNOFF_MODE
 # The flow holds scan_en low like the functional mode: left free at the core
-# period, its 10,000-load net would lead timing repair, while in shift mode
+# period, its 10,000-load net would dominate timing repair, while in shift mode
 # it has 10 ns.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
