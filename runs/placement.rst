@@ -177,8 +177,9 @@ SLVT cells are 17.1% of the partition and 26.9% of the top level, 19.6%
 over the cluster (four partitions and the top).
 
 Both levels pass the floorplan check (26 and 36 items), and the early
-sign-off run passes on the placed partition (lock, taps, exceptions,
-constrained, sdc). Timing repair at this size was stopped after twenty
+sign-off run passes on both placed levels (lock, taps, exceptions,
+constrained, sdc). The top level's run had no Liberty of the partition at
+the configured path, so paths into the partitions were not judged there. Timing repair at this size was stopped after twenty
 minutes in its first pass without a change of the worst slack, so these
 slacks are before repair. The top level's timing-driven placement takes
 about 45 minutes, and CI places without it.
