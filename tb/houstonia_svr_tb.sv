@@ -661,9 +661,10 @@ module houstonia_svr_tb;
     reg_access(1, address, data, 0, unused, done);
   endtask
 
+  // Reads carry junk write data, which a read must never store
   task automatic reg_rd(input logic [11:0] address, output logic [31:0] data);
     bit done;
-    reg_access(0, address, '0, 0, data, done);
+    reg_access(0, address, 32'h5AC3_96E1 ^ {20'b0, address}, 0, data, done);
   endtask
 
   task automatic reg_expect(input logic [11:0] address, input logic [31:0] want, input string what);
