@@ -113,17 +113,35 @@ check-floorplan-part:
 check-floorplan-top:
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/tests/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DATABASE=$(CHECK_TOP)
 
-# Continuous integration: sign-off's quick groups on both levels, the
+# Continuous integration: the model's self-check, the four-state check,
+# sign-off's design and bench checks on both levels and its mutants, the
 # partition through placement with the flow's own checks, early sign-off on
 # the placed partition and the top's netlist, and the floorplan check. CI
-# places without timing-driven passes and timing repair to stay near 20
-# minutes; the checks it runs do not depend on them.
+# places without timing-driven passes and timing repair; the checks it runs
+# do not depend on them.
 SIGNOFF_OUT = $(BUILD)/signoff
-.PHONY: ci
+.PHONY: ci ci-checks ci-bench-top ci-bench-part ci-mutants ci-place
 ci:
+	python3 -m pytest -q model/test_model.py
+	BUILD=$(BUILD) bash tests/xcheck/run.sh
+	$(MAKE) -j4 ci-bench-top ci-bench-part ci-mutants ci-place
+	$(MAKE) ci-checks
+
+# The bench and mutant runs are independent of the flow, so they run beside
+# it. The mutants take about 45 minutes, which sets CI's length.
+ci-mutants:
+	signoff run signoff/houstonia_svr.toml --only mutants --out $(SIGNOFF_OUT)/houstonia_svr.mutants
+
+ci-bench-top:
 	signoff run signoff/houstonia_svr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/houstonia_svr.bench
+
+ci-bench-part:
 	signoff run signoff/svr_partition.toml --only lock,design,bench --out $(SIGNOFF_OUT)/svr_partition.bench
+
+ci-place:
 	$(MAKE) -j2 REPAIR_TIMING=0 PLACE_TIMING_DRIVEN=0 $(PART)/placed.odb $(TOP)/synth.v
+
+ci-checks:
 	signoff run signoff/svr_partition.toml --early $(PART)/placed.odb --out $(SIGNOFF_OUT)/svr_partition.early
 	signoff run signoff/houstonia_svr.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/houstonia_svr.early
 	$(MAKE) check-floorplan-part
