@@ -51,7 +51,7 @@ Closed:
 - Constraints by mode for both levels, synthesis, floorplan, power grid,
   scan-flop swap and stitching, and placement for both levels.
 
-Open, each listed with its figure in `signoff/pending` or `tb/pending`:
+Open, each listed with its figure in `tb/pending` (the one list of open items):
 - Setup timing after placement (partition -52 ps, top level -405 ps).
 - Cell counts far above the plan (see runs/placement.rst for the cause).
 - Clock trees, routing, GDS, hand-off views and the full sign-off run.
@@ -78,10 +78,10 @@ for `make ci`.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | Top-level testbench, simulation models of the kit's SRAM and clock-gate cells, pending bench items |
+| tb/ | Top-level testbench, simulation models of the kit's SRAM and clock-gate cells, the list of open items |
 | model/ | Reference model, vector generator and self-check |
 | tests/ | Vectors, unit benches, the four-state check, the floorplan check |
 | flow/ | Constraints and flow scripts by level |
-| signoff/ | Sign-off configurations, locked limits and pending items |
+| signoff/ | Sign-off configurations and the locked limits |
 | doc/ | Specification, interface and design review |
 | runs/ | Run records and layout pictures |
