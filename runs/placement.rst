@@ -65,6 +65,17 @@ typical-only view with 10% derate, so every slack here is an estimate.
      - not run
      - 0.10
      - not run
+   * - 3 (commit c61508b)
+     - svr_partition
+     - global placement, timing-driven, with repair
+     - 99,469
+     - 17,693
+     - 56%
+     - -52
+     - -2.1
+     - not run
+     - 0.10
+     - not run
 
 First full-size synthesis
 -------------------------
@@ -183,3 +194,57 @@ the configured path, so paths into the partitions were not judged there. Timing 
 minutes in its first pass without a change of the worst slack, so these
 slacks are before repair. The top level's timing-driven placement takes
 about 45 minutes, and CI places without it.
+
+Partition placement, run 3
+--------------------------
+
+Run 2 showed that no amount of repair would close the partition while each
+16 x 16 product took a cycle of its own, and that ABC, asked for 888 ps,
+relaxed even the hand-written prefix adders into chains until its own
+estimate just met the period. Three changes went into this run together:
+
+- the bin unit and the butterfly build every product from the shared Booth
+  multiplier, which stops at two carry-save rows at a register, and add once
+  in the next stage through the prefix adder (``svr_multiplier``,
+  ``svr_compress``, ``svr_adder``);
+- three real multipliers per complex product in both units;
+- synthesis with ``-booth`` and an ABC target of 700 ps, which leaves room for
+  derates, input delays and wires.
+
+Synthesis gave 96,481 cells (19,425 um2 with the macros). After timing-driven
+global placement with repair the bin unit and the butterfly have no failing
+endpoint left. All that fails is the bank write data, 104 endpoints::
+
+    Startpoint: u_ctl/u_skid/_10648_ (read pointer of the input buffer)
+    ... five buffer levels (fanout 22, 14, 48, 65, 66), the 16:1 read
+    multiplexer, then the bank write-data select
+    Endpoint: u_ctl/bank_wdata[101]$_DFFE_PP_
+                -52.3   slack (VIOLATED)
+
+The input buffer now keeps its oldest word in a register refilled through a
+one-hot pointer (commit 5a1cd1e), so the word reaches the bank write-data
+select from a flop. That change has not been placed yet. SLVT cells are 24.8%
+of the partition's cells in this run, close to the 25% target, so the next
+runs should watch the Vt mix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 2
+     - Run 3
+   * - Synthesized cells
+     - 91,172
+     - 96,481
+   * - WNS (ps)
+     - -243
+     - -52
+   * - TNS (ns)
+     - -91
+     - -2.1
+   * - Failing units
+     - butterfly, bin unit, control
+     - control (bank write data)
+
+The run was made by ``make BUILD=... global-place-part`` with four threads; the
+top level was not placed again on this RTL.
