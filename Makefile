@@ -1,6 +1,7 @@
 # houstonia-svr build: synthesis with OpenROAD-flow-scripts, then our own stages
-SHELL := /usr/bin/env bash
+SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
+.ONESHELL:
 PROJECT := $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= $(PROJECT)/build
@@ -8,6 +9,14 @@ NUM_CORES ?= 4
 REPAIR_TIMING ?= 1
 PLACE_TIMING_DRIVEN ?= 1
 export PROJECT FLOW_HOME
+
+# A stage runs again only when the content of its inputs has changed. An input
+# that is merely newer (a fresh checkout, or an earlier stage that ran again
+# and wrote the same file) only renews the stage's date.
+define stage_guard
+if [ -f $@ ] && [ -f $@.inputs ] && sha1sum $^ | cmp -s - $@.inputs; then touch $@; exit 0; fi
+trap 'status=$$?; if [ $$status -eq 0 ]; then sha1sum $^ > $@.inputs; fi; exit $$status' EXIT
+endef
 
 # DFFHQx4 has no scan twin, so it never enters the netlist
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -29,31 +38,39 @@ PART_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/svr_partition/config.mk \
 PART_STAGE = flow/scripts/common.tcl flow/svr_partition/svr_partition.sdc
 
 $(PART)/synth.odb: $(PART_RTL) flow/svr_partition/config.mk flow/svr_partition/svr_partition.sdc flow/scripts/synth.tcl
+	$(stage_guard)
 	$(PART_ORFS) synth
 	cp $(PART)/$(ORFS_RESULTS)/svr_partition/base/1_2_yosys.v $(PART)/synth.v
 	cp $(PART)/$(ORFS_RESULTS)/svr_partition/base/1_synth.odb $@
 
 # The partition's outline also follows from the top level's synthesized area
 $(PART)/floorplan.odb: $(PART)/synth.odb $(TOP)/synth.v flow/svr_partition/floorplan.tcl $(PART_STAGE)
+	$(stage_guard)
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/svr_partition/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan \
 	  TOP_AREA=$$(cat $(TOP)/synth_area.txt)
 
 $(PART)/pdn.odb: $(PART)/floorplan.odb flow/svr_partition/pdn.tcl $(PART_STAGE)
+	$(stage_guard)
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/svr_partition/pdn.tcl RUN_LOG_NAME_STEM=3_pdn
 
 $(PART)/scan.odb: $(PART)/pdn.odb flow/scripts/scan.tcl $(PART_STAGE)
+	$(stage_guard)
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/scan.tcl RUN_LOG_NAME_STEM=4_scan
 
 $(PART)/global_place.odb: $(PART)/scan.odb flow/scripts/global_place.tcl $(PART_STAGE)
+	$(stage_guard)
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/global_place.tcl RUN_LOG_NAME_STEM=5_global_place
 
 $(PART)/stitched.odb: $(PART)/global_place.odb flow/scripts/stitch.tcl $(PART_STAGE)
+	$(stage_guard)
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/stitch.tcl RUN_LOG_NAME_STEM=6_stitch
 
 $(PART)/placed.odb: $(PART)/stitched.odb flow/scripts/detail_place.tcl flow/scripts/flow_checks.tcl $(PART_STAGE)
+	$(stage_guard)
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_place.tcl RUN_LOG_NAME_STEM=7_detail_place
 
 $(PART)/svr_partition.lef: $(PART)/placed.odb flow/svr_partition/abstract.tcl $(PART_STAGE)
+	$(stage_guard)
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/svr_partition/abstract.tcl RUN_LOG_NAME_STEM=8_abstract
 
 # Top level
@@ -66,30 +83,38 @@ TOP_STAGE = flow/scripts/common.tcl flow/houstonia_svr/houstonia_svr.sdc
 
 # The netlist alone needs no partition views; the database links the partition's abstract
 $(TOP)/synth.v: $(TOP_RTL) flow/houstonia_svr/config.mk flow/houstonia_svr/houstonia_svr.sdc flow/scripts/synth.tcl
+	$(stage_guard)
 	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
 	sed -n "s/.*Chip area for top module.*: //p" $(TOP)/orfs/reports/asap7/houstonia_svr/base/synth_stat.txt > $(TOP)/synth_area.txt
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 
 $(TOP)/synth.odb: $(TOP)/synth.v $(PART)/svr_partition.lef
+	$(stage_guard)
 	$(TOP_ORFS) do-1_synth
 	cp $(TOP_RESULTS)/1_synth.odb $@
 
 $(TOP)/floorplan.odb: $(TOP)/synth.odb flow/houstonia_svr/floorplan.tcl $(TOP_STAGE)
+	$(stage_guard)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan
 
 $(TOP)/pdn.odb: $(TOP)/floorplan.odb flow/houstonia_svr/pdn.tcl $(TOP_STAGE)
+	$(stage_guard)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/pdn.tcl RUN_LOG_NAME_STEM=3_pdn
 
 $(TOP)/scan.odb: $(TOP)/pdn.odb flow/scripts/scan.tcl $(TOP_STAGE)
+	$(stage_guard)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/scan.tcl RUN_LOG_NAME_STEM=4_scan
 
 $(TOP)/global_place.odb: $(TOP)/scan.odb flow/scripts/global_place.tcl $(TOP_STAGE)
+	$(stage_guard)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/global_place.tcl RUN_LOG_NAME_STEM=5_global_place
 
 $(TOP)/stitched.odb: $(TOP)/global_place.odb flow/scripts/stitch.tcl $(TOP_STAGE)
+	$(stage_guard)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/stitch.tcl RUN_LOG_NAME_STEM=6_stitch
 
 $(TOP)/placed.odb: $(TOP)/stitched.odb flow/scripts/detail_place.tcl flow/scripts/flow_checks.tcl $(TOP_STAGE)
+	$(stage_guard)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_place.tcl RUN_LOG_NAME_STEM=7_detail_place
 
 .PHONY: synth-part floorplan-part global-place-part place-part abstract-part
