@@ -45,8 +45,9 @@ contents. A register-domain reset clears only the register port front (see
 Register port below).
 
 No port accepts a transfer while the logic behind it is in reset.
-``stokes_ready`` and ``eq_valid`` are low from the cycle after the synchronized
-``rst_core_n`` is low until the stretched reset ends, and ``reg_ack`` is low
+``stokes_ready`` and ``eq_valid`` fall within four ``clk_core`` cycles of
+``rst_core_n`` going low (two of them in the reset synchronizer) and stay low
+until the stretched reset ends, and ``reg_ack`` is low
 while ``rst_reg_n`` is active. During a core reset alone the register port
 front keeps its state, and an access in flight completes after the reset (see
 Register port).
