@@ -411,16 +411,22 @@ so four points stays the plan unless synthesis calls for a change.
 Outline
 ~~~~~~~
 
-A partition holds five 256x128 macros of 16.72 x 84 um (7,022 um2) and about
-3,900 um2 of cells at synthesis. At the starting utilization of 53% it needs
-(7,022 + 3,900) / 0.53 = 20,600 um2, which is about 154 x 134 um. The top level
-is likely to come out at 25,000 to 30,000 cells rather than 18,000 (36 to 52
-multipliers in the front end and training, about 2,000 port registers, the
-16-word transform buffer and macro hold buffers). Sized at 53% like the
-partitions, the strip between the west and east pairs is about 56 um wide.
-The cluster is then 2 x 154 + 56 = 364 um wide and 2 x 134 + 12 = 280 um high,
-an aspect ratio of 1.3. All these figures are recomputed from the first
-synthesis, and the planned sizes follow what the full function needs.
+The plan sized a partition from five 256x128 macros of 16.72 x 84 um
+(7,022 um2) and about 3,900 um2 of cells, which at the starting utilization of
+53% gives (7,022 + 3,900) / 0.53 = 20,600 um2, about 154 x 134 um, and a
+cluster of 364 x 280 um with a 56 um strip.
+
+The first synthesis of the full function came out far larger, because the
+arithmetic dominates: the bin unit needs 18 real multipliers and the butterfly
+9 to handle one bin and one butterfly a cycle, and the front end 40 to take
+one sample a cycle. With the areas of the synthesis runs recorded in
+runs/placement.rst (about 11,300 um2 of cells in a partition and 17,200 um2 in
+the top level) and the same 53%, the partition is 196.7 x 181.4 um and the
+strip 96.1 um wide. With a 1.08 um margin on each side the cluster is
+2 x 196.7 + 96.1 + 2.2 = 491.7 um wide and, with the 12 um channel between the
+north and south pairs, about 2 x 181.4 + 12 + 2.2 = 377 um high, still 1.3
+times as wide as it is tall. The flow computes these figures from each synthesis, so they follow the
+RTL.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
