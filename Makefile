@@ -148,7 +148,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 .PHONY: ci ci-checks ci-bench-top ci-bench-part ci-mutants ci-place
 ci:
 	python3 -m pytest -q model/test_model.py
-	BUILD=$(BUILD) bash tests/xcheck/run.sh
+	XCHECK_TIMEOUT=300 BUILD=$(BUILD) bash tests/xcheck/run.sh
 	$(MAKE) -j4 ci-bench-top ci-bench-part ci-mutants ci-place
 	$(MAKE) ci-checks
 
