@@ -80,7 +80,7 @@
       "+test=model +case=basic",
       "+test=model +case=disp",
       "+test=model +case=train",
-      "+test=model +case=train +lanes=1"
+      "+test=model +case=train_qam"
     ]
   },
   "spec": "doc/specification.rst",

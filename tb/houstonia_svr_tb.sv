@@ -787,6 +787,7 @@ module houstonia_svr_tb;
 
   task automatic master_expect(input int bin, input logic [127:0] want, input string what);
     reg_wr(ADDR_MASTER_BIN, bin);
+    reg_expect(ADDR_MASTER_BIN, bin, $sformatf("%s, MASTER_BIN", what));
     for (int t = 0; t < 4; t++) begin
       reg_expect(ADDR_MASTER_XX + 12'(t), want[32 * t +: 32], $sformatf("%s, master bin %0d tap %0d", what, bin, t));
     end
@@ -1369,7 +1370,7 @@ module houstonia_svr_tb;
     $readmemh({folder, "taps.hex"}, case_taps);
     $readmemh({folder, "stokes.hex"}, case_stokes);
     $readmemh({folder, "expected.hex"}, case_expected);
-    case_has_update = name == "train";
+    case_has_update = name == "train" || name == "train_qam";
     if (case_has_update) begin
       $readmemh({folder, "expected_updated.hex"}, case_updated);
       $readmemh({folder, "master.hex"}, case_master);
@@ -1478,9 +1479,10 @@ module houstonia_svr_tb;
         fail($sformatf("UPDATES is %0d in the train case, expected 1", value[15:0]));
       end
 
-      // master taps after the update, in a spread of bins
+      // master taps after the update, in a spread of bins. With the 16-QAM case's step of 1 the low gradient
+      // bits reach the master taps, so a denser spread is read there.
       checked = 0;
-      for (int k = 0; k < 256; k += 17) begin
+      for (int k = 0; k < 256; k += case_name == "train_qam" ? 4 : 17) begin
         master_expect(k, case_master[k], "train case");
         checked++;
       end
