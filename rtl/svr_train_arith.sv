@@ -1,8 +1,11 @@
 // Shared multiplier set of the training unit: two complex multipliers (eight real ones).
 // A radix-4 decimation-in-frequency butterfly of both polarizations enters in one cycle
 // and its six twiddle products go through the multipliers in three cycles, X1 X2, then
-// X3 Y1, then Y2 Y3, so results come out five, six and seven cycles after the entry. In
-// the gradient the same multipliers form two complex products a cycle.
+// X3 Y1, then Y2 Y3, so results come out five, six and seven cycles after the entry.
+// Each real product leaves a Booth multiplier as two carry-save rows. The next stage
+// compresses them with the rounding constant and adds the low bits, and the last one
+// adds the high bits and saturates.
+// In the gradient the same multipliers form two complex products a cycle.
 module svr_train_arith #(
   parameter int TAG_WIDTH = 8
 ) (
@@ -103,18 +106,69 @@ module svr_train_arith #(
   end
 
   // second sums, index 4 pol + m for y0 to y3
+  // A difference is taken as ~(~x + y), so no adder needs a carry in.
   logic signed [17:0] y_re [8];
   logic signed [17:0] y_im [8];
 
   for (genvar pol = 0; pol < 2; pol++) begin : g_sums
-    assign y_re[4*pol] = t_re[4*pol] + t_re[4*pol + 2];
-    assign y_im[4*pol] = t_im[4*pol] + t_im[4*pol + 2];
-    assign y_re[4*pol + 1] = t_re[4*pol + 1] + t_im[4*pol + 3];
-    assign y_im[4*pol + 1] = t_im[4*pol + 1] - t_re[4*pol + 3];
-    assign y_re[4*pol + 2] = t_re[4*pol] - t_re[4*pol + 2];
-    assign y_im[4*pol + 2] = t_im[4*pol] - t_im[4*pol + 2];
-    assign y_re[4*pol + 3] = t_re[4*pol + 1] - t_im[4*pol + 3];
-    assign y_im[4*pol + 3] = t_im[4*pol + 1] + t_re[4*pol + 3];
+    logic [17:0] left_re [4];
+    logic [17:0] right_re [4];
+    logic [17:0] left_im [4];
+    logic [17:0] right_im [4];
+    logic [3:0]  subtract_re;
+    logic [3:0]  subtract_im;
+
+    assign left_re[0] = 18'(t_re[4*pol]);
+    assign right_re[0] = 18'(t_re[4*pol + 2]);
+    assign subtract_re[0] = 1'b0;
+    assign left_im[0] = 18'(t_im[4*pol]);
+    assign right_im[0] = 18'(t_im[4*pol + 2]);
+    assign subtract_im[0] = 1'b0;
+
+    assign left_re[1] = 18'(t_re[4*pol + 1]);
+    assign right_re[1] = 18'(t_im[4*pol + 3]);
+    assign subtract_re[1] = 1'b0;
+    assign left_im[1] = 18'(t_im[4*pol + 1]);
+    assign right_im[1] = 18'(t_re[4*pol + 3]);
+    assign subtract_im[1] = 1'b1;
+
+    assign left_re[2] = 18'(t_re[4*pol]);
+    assign right_re[2] = 18'(t_re[4*pol + 2]);
+    assign subtract_re[2] = 1'b1;
+    assign left_im[2] = 18'(t_im[4*pol]);
+    assign right_im[2] = 18'(t_im[4*pol + 2]);
+    assign subtract_im[2] = 1'b1;
+
+    assign left_re[3] = 18'(t_re[4*pol + 1]);
+    assign right_re[3] = 18'(t_im[4*pol + 3]);
+    assign subtract_re[3] = 1'b1;
+    assign left_im[3] = 18'(t_im[4*pol + 1]);
+    assign right_im[3] = 18'(t_re[4*pol + 3]);
+    assign subtract_im[3] = 1'b0;
+
+    for (genvar m = 0; m < 4; m++) begin : g_add
+      logic [17:0] total_re;
+      logic [17:0] total_im;
+
+      svr_adder #(
+        .WIDTH(18)
+      ) u_re_adder (
+        .a    (subtract_re[m] ? ~left_re[m] : left_re[m]),
+        .b    (right_re[m]),
+        .total(total_re)
+      );
+
+      svr_adder #(
+        .WIDTH(18)
+      ) u_im_adder (
+        .a    (subtract_im[m] ? ~left_im[m] : left_im[m]),
+        .b    (right_im[m]),
+        .total(total_im)
+      );
+
+      assign y_re[4*pol + m] = subtract_re[m] ? ~total_re : total_re;
+      assign y_im[4*pol + m] = subtract_im[m] ? ~total_im : total_im;
+    end
   end
 
   // sums for the second and third product cycles
@@ -237,122 +291,180 @@ module svr_train_arith #(
     end
   end
 
-  // partial products against the two bytes of the twiddle or spectrum
-  logic                 partial_valid;
-  logic                 partial_gradient;
-  logic [1:0]           partial_phase;
-  logic [TAG_WIDTH-1:0] partial_tag;
-  logic [33:0]          partial_round;
-  logic signed [26:0]   partial_low [2][4];
-  logic signed [25:0]   partial_high [2][4];
-  logic signed [17:0]   partial_direct_re [2];
-  logic signed [17:0]   partial_direct_im [2];
+  // carry-save products rr, ii, ri, ir at index 0 to 3
+  logic signed [17:0] multiplicand [2][4];
+  logic signed [15:0] multiplier [2][4];
+  logic [34:0]        row_sum [2][4];
+  logic [34:0]        row_carry [2][4];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      partial_valid <= 1'b0;
-    end else begin
-      partial_valid <= operand_valid;
+  for (genvar i = 0; i < 2; i++) begin : g_lane_operand
+    assign multiplicand[i][0] = operand_a_re[i];
+    assign multiplier[i][0] = operand_b_re[i];
+    assign multiplicand[i][1] = operand_a_im[i];
+    assign multiplier[i][1] = operand_b_im[i];
+    assign multiplicand[i][2] = operand_a_re[i];
+    assign multiplier[i][2] = operand_b_im[i];
+    assign multiplicand[i][3] = operand_a_im[i];
+    assign multiplier[i][3] = operand_b_re[i];
+
+    for (genvar k = 0; k < 4; k++) begin : g_product
+      svr_multiplier #(
+        .A    (18),
+        .B    (16),
+        .WIDTH(35)
+      ) u_multiplier (
+        .multiplicand(multiplicand[i][k]),
+        .multiplier  (multiplier[i][k]),
+        .sum         (row_sum[i][k]),
+        .carry       (row_carry[i][k])
+      );
     end
   end
 
-  // products rr, ii, ri, ir at index 0 to 3
-  always_ff @(posedge clk) begin
-    if (operand_valid) begin
-      partial_gradient <= operand_gradient;
-      partial_phase <= operand_phase;
-      partial_tag <= operand_tag;
-      partial_round <= operand_round;
-      for (int i = 0; i < 2; i++) begin
-        partial_direct_re[i] <= operand_direct_re[i];
-        partial_direct_im[i] <= operand_direct_im[i];
-        partial_low[i][0] <= operand_a_re[i] * $signed({1'b0, operand_b_re[i][7:0]});
-        partial_low[i][1] <= operand_a_im[i] * $signed({1'b0, operand_b_im[i][7:0]});
-        partial_low[i][2] <= operand_a_re[i] * $signed({1'b0, operand_b_im[i][7:0]});
-        partial_low[i][3] <= operand_a_im[i] * $signed({1'b0, operand_b_re[i][7:0]});
-        partial_high[i][0] <= operand_a_re[i] * $signed(operand_b_re[i][15:8]);
-        partial_high[i][1] <= operand_a_im[i] * $signed(operand_b_im[i][15:8]);
-        partial_high[i][2] <= operand_a_re[i] * $signed(operand_b_im[i][15:8]);
-        partial_high[i][3] <= operand_a_im[i] * $signed(operand_b_re[i][15:8]);
-      end
-    end
-  end
-
-  // full products
   logic                 product_valid;
   logic                 product_gradient;
   logic [1:0]           product_phase;
   logic [TAG_WIDTH-1:0] product_tag;
   logic [33:0]          product_round;
-  logic signed [33:0]   product [2][4];
-  logic [31:0]          product_direct [2];
-  logic signed [18:0]   rounded_direct_re [2];
-  logic signed [18:0]   rounded_direct_im [2];
-
-  for (genvar i = 0; i < 2; i++) begin : g_direct
-    assign rounded_direct_re[i] = (19'(partial_direct_re[i]) + 19'sd1) >>> 1;
-    assign rounded_direct_im[i] = (19'(partial_direct_im[i]) + 19'sd1) >>> 1;
-  end
+  logic [34:0]          product_sum [2][4];
+  logic [34:0]          product_carry [2][4];
+  logic signed [17:0]   product_direct_re [2];
+  logic signed [17:0]   product_direct_im [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= partial_valid;
+      product_valid <= operand_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      product_gradient <= partial_gradient;
-      product_phase <= partial_phase;
-      product_tag <= partial_tag;
-      product_round <= partial_round;
+    if (operand_valid) begin
+      product_gradient <= operand_gradient;
+      product_phase <= operand_phase;
+      product_tag <= operand_tag;
+      product_round <= operand_round;
       for (int i = 0; i < 2; i++) begin
+        product_direct_re[i] <= operand_direct_re[i];
+        product_direct_im[i] <= operand_direct_im[i];
         for (int k = 0; k < 4; k++) begin
-          product[i][k] <= (34'(partial_high[i][k]) <<< 8) + 34'(partial_low[i][k]);
+          product_sum[i][k] <= row_sum[i][k];
+          product_carry[i][k] <= row_carry[i][k];
         end
-        product_direct[i] <= {sat16(35'(rounded_direct_im[i])), sat16(35'(rounded_direct_re[i]))};
       end
     end
   end
 
   // complex sums with the rounding constant
-  // Each sum of three goes through one carry-save step and a single carry-propagate
-  // adder. The carry-in of the subtraction takes the free lowest carry bit.
-  logic signed [34:0]   sum_save_re [2];
-  logic signed [34:0]   carry_save_re [2];
-  logic signed [34:0]   sum_save_im [2];
-  logic signed [34:0]   carry_save_im [2];
+  // The real part subtracts ii as its two inverted rows, so a sixth row brings the two
+  // missing ones. Sums wrap at 35 bits, which holds every product sum exactly. The add
+  // is split at bit 15: the low bits finish here and pass their carry on, because the
+  // compress and a full 35-bit add miss the cycle at SS.
+  logic [14:0] low_re [2];
+  logic [14:0] low_im [2];
+  logic        low_carry_re [2];
+  logic        low_carry_im [2];
+  logic [34:0] compressed_sum_re [2];
+  logic [34:0] compressed_carry_re [2];
+  logic [34:0] compressed_sum_im [2];
+  logic [34:0] compressed_carry_im [2];
 
-  for (genvar i = 0; i < 2; i++) begin : g_save
-    logic [34:0] rr;
-    logic [34:0] ii_inverted;
-    logic [34:0] ri;
-    logic [34:0] ir;
-    logic [34:0] round;
+  for (genvar i = 0; i < 2; i++) begin : g_sum
+    logic [5:0][34:0] re_rows;
+    logic [4:0][34:0] im_rows;
+    logic [15:0]      low_total_re;
+    logic [15:0]      low_total_im;
 
-    assign rr = 35'(product[i][0]);
-    assign ii_inverted = ~35'(product[i][1]);
-    assign ri = 35'(product[i][2]);
-    assign ir = 35'(product[i][3]);
-    assign round = {1'b0, product_round};
+    assign re_rows[0] = product_sum[i][0];
+    assign re_rows[1] = product_carry[i][0];
+    assign re_rows[2] = ~product_sum[i][1];
+    assign re_rows[3] = ~product_carry[i][1];
+    assign re_rows[4] = 35'(product_round);
+    assign re_rows[5] = 35'd2;
 
-    assign sum_save_re[i] = rr ^ ii_inverted ^ round;
-    assign carry_save_re[i] = {((rr[33:0] & ii_inverted[33:0]) | (rr[33:0] & round[33:0])
-                               | (ii_inverted[33:0] & round[33:0])), 1'b1};
-    assign sum_save_im[i] = ri ^ ir ^ round;
-    assign carry_save_im[i] = {((ri[33:0] & ir[33:0]) | (ri[33:0] & round[33:0])
-                               | (ir[33:0] & round[33:0])), 1'b0};
+    assign im_rows[0] = product_sum[i][2];
+    assign im_rows[1] = product_carry[i][2];
+    assign im_rows[2] = product_sum[i][3];
+    assign im_rows[3] = product_carry[i][3];
+    assign im_rows[4] = 35'(product_round);
+
+    svr_compress #(
+      .ROWS (6),
+      .WIDTH(35)
+    ) u_re_compress (
+      .rows (re_rows),
+      .sum  (compressed_sum_re[i]),
+      .carry(compressed_carry_re[i])
+    );
+
+    svr_compress #(
+      .ROWS (5),
+      .WIDTH(35)
+    ) u_im_compress (
+      .rows (im_rows),
+      .sum  (compressed_sum_im[i]),
+      .carry(compressed_carry_im[i])
+    );
+
+    svr_adder #(
+      .WIDTH(16)
+    ) u_re_low (
+      .a    ({1'b0, compressed_sum_re[i][14:0]}),
+      .b    ({1'b0, compressed_carry_re[i][14:0]}),
+      .total(low_total_re)
+    );
+
+    svr_adder #(
+      .WIDTH(16)
+    ) u_im_low (
+      .a    ({1'b0, compressed_sum_im[i][14:0]}),
+      .b    ({1'b0, compressed_carry_im[i][14:0]}),
+      .total(low_total_im)
+    );
+
+    assign low_re[i] = low_total_re[14:0];
+    assign low_carry_re[i] = low_total_re[15];
+    assign low_im[i] = low_total_im[14:0];
+    assign low_carry_im[i] = low_total_im[15];
+  end
+
+  // direct output y0, halved with rounding
+  logic [18:0] rounded_direct_re [2];
+  logic [18:0] rounded_direct_im [2];
+
+  for (genvar i = 0; i < 2; i++) begin : g_direct
+    svr_adder #(
+      .WIDTH(19)
+    ) u_re_adder (
+      .a    (19'(product_direct_re[i])),
+      .b    (19'd1),
+      .total(rounded_direct_re[i])
+    );
+
+    svr_adder #(
+      .WIDTH(19)
+    ) u_im_adder (
+      .a    (19'(product_direct_im[i])),
+      .b    (19'd1),
+      .total(rounded_direct_im[i])
+    );
   end
 
   logic                 total_valid;
   logic                 total_gradient;
   logic [1:0]           total_phase;
   logic [TAG_WIDTH-1:0] total_tag;
-  logic signed [34:0]   total_re [2];
-  logic signed [34:0]   total_im [2];
-  logic [31:0]          total_direct [2];
+  logic [14:0]          total_low_re [2];
+  logic [14:0]          total_low_im [2];
+  logic                 total_carry_re [2];
+  logic                 total_carry_im [2];
+  logic [19:0]          total_high_sum_re [2];
+  logic [19:0]          total_high_carry_re [2];
+  logic [19:0]          total_high_sum_im [2];
+  logic [19:0]          total_high_carry_im [2];
+  logic signed [17:0]   total_direct_re [2];
+  logic signed [17:0]   total_direct_im [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -368,39 +480,100 @@ module svr_train_arith #(
       total_phase <= product_phase;
       total_tag <= product_tag;
       for (int i = 0; i < 2; i++) begin
-        total_direct[i] <= product_direct[i];
-        total_re[i] <= sum_save_re[i] + carry_save_re[i];
-        total_im[i] <= sum_save_im[i] + carry_save_im[i];
+        total_low_re[i] <= low_re[i];
+        total_low_im[i] <= low_im[i];
+        total_carry_re[i] <= low_carry_re[i];
+        total_carry_im[i] <= low_carry_im[i];
+        total_high_sum_re[i] <= compressed_sum_re[i][34:15];
+        total_high_carry_re[i] <= compressed_carry_re[i][34:15];
+        total_high_sum_im[i] <= compressed_sum_im[i][34:15];
+        total_high_carry_im[i] <= compressed_carry_im[i][34:15];
+        total_direct_re[i] <= rounded_direct_re[i][18:1];
+        total_direct_im[i] <= rounded_direct_im[i][18:1];
       end
     end
   end
 
-  // saturated outputs
-  logic [31:0] lane_point [2];
+  // high bits with the low carry, taken in through both lowest bits
+  logic signed [19:0] high_re [2];
+  logic signed [19:0] high_im [2];
 
-  for (genvar i = 0; i < 2; i++) begin : g_lane
-    assign lane_point[i] = {sat16(total_im[i] >>> 15), sat16(total_re[i] >>> 15)};
+  for (genvar i = 0; i < 2; i++) begin : g_high
+    logic [20:0] high_total_re;
+    logic [20:0] high_total_im;
+
+    svr_adder #(
+      .WIDTH(21)
+    ) u_re_high (
+      .a    ({total_high_sum_re[i], total_carry_re[i]}),
+      .b    ({total_high_carry_re[i], total_carry_re[i]}),
+      .total(high_total_re)
+    );
+
+    svr_adder #(
+      .WIDTH(21)
+    ) u_im_high (
+      .a    ({total_high_sum_im[i], total_carry_im[i]}),
+      .b    ({total_high_carry_im[i], total_carry_im[i]}),
+      .total(high_total_im)
+    );
+
+    assign high_re[i] = high_total_re[20:1];
+    assign high_im[i] = high_total_im[20:1];
   end
 
-  assign result_tag = total_tag;
+  // saturated outputs
+  logic [31:0] lane_point [2];
+  logic [31:0] direct_point [2];
+  logic [7:0]  phase_mask;
+
+  for (genvar i = 0; i < 2; i++) begin : g_lane
+    assign lane_point[i] = {sat16(35'(high_im[i])), sat16(35'(high_re[i]))};
+    assign direct_point[i] = {sat16(35'(total_direct_im[i])), sat16(35'(total_direct_re[i]))};
+  end
 
   always_comb begin
     case (total_phase)
-      2'd0: result_mask = 8'b0001_0111;
-      2'd1: result_mask = 8'b0010_1000;
-      default: result_mask = 8'b1100_0000;
+      2'd0: phase_mask = 8'b0001_0111;
+      2'd1: phase_mask = 8'b0010_1000;
+      default: phase_mask = 8'b1100_0000;
     endcase
-    if (!total_valid || total_gradient) begin
-      result_mask = 8'd0;
+  end
+
+  logic [31:0] result_lane [2];
+  logic [31:0] result_direct [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_mask <= '0;
+    end else if (total_valid && !total_gradient) begin
+      result_mask <= phase_mask;
+    end else begin
+      result_mask <= '0;
     end
   end
 
-  assign result_x = {lane_point[0], lane_point[1], lane_point[0], total_direct[0]};
-  assign result_y = {lane_point[1], lane_point[0], lane_point[1], total_direct[1]};
+  always_ff @(posedge clk) begin
+    if (total_valid && !total_gradient) begin
+      result_tag <= total_tag;
+      for (int i = 0; i < 2; i++) begin
+        result_lane[i] <= lane_point[i];
+        result_direct[i] <= direct_point[i];
+      end
+    end
+  end
 
-  assign gradient_x_re = total_re[0][33:0];
-  assign gradient_x_im = total_im[0][33:0];
-  assign gradient_y_re = total_re[1][33:0];
-  assign gradient_y_im = total_im[1][33:0];
+  assign result_x = {result_lane[0], result_lane[1], result_lane[0], result_direct[0]};
+  assign result_y = {result_lane[1], result_lane[0], result_lane[1], result_direct[1]};
+
+  // gradient sums
+  always_ff @(posedge clk) begin
+    if (total_valid && total_gradient) begin
+      gradient_x_re <= {high_re[0][18:0], total_low_re[0]};
+      gradient_x_im <= {high_im[0][18:0], total_low_im[0]};
+      gradient_y_re <= {high_re[1][18:0], total_low_re[1]};
+      gradient_y_im <= {high_im[1][18:0], total_low_im[1]};
+    end
+  end
 
 endmodule

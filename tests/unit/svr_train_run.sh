@@ -9,6 +9,7 @@ mkdir -p "$work"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 2 --top-module svr_train_tb -Mdir "$work/obj" \
   "$root"/tb/models/fakeram_256x128.sv "$root"/tb/models/fakeram_256x64.sv \
   "$root"/rtl/svr_sram_256x128.sv "$root"/rtl/svr_sram_256x64.sv \
+  "$root"/rtl/svr_adder.sv "$root"/rtl/svr_compress.sv "$root"/rtl/svr_multiplier.sv \
   "$root"/rtl/svr_train_twiddle.sv "$root"/rtl/svr_train_arith.sv "$root"/rtl/svr_train_frame.sv \
   "$root"/rtl/svr_train_transform.sv "$root"/rtl/svr_train_slicer.sv "$root"/rtl/svr_train.sv \
   "$here"/svr_train_tb.sv > "$work/build.log"
