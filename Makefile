@@ -145,12 +145,15 @@ check-floorplan-top:
 # places without timing-driven passes and timing repair; the checks it runs
 # do not depend on them.
 SIGNOFF_OUT = $(BUILD)/signoff
-.PHONY: ci ci-checks ci-bench-top ci-bench-part ci-mutants ci-place
+.PHONY: ci ci-checks ci-xcheck ci-bench-top ci-bench-part ci-mutants ci-place
 ci:
 	python3 -m pytest -q model/test_model.py
-	XCHECK_TIMEOUT=300 BUILD=$(BUILD) bash tests/xcheck/run.sh
-	$(MAKE) -j4 ci-bench-top ci-bench-part ci-mutants ci-place
+	$(MAKE) -j5 ci-xcheck ci-bench-top ci-bench-part ci-mutants ci-place
 	$(MAKE) ci-checks
+
+# Icarus takes about six minutes to compile the whole top level
+ci-xcheck:
+	XCHECK_TIMEOUT=1200 BUILD=$(BUILD) bash tests/xcheck/run.sh
 
 # The bench and mutant runs are independent of the flow, so they run beside
 # it. The mutants take about 45 minutes, which sets CI's length.
