@@ -76,6 +76,17 @@ typical-only view with 10% derate, so every slack here is an estimate.
      - not run
      - 0.10
      - not run
+   * - 4 (commit 5a1cd1e)
+     - svr_partition
+     - global placement, timing-driven, with repair
+     - 97,158
+     - 17,538
+     - 56%
+     - 0
+     - 0
+     - not run
+     - 0.10
+     - not run
 
 First full-size synthesis
 -------------------------
@@ -156,9 +167,7 @@ north edge, one chain link cut)::
     FAIL  the chains hold all 9611 scan flops (8700)
     20 passed, 6 failed
 
-The placed partition is shown in ``svr_partition_placed.png``: SRAMs in
-blue, the transform engine in orange, the bin unit in green and the
-partition control in purple, ports in red on the east edge.
+Run 1's placement looked much like run 4's, which ``svr_partition_placed.png`` now shows.
 
 Final runs on commit e3c6e45
 ----------------------------
@@ -248,3 +257,20 @@ runs should watch the Vt mix.
 
 The run was made by ``make BUILD=... global-place-part`` with four threads; the
 top level was not placed again on this RTL.
+
+Partition placement, run 4
+--------------------------
+
+Run 4 is run 3 with the input buffer's registered head (commit 5a1cd1e), made
+the same way. Synthesis gave 93,959 cells, and after timing-driven global
+placement with repair no endpoint fails at the slow corner::
+
+    wns max 0.00
+    tns max 0.00
+
+So the partition meets 888 ps at placement with ideal clocks. SLVT cells are
+23.0% of the partition (22,392 of 97,158). The clock tree, routing and
+extraction will take some of this back, and hold has not been looked at. The
+picture ``svr_partition_placed.png`` is this run's global placement: SRAMs in
+blue, the transform engine in orange, the bin unit in green and the partition
+control in purple.
