@@ -347,7 +347,8 @@ def deal_lanes(block_count, lane_masks):
 
 
 def training_blocks(block_count, train, skipped=()):
-    """Blocks marked for training; skipped lists blocks that met an update in flight."""
+    """Blocks marked for training; skipped lists blocks whose data reached the
+    training unit while the previous update still read its errors and spectrum."""
     if not train:
         return set()
     return {b for b in range(0, block_count, TRAINING_INTERVAL) if b not in skipped}

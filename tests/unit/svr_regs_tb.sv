@@ -489,7 +489,7 @@ module svr_regs_tb;
       check_read(12'h001, 32'h8 | 32'(offset_cycles));
     end
 
-    // second-review case 2: new access reaches the core while a load is busy
+    // review case S2: new access reaches the core while a load is busy
     load_delay = 600;
     fork
       begin
