@@ -156,7 +156,7 @@ ci-xcheck:
 	XCHECK_TIMEOUT=1200 BUILD=$(BUILD) bash tests/xcheck/run.sh
 
 # The bench and mutant runs are independent of the flow, so they run beside
-# it. The mutants take about 45 minutes, which sets CI's length.
+# it. The mutants take 20 to 45 minutes, which with synthesis sets CI's length.
 ci-mutants:
 	signoff run signoff/houstonia_svr.toml --only mutants --out $(SIGNOFF_OUT)/houstonia_svr.mutants
 

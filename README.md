@@ -67,7 +67,7 @@ for `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's design and bench checks on both levels, the model self-check, the four-state check, the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check |
+| `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design and bench checks on both levels and its mutant check, the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It takes about 40 minutes on 15 cores, set by synthesis and the mutant check |
 | `make place` | Both levels through detailed placement, databases under build/ |
 | `make pictures` | The layout pictures in runs/ |
 | `signoff run signoff/houstonia_svr.toml` | The full sign-off run of the top level (also `signoff/svr_partition.toml`) |
