@@ -87,6 +87,17 @@ typical-only view with 10% derate, so every slack here is an estimate.
      - not run
      - 0.10
      - not run
+   * - 5 (commit 8ae16e9, partition of run 3)
+     - houstonia_svr
+     - global placement, timing-driven, with repair
+     - 139,487
+     - 24,696 (with the strip's macros)
+     - 91% with the partitions
+     - -329
+     - -15.0
+     - not run
+     - 0.10
+     - not run
 
 First full-size synthesis
 -------------------------
@@ -274,3 +285,41 @@ extraction will take some of this back, and hold has not been looked at. The
 picture ``svr_partition_placed.png`` is this run's global placement: SRAMs in
 blue, the transform engine in orange, the bin unit in green and the partition
 control in purple.
+
+Top-level placement, run 5
+--------------------------
+
+The top level was synthesized with the run 3 settings (Booth, 700 ps ABC
+target) at 130,258 cells and placed with timing-driven global placement and
+repair, on the partition views from run 3's detailed placement (whose own
+repair there ended at +28 ps). This is the first top-level run with repair to
+finish. The worst endpoints by unit::
+
+    u_front/difference      31 endpoints  -329 ps
+    u_train/u_arith         94 endpoints  -177 ps
+    scan_out                 5 endpoints  -122 ps
+    eq_valid, eq_x_re        2 endpoints  -100 ps
+    u_train/tap_data        65 endpoints   -99 ps
+    u_front/weight_sum       9 endpoints   -81 ps
+
+The front end's worst path is its first stage. The read pointer of the
+four-entry input buffer fans out to the 160 bits of the entries through three
+buffer levels (470 ps), and the 4:1 read multiplexer and the 11-bit offset
+subtraction follow in the same cycle::
+
+    Startpoint: u_front/input_read[1]$_SDFF_PN0_
+    ... place29285 (fanout 23), place29284 (24), place29281 (5), mux,
+    a ripple subtract (four MAJx2)
+    Endpoint: u_front/difference[0][10]$_DFFE_PP_
+                1164 ps arrival against 838 ps required
+
+The fix is the one that closed the partition's input buffer: a registered
+head, so the subtraction starts from a flop. The training arithmetic was
+rebuilt on the shared multipliers after this run was started (commit
+26f6274), which took its quick synthesis from -428 ps to -111 ps before
+repair and +1 ps after. ``scan_out`` and the output ports wait for the clock
+tree, since the partition's model carries its trial insertion delay while the
+top's clock is still ideal. Neither change has been placed yet.
+
+SLVT cells are 22.6% of the top level here, and 22.9% over the cluster with
+four partitions of run 4.

@@ -27,16 +27,16 @@ parasitics; the SRAMs have only a typical view, so every slack is an estimate.
 | Throughput, 512 new samples per polarization | at most 1,100 cycles | 993 cycles (training on) | bench `+test=workload` |
 | Training block to taps in use | at most 4,400 cycles | 4,284 cycles (worst of blocks 0, 16, 32) | bench `+test=workload` |
 | Setup at SS, partition | slack >= 0 at 888 ps | 0 ps (no failing endpoint) after global placement with repair | runs/placement.rst, run 4 |
-| Setup at SS, top level | slack >= 0 at 888 ps | -405 ps after placement, no repair | runs/placement.rst, run 2 |
+| Setup at SS, top level | slack >= 0 at 888 ps | -329 ps after global placement with repair (front end's input stage) | runs/placement.rst, run 5 |
 | Hold at SS and FF | slack >= 0 | not run (no clock tree yet) | |
 | Clock insertion / skew | <= 600 ps / <= 100 ps | not run (no clock tree yet) | |
 | Idle / partial-load power | <= 15% / <= 60% of full load | not measured | |
 | Flops behind clock gates | >= 90% | not measured | |
 | Macro enables low (idle, parked) | >= 99% of cycles | checked for idle partitions in the partition unit bench; not measured as a figure | tests/unit/svr_partition_run.sh |
 | Static IR drop | <= 3% per rail at 1.25 x full load | not run | |
-| SLVT share | <= 25% of cells | partition 23.0% (run 4); top level 26.9% (run 2) | runs/placement.rst |
+| SLVT share | <= 25% of cells | 22.9% over the cluster (partition 23.0%, run 4; top level 22.6%, run 5) | runs/placement.rst |
 | Planned size, partition | 52,000 cells (1.5 x allowed) | 93,959 cells | runs/placement.rst, run 4 |
-| Planned size, top level | 36,000 cells (1.5 x allowed) | 131,650 cells | runs/placement.rst, run 2 |
+| Planned size, top level | 36,000 cells (1.5 x allowed) | 130,258 cells | runs/placement.rst, run 5 |
 
 ## What is closed and what is open
 
@@ -52,7 +52,7 @@ Closed:
   scan-flop swap and stitching, and placement for both levels.
 
 Open, each listed with its figure in `tb/pending` (the one list of open items):
-- Setup timing of the top level after placement (-405 ps in run 2); the partition meets 888 ps at placement (run 4), before its clock tree and routing.
+- Setup timing of the top level after placement (-329 ps in run 5, in the front end's input stage); the partition meets 888 ps at placement (run 4), before its clock tree and routing.
 - Cell counts far above the plan (see runs/placement.rst for the cause).
 - Clock trees, routing, GDS, hand-off views and the full sign-off run.
 - Coverage, mutants in CI, gate-level simulation, power ratios, clock-gating
