@@ -323,3 +323,11 @@ top's clock is still ideal. Neither change has been placed yet.
 
 SLVT cells are 22.6% of the top level here, and 22.9% over the cluster with
 four partitions of run 4.
+
+``houstonia_svr_placed.png`` is this run's global placement: the partitions in
+grey, the strip's SRAMs in blue, the front end in orange, the training unit in
+green, the merge in purple, the register port in teal and the ports in red.
+The front end spreads into both channels, since the input ports sit at the
+channel's west end and the strip is full. The channels are still plain
+routing space by the specification, so the next floorplan keeps cells out of
+them with placement blockages.

@@ -10,7 +10,7 @@ dispersion and 2x2 MIMO bin unit and five SRAMs. The top level trains the taps
 by decision-directed block LMS on one block in sixteen. There are 24 SRAM
 macros in all.
 
-![Placed cluster: four partitions (grey) around the top level's strip, SRAMs in blue](runs/houstonia_svr_placed.png)
+![Placed cluster (run 5): four partitions (grey) around the top level's strip, its SRAMs in blue](runs/houstonia_svr_placed.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at
 full size with all 24 macros, and the RTL passes its testbench. Clock trees,
