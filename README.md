@@ -18,7 +18,7 @@ routing, GDS and the full sign-off run are the next stage.
 
 ## Targets
 
-Figures come from commit 5a1cd1e or earlier, as the source column and the run records say. Slack
+Figures come from the runs named in the source column (the partition's run 4 on commit 5a1cd1e, the top level's run 5 on commit 8ae16e9, the bench on commit b218880), as runs/placement.rst records. Slack
 is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and placement
 parasitics; the SRAMs have only a typical view, so every slack is an estimate.
 
