@@ -1,21 +1,240 @@
-# Top level's clock tree: the tree stage with strong root gates
+# Top level's clock tree: stronger clock gates, the tree builder's padding
+# measured and trimmed, the root gates on a trunk of their own, and the top's
+# own tree delayed to the partitions' insertion
 source $::env(PROJECT)/flow/scripts/common.tcl
+source $::env(PROJECT)/flow/scripts/clock_balance.tcl
 
-# Root gates
+# Why the root gates are taken off the tree builder's net
+# The builder balances every gate by the latency behind it, and behind a root
+# gate stands a whole partition (its view's insertion). On run 7 that left the
+# top's registers at 346 to 842 ps and its unit gates early against their
+# enables (run T3). Here the builder sees only the top's own gates and
+# registers, the root gates get a balanced trunk from the clock port, and the
+# top's tree is then delayed by a buffer chain at its root until its
+# registers' mean arrival meets the partitions' pins plus their mean
+# insertion. Every top unit gate lies behind that delay, so its enable is
+# launched and captured on the same delayed tree.
+#
+# Trials of the tree alone on the placed database of run 7 (SS, placement
+# parasitics, root gates and SRAMs off the tree), top registers' arrivals:
+#   stock gates, builder only          496 to 688 ps, mean 593
+#   stock gates, padding trimmed       496 to 662 ps, mean 575
+#   ICGx4/ICGx2 SLVT, padding trimmed  439 to 576 ps, mean 504
+
+# Clock gates
 # Each root gate drives one partition's clock pin, which its timing view
-# gives about 18 fF. The ICGx1 from synthesis takes about 155 ps at SS to
-# drive it, so the gates are swapped to ICGx4 in SLVT as the tree is built;
-# the tree stage legalizes them with the rest.
-rename clock_tree_synthesis build_clock_tree
-proc clock_tree_synthesis {args} {
+# gives about 18 fF; the ICGx1 from synthesis takes about 155 ps at SS to
+# drive it. Root and unit gates become ICGx4 in SLVT, the register gates
+# from synthesis ICGx2 in SLVT: 90 ps off the top's mean insertion in the
+# trials above, for a few hundred cells.
+set ::root_gates {}
+proc find_root_gates {} {
   set strong [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+  set leaf [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+  set units 0
+  set leaves 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {u_root_gate[0-3]} [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match u_clocks.u_*_gate*.u_icg [$inst getName]]} {
       $inst swapMaster $strong
-      puts "Root gate [$inst getName] is [$strong getName]"
+      incr units
+    } else {
+      $inst swapMaster $leaf
+      incr leaves
+    }
+    if {[regexp {u_root_gate[0-3]} [$inst getName]]} {
+      lappend ::root_gates $inst
     }
   }
+  puts "Clock gates: $units root and unit gates to ICGx4 SLVT, $leaves register gates to ICGx2 SLVT"
+  if {[llength $::root_gates] != 4} {
+    error "found [llength $::root_gates] root gates, expected 4"
+  }
+}
+
+proc new_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Trunk: clock port, a repeater, a midpoint between the north and south
+# gate pairs, then one buffer for each pair. Both pairs see the same
+# number of buffers and about the same wire.
+proc build_root_trunk {port_net} {
+  set trunk_master BUFx12_ASAP7_75t_SL
+  set block [ord::get_db_block]
+  set port [$block findBTerm clk_core]
+  set box [$port getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set xs {}
+  set ys {}
+  foreach gate $::root_gates {
+    lassign [[$gate findITerm CLK] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xc [expr {[tcl::mathop::+ {*}$xs] / 4.0}]
+  set ymid [expr {[tcl::mathop::+ {*}$ys] / 4.0}]
+  set north {}
+  set south {}
+  set north_y {}
+  set south_y {}
+  foreach gate $::root_gates y $ys {
+    if {$y > $ymid} {
+      lappend north $gate
+      lappend north_y $y
+    } else {
+      lappend south $gate
+      lappend south_y $y
+    }
+  }
+  if {[llength $north] != 2 || [llength $south] != 2} {
+    error "root gates do not form a north and a south pair"
+  }
+  set yn [expr {[tcl::mathop::+ {*}$north_y] / 2.0}]
+  set ysouth [expr {[tcl::mathop::+ {*}$south_y] / 2.0}]
+  set step [expr {2 * [$block getDbUnitsPerMicron]}]
+
+  set b0 [new_buffer root_trunk_0 $trunk_master $px [expr {$py + $step}]]
+  set b1 [new_buffer root_trunk_1 $trunk_master $xc [expr {($py + $ymid) / 2.0}]]
+  set b2 [new_buffer root_trunk_2 $trunk_master $xc $ymid]
+  set bn [new_buffer root_trunk_north $trunk_master $xc $yn]
+  set bs [new_buffer root_trunk_south $trunk_master $xc $ysouth]
+  [$b0 findITerm A] connect $port_net
+  set n0 [new_clock_net root_trunk_net_0]
+  [$b0 findITerm Y] connect $n0
+  [$b1 findITerm A] connect $n0
+  set n1 [new_clock_net root_trunk_net_1]
+  [$b1 findITerm Y] connect $n1
+  [$b2 findITerm A] connect $n1
+  set n2 [new_clock_net root_trunk_net_2]
+  [$b2 findITerm Y] connect $n2
+  [$bn findITerm A] connect $n2
+  [$bs findITerm A] connect $n2
+  set nn [new_clock_net root_trunk_net_north]
+  [$bn findITerm Y] connect $nn
+  set ns [new_clock_net root_trunk_net_south]
+  [$bs findITerm Y] connect $ns
+  foreach gate $north {
+    [$gate findITerm CLK] connect $nn
+  }
+  foreach gate $south {
+    [$gate findITerm CLK] connect $ns
+  }
+  puts [format "Root trunk: port (%.1f, %.1f), midpoint (%.1f, %.1f), north pair at %.1f, south pair at %.1f um" \
+    [microns $px] [microns $py] [microns $xc] [microns $ymid] [microns $yn] [microns $ysouth]]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc mean_arrival {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > -1e6 && $arrival < 1e6} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "no clock arrivals to average"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# The partitions' mean insertion at SS, from the slow view's insertion record
+proc partition_insertion {} {
+  set file [regsub {\.lib$} $::env(EXTRA_LIBS_SLOW) .insertion]
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {insertion min ([0-9.]+) ps, max ([0-9.]+) ps} $text -> low high]} {
+    error "no insertion figures in $file"
+  }
+  return [expr {($low + $high) / 2.0}]
+}
+
+# Delay chain at the root of the top's own tree
+proc delay_top_tree {port_net} {
+  set chain_master BUFx4_ASAP7_75t_R
+  set last_master BUFx12_ASAP7_75t_SL
+  set block [ord::get_db_block]
+  set box [[$block findBTerm clk_core] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {[$box yMax] + 4 * [$block getDbUnitsPerMicron]}]
+
+  # Move the tree's roots off the port net
+  set tree_net [new_clock_net clk_core_top]
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getInst] getName] ne "root_trunk_0"} {
+      $iterm disconnect
+      $iterm connect $tree_net
+    }
+  }
+  set last [new_buffer clk_core_delay_0 $last_master $px $py]
+  [$last findITerm A] connect $port_net
+  [$last findITerm Y] connect $tree_net
+
+  set registers {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {![string match u_part* [get_full_name $pin]]} {
+      lappend registers $pin
+    }
+  }
+  set partition_pins [get_pins u_part*/clk_core]
+  set insertion [partition_insertion]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set target [expr {[mean_arrival $partition_pins] + $insertion}]
+  set mean [mean_arrival $registers]
+  puts [format "Top tree: registers' mean %.0f ps; target %.0f ps (partition pins %.0f ps + mean insertion %.0f ps)" \
+    $mean $target [mean_arrival $partition_pins] $insertion]
+  # Each stage goes in ahead of the last buffer, which keeps driving the tree
+  set count 0
+  while {$mean < $target - 8.0 && $count < 40} {
+    incr count
+    set stage [new_buffer clk_core_delay_$count $chain_master $px $py]
+    set feed [[$last findITerm A] getNet]
+    [$last findITerm A] disconnect
+    set net [new_clock_net clk_core_delay_net_$count]
+    [$stage findITerm A] connect $feed
+    [$stage findITerm Y] connect $net
+    [$last findITerm A] connect $net
+    estimate_parasitics -placement
+    set mean [mean_arrival $registers]
+  }
+  puts [format "Top tree: %d delay stages, registers' mean %.0f ps against %.0f ps" $count $mean $target]
+  if {$mean < $target - 8.0} {
+    puts "Top tree: the delay chain stopped at 40 stages short of its target"
+  }
+}
+
+rename clock_tree_synthesis build_clock_tree
+proc clock_tree_synthesis {args} {
+  find_root_gates
+  set port_net [[[ord::get_db_block] findBTerm clk_core] getNet]
+  foreach gate $::root_gates {
+    [$gate findITerm CLK] disconnect
+  }
   build_clock_tree {*}$args
+  set_propagated_clock [all_clocks]
+  balance_clock_tree clk_core
+  set port_net [[[ord::get_db_block] findBTerm clk_core] getNet]
+  build_root_trunk $port_net
+  delay_top_tree $port_net
 }
 
 source $::env(PROJECT)/flow/scripts/cts.tcl

@@ -1,0 +1,185 @@
+# Clock tree rebalancing after the tree builder
+#
+# The tree builder pads each branch with delay buffers (delaybuf_*) to meet
+# the latency it estimates for the deepest gated branch. On the top level its
+# estimate overshoots: ungated registers behind ten such buffers arrived
+# 190 ps after the gated ones they were padded to meet. This step measures
+# every branch that starts behind a chain of delay buffers, on placement
+# parasitics with propagated clocks, and takes buffers out of a chain while
+# its sinks' mean arrival stays above the mean over all sinks of the clock.
+#
+# A buffer is taken out by moving the loads of its output net onto its input
+# net; nothing else on the tree changes.
+
+proc balance_is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match INV* $master]}]
+}
+
+proc balance_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc balance_input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Clock pins of the registers and macros below a net, through buffers and
+# clock gates
+proc balance_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[balance_is_buffer $inst] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        set out [balance_output_net $inst]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      } elseif {[[$iterm getMTerm] getSigType] ne "POWER"} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc balance_mean {pins} {
+  set sum 0.0
+  set count 0
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "clock balance: no timing pin $name"
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > -1e6 && $arrival < 1e6} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
+proc balance_remove_buffer {inst} {
+  set in [[balance_input_iterm $inst] getNet]
+  set out [balance_output_net $inst]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
+
+# Chains of delay buffers: each starts at a delay buffer not driven by
+# another, and follows outputs that feed exactly one more delay buffer and
+# nothing else
+proc balance_chains {} {
+  set block [ord::get_db_block]
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![string match *delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set input [balance_input_iterm $inst]
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [string match *delaybuf_* [$driver getName]]} {
+      set out [balance_output_net $driver]
+      if {[llength [$out getITerms]] == 2} {
+        continue
+      }
+    }
+    set chain [list $inst]
+    while {1} {
+      set out [balance_output_net [lindex $chain end]]
+      set loads {}
+      foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] == 1 && [string match *delaybuf_* [[lindex $loads 0] getName]]} {
+        lappend chain [lindex $loads 0]
+      } else {
+        break
+      }
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+proc balance_clock_tree {clock_port {tolerance 12.0}} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $clock_port] getNet]
+  set all [balance_sinks $root]
+  set removed 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -placement
+    set target [balance_mean $all]
+    set changed 0
+    foreach chain [balance_chains] {
+      set sinks [balance_sinks [balance_output_net [lindex $chain end]]]
+      if {[llength $sinks] == 0} {
+        continue
+      }
+      # Delay of one buffer of this chain, from its first stage
+      set first [lindex $chain 0]
+      set in_arrival [get_property [get_pins "[$first getName]/A"] arrival_max_rise]
+      set out_arrival [get_property [get_pins "[$first getName]/Y"] arrival_max_rise]
+      set step [expr {$out_arrival - $in_arrival}]
+      if {$step <= 0.0} {
+        continue
+      }
+      set mean [balance_mean $sinks]
+      if {$mean eq ""} {
+        continue
+      }
+      set excess [expr {$mean - $target}]
+      set count [expr {int(($excess - $tolerance) / $step) + 1}]
+      if {$excess <= $tolerance + $step / 2.0} {
+        continue
+      }
+      set count [expr {min($count, [llength $chain])}]
+      for {set k 0} {$k < $count} {incr k} {
+        balance_remove_buffer [lindex $chain end-$k]
+        incr removed
+      }
+      incr changed
+      puts [format "Clock balance: %d sinks at %.0f ps against %.0f ps, %d of %d delay buffers taken out" \
+        [llength $sinks] $mean $target $count [llength $chain]]
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "Clock balance: %d delay buffers taken out; mean arrival %.0f ps" $removed [balance_mean $all]]
+}
