@@ -101,3 +101,11 @@ signoff:
 # Picture of the routed partition, before fill so that density shows
 runs/svr_partition_routed.png: $(PART)/route.odb flow/scripts/picture.py
 	PICTURE_DATABASE=$< PICTURE_OUTPUT=$@ PICTURE_WIDTH=620 openroad -python -exit flow/scripts/picture.py
+
+# Relink a top-level stage database to the partition abstract the flow reads
+# today (flow/houstonia_svr/relink.tcl): make relink-top RELINK_STAGE=cts
+RELINK_STAGE ?= cts
+.PHONY: relink-top
+relink-top:
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/relink.tcl RUN_LOG_NAME_STEM=8_relink_write RELINK_PHASE=write RELINK_STAGE=$(RELINK_STAGE) $(TOP_VIEW_LIBS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/relink.tcl RUN_LOG_NAME_STEM=8_relink_read RELINK_PHASE=read RELINK_STAGE=$(RELINK_STAGE) $(TOP_VIEW_LIBS)

@@ -4,7 +4,10 @@ open_stage $::env(LEVEL_DIR)/placed.odb
 
 # The top level's M7 reaches the M6 supply pins; every layer the
 # partition uses is closed to it.
-write_abstract_lef -bloat_occupied_layers $::env(LEVEL_DIR)/svr_partition.lef
+# Pin shapes go out at the layer's width (flow/scripts/abstract_pins.py)
+write_abstract_lef -bloat_occupied_layers $::env(LEVEL_DIR)/svr_partition_drawn.lef
+exec python3 $::env(PROJECT)/flow/scripts/abstract_pins.py $::env(TECH_LEF) \
+  $::env(LEVEL_DIR)/svr_partition_drawn.lef $::env(LEVEL_DIR)/svr_partition.lef
 
 # Trial clock tree
 # The placed partition has no tree yet, and its bare clock net would give the

@@ -60,5 +60,7 @@ write_timing_model -library_name svr_partition_$corner $level/svr_partition_$cor
 # Abstract; the top level's M7 reaches the M6 supply pins, and every layer
 # the partition uses is closed to it
 if {$corner eq "slow" && $source eq "final"} {
-  write_abstract_lef -bloat_occupied_layers $level/svr_partition.lef
+  write_abstract_lef -bloat_occupied_layers $level/svr_partition_drawn.lef
+  exec python3 $::env(PROJECT)/flow/scripts/abstract_pins.py $::env(TECH_LEF) \
+    $level/svr_partition_drawn.lef $level/svr_partition.lef
 }
