@@ -295,3 +295,41 @@ flops, and the root and unit gates that stay early then see late enables.
 The next pass makes the partition's gated trees shallow first, and drives
 the root gates from a trunk of their own, before the top's tree is built
 again. The tree database of T3 was kept for inspection and is not routed.
+
+A correction to the T3 figures above: with the slow and fast corners loaded
+together, ``report_clock_latency`` gives the fast corner in its min column
+and the slow one in its max column, so "346 to 842 ps" is FF's earliest
+against SS's latest. The trials below measure one corner (SS) alone.
+
+Partition tree trials (SS, placement parasitics)
+------------------------------------------------
+
+Each trial builds the tree alone on the placed partition of run 6, with the
+SRAM clock pins off the tree as in the stage, and reads every register's
+clock arrival (scratch scripts; nothing committed changed). The stage's
+tree of B1 has the unit gates' clock pins at about 110 ps, the ICGx1 unit
+gates take 70 to 95 ps to drive their trees, the 65 register gates from
+synthesis sit 5 to 11 buffers down at 289 to 440 ps, and the tree builder
+pads the ungated registers with ten delay buffers to meet them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Min / p10 / mean / p90 / max (ps)
+     - Clock buffers
+   * - A0, the stage's settings
+     - 453 (p10) / 466 / 477 / 507
+     - 1,789
+   * - B, unit gates ICGx4 and register gates ICGx2 in SLVT, unit gates
+       cloned by region (bin 6, engine 3, port 2, k-means of their sinks)
+     - 390 (p10) / 407 / 432 / 452
+     - 1,835
+   * - C, B with the builder's padding trimmed (flow/scripts/clock_balance.tcl)
+     - 373 / 390 / 405 / 420 / 452
+     - 1,831
+
+So stronger and cloned gates take about 60 ps off the partition's insertion,
+still 120 ps over the 280 ps planned: two gating levels in series, each with
+a tree of its own under it, stay about 400 ps deep on this outline. None of
+this is in the routed partition below, which keeps B1's tree.

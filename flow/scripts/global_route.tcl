@@ -3,6 +3,22 @@ source $::env(PROJECT)/flow/scripts/common.tcl
 open_tree_stage $::env(LEVEL_DIR)/cts.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Scan enable
+# The flow holds scan_en at 0 by case analysis, and repair then leaves its
+# net alone: at the top level it reached global routing as one net of 17,232
+# pins, on which the router's overflow passes stalled for more than ten
+# minutes each. With the case lifted, repair_design buffers it like any
+# other net, on placement parasitics, before anything is routed.
+if {[llength [get_ports -quiet scan_en]]} {
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  set scan_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+  puts "scan_en drives [llength [$scan_net getITerms]] pins after repair"
+}
+
 # Layers and capacity from the platform: signals from M2, the tree from M4,
 # both up to the level's top layer
 source $::env(FASTROUTE_TCL)
@@ -13,6 +29,7 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp -repair_tns 20
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
