@@ -333,3 +333,115 @@ So stronger and cloned gates take about 60 ps off the partition's insertion,
 still 120 ps over the 280 ps planned: two gating levels in series, each with
 a tree of its own under it, stay about 400 ps deep on this outline. None of
 this is in the routed partition below, which keeps B1's tree.
+
+Top level, run T4: tree stage with a trunk, stronger gates and trimming
+-----------------------------------------------------------------------
+
+Trials of the top's tree alone on run 7 (SS, placement parasitics, root
+gates and SRAMs off the builder's net) told the builder's share from the
+partitions'. The builder's own tree of the top spreads the registers over
+190 ps, since its padding of the ungated and shallow branches overshoots;
+``-balance_levels`` changed nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Min / p10 / mean / p90 / max (ps)
+   * - Stock gates, builder only
+     - 496 / 528 / 593 / 644 / 688
+   * - Stock gates, padding trimmed (72 delay buffers taken out)
+     - 496 / 528 / 575 / 609 / 662
+   * - Root and unit gates ICGx4, register gates ICGx2 (SLVT), trimmed
+     - 439 / 464 / 504 / 527 / 576
+
+The tree stage (``flow/houstonia_svr/cts.tcl``, commit 1fe4c72) now does
+the last of these, and then builds the root gates' trunk from the clock port
+(a repeater, a midpoint between the north and south gate pairs, one buffer
+for each pair) and delays the top's own tree at its root until its
+registers' mean arrival meets the partitions' pins plus their views' mean
+insertion::
+
+    Clock gates: 10 root and unit gates to ICGx4 SLVT, 226 register gates to ICGx2 SLVT
+    Clock balance: 26 delay buffers taken out; mean arrival 491 ps
+    Root trunk: port (251.2, 0.0), midpoint (245.8, 188.3), north pair at 291.6, south pair at 85.0 um
+    Top tree: registers' mean 493 ps; target 659 ps (partition pins 250 ps + mean insertion 410 ps)
+    Top tree: 5 delay stages, registers' mean 660 ps against 659 ps
+
+After repair and 15,022 hold buffers (T3: 19,280)::
+
+    final |  5 | 761 | 35 | 0 | 32 | +0.0% | -313.056 | -327.3 | -1914.9 | 18 | u_clocks.u_train_gate.u_icg/ENA
+    worst slack max -315.19
+    worst slack min -51.10
+    Design area 167678 um^2 91% utilization.
+
+Timed again on the saved database (both corners, placement parasitics), the
+misses fall in a few classes:
+
+- Setup, 20 endpoints: the training unit's gate enable (-315 ps, launched
+  in partition 2 and reaching the gate through the raw request that the
+  gate alone sees), ``stokes_valid`` to the same kind of enable (-135 ps),
+  eleven ``scan_out`` ports in the functional mode (-253 to -20 ps), and
+  two internal endpoints (-21 and -5 ps).
+- Hold, 183 endpoints, all but one on scan inputs (SI) between registers
+  of different gated branches (-50 ps at worst).
+
+The enable misses are structural: the unit gate sits above its unit's deep
+gated tree, so its clock is about 300 ps earlier than the registers that
+launch the request. The RTL lets the raw request open the gate in the same
+cycle; the fix belongs in the RTL (a request registered a cycle earlier, or
+the gate opened from an earlier registered condition), with this report as
+its reason. Two weaknesses of this stage were found afterwards: repair swapped
+the RVT delay chain to SLVT, whose five stages then take 13 ps each against
+the 33 ps or so they were placed for, so the chain gives about 100 ps less
+than its target (not measured at the registers); and the scan enable was left as one net
+(below).
+
+Top level, run T4: global route
+-------------------------------
+
+The first attempt stopped in pin access: the router found no access point
+on the partitions' pins (``[ERROR DRT-0073] No access point for
+u_part0/bist_active (svr_partition)``, one line for each instance). A case
+with one partition instance and nothing else failed the same way for every
+pin it connected, wherever the instance stood, and passed once the pin
+shapes were 24 nm wide: the pin placer draws 48 x 48 nm squares on M4, whose
+width table has no 48 nm entry. The abstract now narrows each signal pin to
+the layer's width inside the drawn square (``flow/scripts/abstract_pins.py``,
+run by abstract.tcl and views.tcl), and the tree database of T4 was relinked
+to it through DEF (``make relink-top RELINK_STAGE=cts``; 167,006 instances
+and 161,112 nets came back).
+
+The second attempt passed pin access and then stalled in the router's
+overflow passes, more than ten minutes in its sixth, on ``scan_en``: held at
+0 by case analysis in the flow, it had been left as one net of 17,232 pins
+(``[WARNING GRT-0281] Net scan_en has a large fanout of 17232 terminals``).
+The stage now buffers it with the case lifted before anything is routed
+(805 buffers; the port drives 18 pins). The third attempt (``make
+NUM_CORES=6 -o build/houstonia_svr/cts.odb build/houstonia_svr/global_route.odb``)
+routed without overflow::
+
+    M2             1050157        423529           40.33%             0 /  0 /  0
+    M3             1430191        652771           45.64%             0 /  0 /  0
+    M4             1093528        310371           28.38%             0 /  0 /  0
+    M5             1089373        361067           33.14%             0 /  0 /  0
+    M6              738128        107785           14.60%             0 /  0 /  0
+    M7              730765        103179           14.12%             0 /  0 /  0
+    Total          6132142       1958702           31.94%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1408426 um
+
+and after repair on global-route parasitics (3,743 more hold buffers)::
+
+    worst slack max -252.58
+    worst slack min -3.38
+    tns max -1119.62
+    tns min -3.71
+    Design area 168213 um^2 92% utilization.
+
+Timed again on placement parasitics at SS and FF, setup misses 17
+endpoints: the training unit's gate enable (-315 ps), ``stokes_valid`` to
+an enable (-135 ps), twelve ``scan_out`` ports in the functional mode
+(-253 to -20 ps) and one internal endpoint (-21 ps); hold misses 15 scan
+inputs (-23.5 ps at worst). The top level's detailed route was not started
+in this pass: the partition's took the machine's memory (35 GB) for more
+than three hours.
