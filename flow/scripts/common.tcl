@@ -137,6 +137,17 @@ proc place_pin_group {names edge from to layer} {
   set position [expr {$from + $step / 2.0}]
   set block [ord::get_db_block]
   set die [$block getDieArea]
+  # A pin is as wide as the layer's wire and 96 nm long: the kit's width
+  # tables have no 48 nm entry, and squares of 48 nm gave the detailed
+  # router rect-only violations where its wires joined them (1,509 at the
+  # partition's pins in run B1) and no access point at the top level.
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set width [microns [$tech_layer getWidth]]
+  if {[$tech_layer getDirection] eq "HORIZONTAL"} {
+    set size [list 0.096 $width]
+  } else {
+    set size [list $width 0.096]
+  }
   foreach name $names {
     switch $edge {
       east { set location [list [microns [$die xMax]] $position] }
@@ -144,7 +155,7 @@ proc place_pin_group {names edge from to layer} {
       north { set location [list $position [microns [$die yMax]]] }
       south { set location [list $position [microns [$die yMin]]] }
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size {0.048 0.048} -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $step}]
   }
 }
