@@ -329,10 +329,24 @@ pads the ungated registers with ten delay buffers to meet them.
      - 373 / 390 / 405 / 420 / 452
      - 1,831
 
+A fourth trial (D) tests one gating level in series: each of the 65
+register gates under a unit gate takes the unit's enable into its own
+through an AND2 and hangs on the unit gate's clock net, so that every
+register sees one gate; with B's gates and clones and the trimming,
+``Merged 65 register gates onto their unit gates' clock``::
+
+    TRIAL insertion min 291.2 p10 306.4 mean 334.5 p90 367.4 max 372.0 over 10877 sinks
+
+The clock each register gets is the same: a register gate opened under a
+closed unit gate passes no edge either way, since both enables are latched
+in the same low phase. This is a netlist change, so it goes into synthesis
+or the RTL with a review, not into a tree script.
+
 So stronger and cloned gates take about 60 ps off the partition's insertion,
 still 120 ps over the 280 ps planned: two gating levels in series, each with
-a tree of its own under it, stay about 400 ps deep on this outline. None of
-this is in the routed partition below, which keeps B1's tree.
+a tree of its own under it, stay about 400 ps deep on this outline; one
+level (D) gives 372 ps at most. None of this is in the routed partition
+below, which keeps B1's tree.
 
 Top level, run T4: tree stage with a trunk, stronger gates and trimming
 -----------------------------------------------------------------------
@@ -445,3 +459,36 @@ an enable (-135 ps), twelve ``scan_out`` ports in the functional mode
 inputs (-23.5 ps at worst). The top level's detailed route was not started
 in this pass: the partition's took the machine's memory (35 GB) for more
 than three hours.
+
+Partition, run B1: fourth detailed route
+----------------------------------------
+
+The detailed route of B1's globally routed database ran a fourth time, on
+eight threads (``make NUM_CORES=8 -o build/svr_partition/global_route.odb
+route-part``; a first start this session had four threads by the
+Makefile's default and was stopped in pin access). Its iterations::
+
+    iteration 0   33,039 violations   49 min   30.8 GB
+    iteration 1    5,860              70 min   33.0 GB (peak 35.9)
+    iteration 2    4,635              55 min
+    iteration 3    1,697              25 min
+    iteration 4    1,538               4 min
+    iterations 5 to 15   1,531 to 1,530, under 2 min each
+
+From the fifth iteration on it stood still. Its report after that iteration
+(``route_drc.rpt-5.rpt``) names the cause::
+
+       1509 violation type: Rect Only
+         22 violation type: Metal Spacing
+
+    violation type: Rect Only
+        srcs: net:dout_data[35]
+        bbox = (196.6740, 13.8600) - (196.6980, 13.8960) on Layer M4
+
+Every rect-only marker sits at a port on the east edge, three to a pin, and
+the 22 spacing markers sit beside the same squares (all on M4 within
+0.06 um of the edge),
+where a 24 nm wire joins the 48 x 48 nm square that the flow's pin
+placement drew; M4 takes only rectangles and its width table has no 48 nm
+entry, so no route can clear them. The pins are now drawn at the wire width
+(commit dbcc35a), which needs the partition's floorplan again.

@@ -14,16 +14,19 @@ macros in all.
 
 The design is **not signed off**. Both levels are synthesized and placed at
 full size with all 24 macros, the RTL is frozen and passes its testbench,
-the partition has its clock tree and global routing, and the top level its
-clock tree. No level has a routed database, GDS or whole sign-off run yet.
+the partition is through detailed routing (run B1, with violations left at
+its port pins) and the top level through its clock tree and global routing
+(run T4, no overflow). Neither level has a whole sign-off run yet, and the
+top level has no detailed route or GDS.
 
 ## Targets
 
 Each figure names its run. Run 6 (partition, commit aaf1556), run 7 (top
 level, commit 13d8e27) and the RTL freeze (commit b956dec) are in
 runs/placement.rst. The back-end runs B1 (the partition of run 6 through its
-tree and global route) and T3 (the top level of run 7 through its tree) are
-in runs/signoff-partition.rst, and the project's own checks in
+tree, global and detailed route) and T4 (the top level of run 7 through its
+tree, commit 1fe4c72, and global route, commit f4bf14d) are in
+runs/signoff-partition.rst, and the project's own checks in
 runs/own-checks-timing.rst and runs/own-checks-simulation.rst. Bench
 figures are from the frozen RTL, and coverage and mutants from the last
 bench on commit 94c29da, two training-unit commits before the freeze. Slack is at the slow
@@ -35,14 +38,15 @@ so every slack is an estimate.
 | Throughput, 512 new samples per polarization | at most 1,100 cycles | 993 cycles (training on) | bench `+test=workload` |
 | Training block to taps in use | at most 4,400 cycles | 4,287 cycles | bench `+test=workload` |
 | Setup at SS, partition | slack >= 0 at 888 ps | -2.8 ps after its tree and global route (placement parasitics) | run B1 |
-| Setup at SS, top level | slack >= 0 at 888 ps | -141 ps after detailed placement, on `scan_out` only (every internal endpoint met) | run 7 |
 | Hold, partition | slack >= 0 | -16.8 ps at SS and -2.8 ps at FF after global route, on scan inputs | run B1 |
-| Setup and hold after the tree, top level | slack >= 0 | setup -327 ps (unit gate enables), hold -115 ps after 19,280 hold buffers | run T3 |
-| Clock insertion / skew | <= 600 ps / <= 100 ps | partition 536 ps / 114 ps at SS; top registers 346 to 842 ps at SS | runs B1 and T3 |
+| Setup at SS, top level | slack >= 0 at 888 ps | -252.6 ps after global route: the training unit's gate enable (-315 ps on placement parasitics), `stokes_valid` to an enable, twelve `scan_out` ports in the functional mode | run T4 |
+| Hold, top level | slack >= 0 | -3.4 ps after global route (15 scan inputs, -23.5 ps on placement parasitics) | run T4 |
+| Clock insertion / skew | <= 600 ps / <= 100 ps | partition 536 ps / 114 ps at SS (B1); top registers balanced to a mean of 660 ps (partition pins 250 ps + mean insertion 410 ps) | runs B1 and T4 |
+| Detailed routing, partition | no violation | 1,531 left from the fifth iteration on: 1,509 rect-only at the 48 nm port squares, 22 spacing | run B1 |
 | Idle / partial-load power | <= 15% / <= 60% of full load | estimates 1.7% / 39.2% on the placed netlists without parasitics, with 68% of nets simulated (the check stops below 95%) | own check `power_ratio` |
 | Flops behind clock gates | >= 90% | 99.8% over the cluster (placed views) | own check `clock_gated_flops` |
 | Macro enables low (idle, parked) | >= 99% of cycles | 100% in the idle and partial windows (RTL) | own check `macro_enable_low` |
-| Static IR drop | <= 3% per rail at 1.25 x full load | not run (no final database) | |
+| Static IR drop | <= 3% per rail at 1.25 x full load | not run (no whole sign-off run) | |
 | SLVT share | <= 25% of cells | 23.3% over the cluster (partition 23.1%, run 6; top level 23.9%, run 7) | runs/placement.rst |
 | Coverage | 90% of lines and branches | top level 99.1% / 98.9%, partition 100% / 100% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off `mutants` |
@@ -68,18 +72,27 @@ Closed:
   route, final database, GDS, hand-off views per corner, sign-off runs,
   `make signoff`), and the project's own checks (checks/) with their
   bad-input self-tests.
+- The top level's tree stage: root gates on a trunk of their own from the
+  clock port, stronger clock gates, the tree builder's padding measured and
+  trimmed (flow/scripts/clock_balance.tcl), and the top's own tree delayed
+  to the partitions' insertion (run T4).
 
 Open, each listed with its figure in `tb/pending` (the one list of open items):
-- Clock insertion. The partition's gated branches are six to eight buffers
-  deep (about 470 ps at SS against the 280 ps planned), so the top's
-  registers, balanced to them, arrive at up to 842 ps, and the unit gates
-  that stay early fail setup on their enables (-327 ps after the top's tree).
-- Detailed routing of the partition, which needs about two hours and 32 GB
-  at eight threads (killed twice by the machine's memory limit, a third run
-  unfinished), and with it the GDS, the final views and every sign-off check
-  that needs a routed database, at both levels.
-- `scan_out` in the functional mode at placement (-141 ps), which waits for
-  the top's clock tree.
+- Clock insertion. The partition's two gating levels in series, each with a
+  tree under it, keep its registers about 470 ps from its pin (B1; 405 ps
+  in the best tree-only trial, 372 ps at most with one gating level), and
+  the top balances its registers to that: 660 ps on average at SS against
+  the 600 ps limit. runs/signoff-partition.rst has the trials.
+- The training unit's gate enable (-315 ps): the raw request that opens the
+  gate in the same cycle arrives from registers clocked about 300 ps after
+  the gate. This needs an RTL change.
+- The partition's detailed route ends with 1,531 violations at the 48 nm
+  port squares, which the flow's pin placement now draws at the wire width
+  (commit dbcc35a, after run B1). The partition's `scan_en` is one net of
+  10,946 pins in B1; the global-route stage now buffers it (commit f4bf14d).
+- The top level's detailed route, GDS and whole sign-off run, and the
+  partition's whole sign-off run, with every check that needs them.
+- `scan_out` in the functional mode (-253 to -20 ps after the top's tree).
 - Cell counts far above the plan (see runs/placement.rst for the cause).
 - Power ratios, IR maps, flat timing and scan shift on final netlists (scan
   shift passes on the placed netlists of both levels).
@@ -96,7 +109,7 @@ for `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design, bench and coverage checks on both levels and its mutant check, the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It took about 40 minutes on 15 cores before coverage was added, set by synthesis and the mutant check |
+| `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design, bench and coverage checks on both levels and its mutant check, the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It took 1,880 s on commit 7a3de66, set by synthesis and the mutant check |
 | `make place` | Both levels through detailed placement, databases under build/ |
 | `make signoff` | Both levels to GDS with their hand-off views, then sign-off of each level and the project's own checks |
 | `make own-checks-timing`, `make own-checks-simulation` | The project's own checks on the final databases (and `...-selftest` for their bad inputs) |
