@@ -4,9 +4,9 @@
 KLAYOUT_STAGES = do-klayout_tech do-klayout do-gds-merged
 
 # Partition
-$(PART)/cts.odb: $(PART)/placed.odb flow/scripts/cts.tcl $(PART_STAGE)
+$(PART)/cts.odb: $(PART)/placed.odb flow/svr_partition/cts.tcl flow/svr_partition/cts_gates.tcl flow/scripts/clock_balance.tcl flow/scripts/cts.tcl $(PART_STAGE)
 	$(stage_guard)
-	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/cts.tcl RUN_LOG_NAME_STEM=8_cts
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/svr_partition/cts.tcl RUN_LOG_NAME_STEM=8_cts
 
 $(PART)/global_route.odb: $(PART)/cts.odb flow/scripts/global_route.tcl $(PART_STAGE)
 	$(stage_guard)

@@ -1,11 +1,12 @@
-# Partition clock gates: procedures for the next tree stage
+# Partition clock gates: stronger gates, regional copies, one gating level
 #
-# Not sourced by any stage yet. They ran only in tree-only trials on the
-# placed partition of run 6 (runs/signoff-partition.rst, "Partition tree
-# trials"): strengthen_gates and clone_gate took the mean insertion at SS
-# from 466 to 407 ps, and merge_gates (one gating level) to 335 ps, 372 ps
-# at most. merge_gates changes the netlist (an AND2 a register gate), so it
-# waits for a review of the gating plan before a stage uses it.
+# The partition's tree stage (flow/svr_partition/cts.tcl) uses
+# strengthen_gates and clone_gate. In tree-only trials on the placed
+# partition of run 6 (runs/signoff-partition.rst, "Partition tree trials")
+# they took the mean insertion at SS from 466 to 407 ps, and merge_gates
+# (one gating level) to 335 ps, 372 ps at most. merge_gates changes the
+# netlist (an AND2 a register gate), so it waits for a review of the gating
+# plan before a stage uses it.
 
 # Unit gates to ICGx4 and register gates to ICGx2, both SLVT
 proc strengthen_gates {} {
