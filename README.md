@@ -14,10 +14,10 @@ macros in all.
 
 The design is **not signed off**. Both levels are synthesized and placed at
 full size with all 24 macros, the RTL is frozen and passes its testbench,
-the partition is through detailed routing (run B1, with violations left at
-its port pins) and the top level through its clock tree and global routing
-(run T4, no overflow). Neither level has a whole sign-off run yet, and the
-top level has no detailed route or GDS.
+the partition's detailed route ran to 1,531 violations, every one at its
+port pins, and was stopped unfinished (run B1), and the top level is through
+its clock tree and global routing (run T4, no overflow). Neither level has a
+routed database, GDS or whole sign-off run yet.
 
 ## Targets
 
@@ -42,7 +42,7 @@ so every slack is an estimate.
 | Setup at SS, top level | slack >= 0 at 888 ps | -252.6 ps after global route: the training unit's gate enable (-315 ps on placement parasitics), `stokes_valid` to an enable, twelve `scan_out` ports in the functional mode | run T4 |
 | Hold, top level | slack >= 0 | -3.4 ps after global route (15 scan inputs, -23.5 ps on placement parasitics) | run T4 |
 | Clock insertion / skew | <= 600 ps / <= 100 ps | partition 536 ps / 114 ps at SS (B1); top registers balanced to a mean of 660 ps (partition pins 250 ps + mean insertion 410 ps) | runs B1 and T4 |
-| Detailed routing, partition | no violation | 1,531 left from the fifth iteration on: 1,509 rect-only at the 48 nm port squares, 22 spacing | run B1 |
+| Detailed routing, partition | no violation | 1,531 from the fifth iteration on, all at the 48 nm port squares (1,509 rect-only, 22 spacing); stopped in the eighteenth | run B1 |
 | Idle / partial-load power | <= 15% / <= 60% of full load | estimates 1.7% / 39.2% on the placed netlists without parasitics, with 68% of nets simulated (the check stops below 95%) | own check `power_ratio` |
 | Flops behind clock gates | >= 90% | 99.8% over the cluster (placed views) | own check `clock_gated_flops` |
 | Macro enables low (idle, parked) | >= 99% of cycles | 100% in the idle and partial windows (RTL) | own check `macro_enable_low` |
