@@ -492,3 +492,35 @@ where a 24 nm wire joins the 48 x 48 nm square that the flow's pin
 placement drew; M4 takes only rectangles and its width table has no 48 nm
 entry, so no route can clear them. The pins are now drawn at the wire width
 (commit dbcc35a), which needs the partition's floorplan again.
+
+Partition, run B2: new pins and the new tree stage, through the tree
+-------------------------------------------------------------------
+
+With the pins at the wire width (commit dbcc35a) and the partition's tree
+stage of commit 1242e02 (stronger gates, unit gates copied by region, the
+builder's padding trimmed), the partition ran again from its floorplan on
+the frozen RTL's synthesis (``make NUM_CORES=4 cts-part``; B1's databases
+were kept aside). After detailed placement with repair, setup has
++11.4 ps at SS on 20,417 um2 (59%), as run 6 had 0 ps on the same outline.
+The tree stage::
+
+    Clock gate u_gate_bin.u_icg region 5: 504 sinks around (146.6, 25.7) um
+    Clock gate u_gate_port.u_icg region 1: 44 sinks around (171.0, 39.2) um
+    Clock balance: 6 delay buffers taken out; mean arrival 397 ps
+    [INFO RSZ-0032] Inserted 11976 hold buffers.
+    worst slack max -5.09
+    worst slack min 1.47
+    Design area 21685 um^2 62% utilization.
+
+Timed again at SS alone on placement parasitics (register and SRAM clock
+pins), against B1's tree timed the same way::
+
+    B2  INSERTION SS min 349.7 p10 382.5 mean 399.0 p90 424.9 max 469.8 over 10882 sinks
+    B1  INSERTION SS min 422.8 p10 448.6 mean 464.9 p90 483.8 max 536.3 over 10882 sinks
+
+So the latest register comes 66 ps earlier, and the spread stays at about
+120 ps. B2 stops here: its global route (about an hour on this partition)
+would not have ended before this pass was landed. Its scan_en will be
+buffered by the global-route stage of commit f4bf14d. In a clean clone of
+commit 42f9cd7, which has the new pins, CI passed in 1,645 s with the
+floorplan check at 26 of 26.

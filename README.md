@@ -25,7 +25,9 @@ Each figure names its run. Run 6 (partition, commit aaf1556), run 7 (top
 level, commit 13d8e27) and the RTL freeze (commit b956dec) are in
 runs/placement.rst. The back-end runs B1 (the partition of run 6 through its
 tree, global and detailed route) and T4 (the top level of run 7 through its
-tree, commit 1fe4c72, and global route, commit f4bf14d) are in
+tree, commit 1fe4c72, and global route, commit f4bf14d) and B2 (the
+partition again from its floorplan with the pins at the wire width and the
+new tree stage, commit 1242e02, through its tree) are in
 runs/signoff-partition.rst, and the project's own checks in
 runs/own-checks-timing.rst and runs/own-checks-simulation.rst. Bench
 figures are from the frozen RTL, and coverage and mutants from the last
@@ -41,7 +43,7 @@ so every slack is an estimate.
 | Hold, partition | slack >= 0 | -16.8 ps at SS and -2.8 ps at FF after global route, on scan inputs | run B1 |
 | Setup at SS, top level | slack >= 0 at 888 ps | -252.6 ps after global route: the training unit's gate enable (-315 ps on placement parasitics), `stokes_valid` to an enable, twelve `scan_out` ports in the functional mode | run T4 |
 | Hold, top level | slack >= 0 | -3.4 ps after global route (15 scan inputs, -23.5 ps on placement parasitics) | run T4 |
-| Clock insertion / skew | <= 600 ps / <= 100 ps | partition 536 ps / 114 ps at SS (B1); top registers balanced to a mean of 660 ps (partition pins 250 ps + mean insertion 410 ps) | runs B1 and T4 |
+| Clock insertion / skew | <= 600 ps / <= 100 ps | partition 536 ps / 114 ps at SS (B1), 470 ps / 120 ps with the new tree stage (B2, not routed); top registers balanced to a mean of 660 ps (partition pins 250 ps + B1's mean insertion 410 ps) | runs B1, B2 and T4 |
 | Detailed routing, partition | no violation | 1,531 from the fifth iteration on, all at the 48 nm port squares (1,509 rect-only, 22 spacing); stopped in the eighteenth | run B1 |
 | Idle / partial-load power | <= 15% / <= 60% of full load | estimates 1.7% / 39.2% on the placed netlists without parasitics, with 68% of nets simulated (the check stops below 95%) | own check `power_ratio` |
 | Flops behind clock gates | >= 90% | 99.8% over the cluster (placed views) | own check `clock_gated_flops` |
@@ -79,10 +81,10 @@ Closed:
 
 Open, each listed with its figure in `tb/pending` (the one list of open items):
 - Clock insertion. The partition's two gating levels in series, each with a
-  tree under it, keep its registers about 470 ps from its pin (B1; 405 ps
-  in the best tree-only trial, 372 ps at most with one gating level), and
-  the top balances its registers to that: 660 ps on average at SS against
-  the 600 ps limit. runs/signoff-partition.rst has the trials.
+  tree under it, keep its registers up to 536 ps from its pin (B1; 470 ps
+  with the new tree stage in B2, 372 ps at most in a trial with one gating
+  level), and the top balances its registers to that: 660 ps on average at
+  SS against the 600 ps limit. runs/signoff-partition.rst has the trials.
 - The training unit's gate enable (-315 ps): the raw request that opens the
   gate in the same cycle arrives from registers clocked about 300 ps after
   the gate. This needs an RTL change.
@@ -109,7 +111,7 @@ for `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design, bench and coverage checks on both levels and its mutant check, the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It took 1,880 s on commit 7a3de66, set by synthesis and the mutant check |
+| `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design, bench and coverage checks on both levels and its mutant check, the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It took 1,645 s in a clean clone of commit 42f9cd7, set by synthesis and the mutant check |
 | `make place` | Both levels through detailed placement, databases under build/ |
 | `make signoff` | Both levels to GDS with their hand-off views, then sign-off of each level and the project's own checks |
 | `make own-checks-timing`, `make own-checks-simulation` | The project's own checks on the final databases (and `...-selftest` for their bad inputs) |
