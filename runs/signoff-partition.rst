@@ -465,17 +465,20 @@ Partition, run B1: fourth detailed route
 
 The detailed route of B1's globally routed database ran a fourth time, on
 eight threads (``make NUM_CORES=8 -o build/svr_partition/global_route.odb
-route-part``; a first start this session had four threads by the
-Makefile's default and was stopped in pin access). Its iterations::
+route-part``; a first start had four threads by the Makefile's default
+and was stopped in pin access). Its iterations::
 
     iteration 0   33,039 violations   49 min   30.8 GB
     iteration 1    5,860              70 min   33.0 GB (peak 35.9)
     iteration 2    4,635              55 min
     iteration 3    1,697              25 min
     iteration 4    1,538               4 min
-    iterations 5 to 15   1,531 to 1,530, under 2 min each
+    iterations 5 to 14   1,531 to 1,530, under 2 min each
+    iterations 15 to 17  up to 1,636, 2 to 4 min each
 
-From the fifth iteration on it stood still. Its report after that iteration
+From the fifth iteration on it stood still, and with 46 of its 64
+iterations left at 2 to 4 minutes each it was stopped in the eighteenth, so
+it saved no database. Its report after that iteration
 (``route_drc.rpt-5.rpt``) names the cause::
 
        1509 violation type: Rect Only
