@@ -109,3 +109,7 @@ RELINK_STAGE ?= cts
 relink-top:
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/relink.tcl RUN_LOG_NAME_STEM=8_relink_write RELINK_PHASE=write RELINK_STAGE=$(RELINK_STAGE) $(TOP_VIEW_LIBS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/relink.tcl RUN_LOG_NAME_STEM=8_relink_read RELINK_PHASE=read RELINK_STAGE=$(RELINK_STAGE) $(TOP_VIEW_LIBS)
+
+# Picture of the top level after global route (cells shaded by density)
+runs/houstonia_svr_global_route.png: $(TOP)/global_route.odb flow/scripts/picture.py
+	PICTURE_DATABASE=$< PICTURE_OUTPUT=$@ PICTURE_WIDTH=760 openroad -python -exit flow/scripts/picture.py

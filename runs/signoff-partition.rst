@@ -456,7 +456,9 @@ Timed again on placement parasitics at SS and FF, setup misses 17
 endpoints: the training unit's gate enable (-315 ps), ``stokes_valid`` to
 an enable (-135 ps), twelve ``scan_out`` ports in the functional mode
 (-253 to -20 ps) and one internal endpoint (-21 ps); hold misses 15 scan
-inputs (-23.5 ps at worst). The top level's detailed route was not started
+inputs (-23.5 ps at worst). ``runs/houstonia_svr_global_route.png``
+(``make runs/houstonia_svr_global_route.png``) shows the strip after this
+stage, cells shaded by unit. The top level's detailed route was not started
 in this pass: the partition's took the machine's memory (35 GB) for more
 than three hours.
 
