@@ -498,8 +498,8 @@ placement drew; M4 takes only rectangles and its width table has no 48 nm
 entry, so no route can clear them. The pins are now drawn at the wire width
 (commit dbcc35a), which needs the partition's floorplan again.
 
-Partition, run B2: new pins and the new tree stage, through the tree
--------------------------------------------------------------------
+Partition, run B2: new pins and the new tree stage, through global route
+-----------------------------------------------------------------------
 
 With the pins at the wire width (commit dbcc35a) and the partition's tree
 stage of commit 1242e02 (stronger gates, unit gates copied by region, the
@@ -524,8 +524,25 @@ pins), against B1's tree timed the same way::
     B1  INSERTION SS min 422.8 p10 448.6 mean 464.9 p90 483.8 max 536.3 over 10882 sinks
 
 So the latest register comes 66 ps earlier, and the spread stays at about
-120 ps. B2 stops here: its global route (about an hour on this partition)
-would not have ended before this pass was landed. Its scan_en will be
-buffered by the global-route stage of commit f4bf14d. In a clean clone of
-commit 42f9cd7, which has the new pins, CI passed in 1,645 s with the
-floorplan check at 26 of 26.
+120 ps. The global route of B2 (``make NUM_CORES=8 -o
+build/svr_partition/cts.odb build/svr_partition/global_route.odb``) first
+buffered scan_en (519 buffers; ``scan_en drives 8 pins after repair``),
+then routed without overflow, and repair left one setup endpoint::
+
+    M2              719018        328634           45.71%             0 /  0 /  0
+    M3              990194        454193           45.87%             0 /  0 /  0
+    M4              761158        149561           19.65%             0 /  0 /  0
+    M5              805754         90059           11.18%             0 /  0 /  0
+    M6              578380         68509           11.84%             0 /  0 /  0
+    Total          3854504       1090956           28.30%             0 /  0 /  0
+    [INFO RSZ-0032] Inserted 1326 hold buffers.
+    worst slack max -9.61
+    worst slack min 9.12
+    Design area 21951 um^2 63% utilization.
+
+M2 and M3 carry 46% of their tracks and M4 to M6 under 20%, which is where
+B1's detailed route spent its first iterations (33,039 violations after the
+first). B2's detailed route was not started in this pass: at B1's pace it
+needs about two hours on eight threads. In a clean clone of commit 42f9cd7,
+which has the new pins, CI passed in 1,645 s with the floorplan check at 26
+of 26.

@@ -16,8 +16,10 @@ The design is **not signed off**. Both levels are synthesized and placed at
 full size with all 24 macros, the RTL is frozen and passes its testbench,
 the partition's detailed route ran to 1,531 violations, every one at its
 port pins, and was stopped unfinished (run B1), and the top level is through
-its clock tree and global routing (run T4, no overflow). Neither level has a
-routed database, GDS or whole sign-off run yet.
+its clock tree and global routing (run T4, no overflow). The partition has
+run again from its floorplan with the pin fix and a shorter tree through
+global routing (run B2, no overflow). Neither level has a routed database,
+GDS or whole sign-off run yet.
 
 ## Targets
 
@@ -27,7 +29,7 @@ runs/placement.rst. The back-end runs B1 (the partition of run 6 through its
 tree, global and detailed route) and T4 (the top level of run 7 through its
 tree, commit 1fe4c72, and global route, commit f4bf14d) and B2 (the
 partition again from its floorplan with the pins at the wire width and the
-new tree stage, commit 1242e02, through its tree) are in
+new tree stage, commit 1242e02, through its global route) are in
 runs/signoff-partition.rst, and the project's own checks in
 runs/own-checks-timing.rst and runs/own-checks-simulation.rst. Bench
 figures are from the frozen RTL, and coverage and mutants from the last
@@ -39,8 +41,8 @@ so every slack is an estimate.
 |---|---|---|---|
 | Throughput, 512 new samples per polarization | at most 1,100 cycles | 993 cycles (training on) | bench `+test=workload` |
 | Training block to taps in use | at most 4,400 cycles | 4,287 cycles | bench `+test=workload` |
-| Setup at SS, partition | slack >= 0 at 888 ps | -2.8 ps after its tree and global route (placement parasitics) | run B1 |
-| Hold, partition | slack >= 0 | -16.8 ps at SS and -2.8 ps at FF after global route, on scan inputs | run B1 |
+| Setup at SS, partition | slack >= 0 at 888 ps | -9.6 ps (one endpoint) after global route, SS and FF together | run B2 |
+| Hold, partition | slack >= 0 | +9.1 ps after global route, SS and FF together | run B2 |
 | Setup at SS, top level | slack >= 0 at 888 ps | -252.6 ps after global route: the training unit's gate enable (-315 ps on placement parasitics), `stokes_valid` to an enable, twelve `scan_out` ports in the functional mode | run T4 |
 | Hold, top level | slack >= 0 | -3.4 ps after global route (15 scan inputs, -23.5 ps on placement parasitics) | run T4 |
 | Clock insertion / skew | <= 600 ps / <= 100 ps | partition 536 ps / 114 ps at SS (B1), 470 ps / 120 ps with the new tree stage (B2, not routed); top registers balanced to a mean of 660 ps (partition pins 250 ps + B1's mean insertion 410 ps) | runs B1, B2 and T4 |
