@@ -3,6 +3,10 @@
 # change restarts the flow at the stage whose script or input changed.
 KLAYOUT_STAGES = do-klayout_tech do-klayout do-gds-merged
 
+# Detailed routing and the ECO's routing run on a thread count of their own,
+# since the router's result depends on it (about 34 GB at the partition)
+ROUTE_CORES ?= 12
+
 # Partition
 $(PART)/cts.odb: $(PART)/placed.odb flow/svr_partition/cts.tcl flow/svr_partition/cts_gates.tcl flow/scripts/clock_balance.tcl flow/scripts/cts.tcl $(PART_STAGE)
 	$(stage_guard)
@@ -14,7 +18,7 @@ $(PART)/global_route.odb: $(PART)/cts.odb flow/scripts/global_route.tcl $(PART_S
 
 $(PART)/route.odb: $(PART)/global_route.odb flow/scripts/detail_route.tcl $(PART_STAGE)
 	$(stage_guard)
-	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_route.tcl RUN_LOG_NAME_STEM=10_detail_route
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_route.tcl RUN_LOG_NAME_STEM=10_detail_route NUM_CORES=$(ROUTE_CORES)
 
 # Timing ECO on the routed database
 $(PART)/eco.odb: $(PART)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl $(PART_STAGE)
@@ -23,7 +27,7 @@ $(PART)/eco.odb: $(PART)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco
 	rm -f $(PART)/eco_access_insts.txt; touch $(PART)/eco_access_insts.txt
 	for try in 1 2 3 4 5 6; do \
 	  known=$$(wc -l < $(PART)/eco_access_insts.txt); status=0; \
-	  $(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco_$$try || status=$$?; \
+	  $(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco_$$try NUM_CORES=$(ROUTE_CORES) || status=$$?; \
 	  [ $$status -ne 0 ] && [ $$(wc -l < $(PART)/eco_access_insts.txt) -gt $$known ] || exit $$status; \
 	done; echo "ECO: pins without access point after six tries"; exit 1
 
@@ -62,7 +66,7 @@ $(TOP)/global_route.odb: $(TOP)/cts.odb flow/scripts/global_route.tcl $(TOP_STAG
 
 $(TOP)/route.odb: $(TOP)/global_route.odb flow/scripts/detail_route.tcl $(TOP_STAGE)
 	$(stage_guard)
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_route.tcl RUN_LOG_NAME_STEM=10_detail_route $(TOP_VIEW_LIBS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_route.tcl RUN_LOG_NAME_STEM=10_detail_route NUM_CORES=$(ROUTE_CORES) $(TOP_VIEW_LIBS)
 
 $(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl $(TOP_STAGE)
 	$(stage_guard)
@@ -70,7 +74,7 @@ $(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.t
 	rm -f $(TOP)/eco_access_insts.txt; touch $(TOP)/eco_access_insts.txt
 	for try in 1 2 3 4 5 6; do \
 	  known=$$(wc -l < $(TOP)/eco_access_insts.txt); status=0; \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco_$$try $(TOP_VIEW_LIBS) || status=$$?; \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco_$$try NUM_CORES=$(ROUTE_CORES) $(TOP_VIEW_LIBS) || status=$$?; \
 	  [ $$status -ne 0 ] && [ $$(wc -l < $(TOP)/eco_access_insts.txt) -gt $$known ] || exit $$status; \
 	done; echo "ECO: pins without access point after six tries"; exit 1
 
