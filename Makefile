@@ -185,6 +185,7 @@ own-checks:
 	status=0
 	$(MAKE) own-checks-timing || status=1
 	$(MAKE) own-checks-simulation || status=1
+	$(MAKE) check-twiddle-sign || status=1
 	exit $$status
 
 # Pictures of the placed levels
