@@ -26,9 +26,13 @@ $(PART)/eco.odb: $(PART)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=11_eco_extract
 	rm -f $(PART)/eco_access_insts.txt; touch $(PART)/eco_access_insts.txt
 	for try in 1 2 3 4 5 6; do \
-	  known=$$(wc -l < $(PART)/eco_access_insts.txt); status=0; \
+	  status=0; \
 	  $(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco_$$try NUM_CORES=$(ROUTE_CORES) || status=$$?; \
-	  [ $$status -ne 0 ] && [ $$(wc -l < $(PART)/eco_access_insts.txt) -gt $$known ] || exit $$status; \
+	  [ $$status -ne 0 ] || exit 0; \
+	  inst=$$(sed -n 's|.*\[ERROR DRT-1231\] Pin \(.*\)/[^/ ]* does not have access point.*|\1|p' $(PART)/orfs/logs/asap7/svr_partition/base/11_eco_$$try.log | head -n 1); \
+	  [ -n "$$inst" ] || exit $$status; \
+	  echo "ECO: no access point on a pin of $$inst; the stage runs again"; \
+	  echo "$$inst" >> $(PART)/eco_access_insts.txt; \
 	done; echo "ECO: pins without access point after six tries"; exit 1
 
 # The final database, DEF, netlist and parasitics come from one session, on
@@ -73,9 +77,13 @@ $(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.t
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=11_eco_extract $(TOP_VIEW_LIBS)
 	rm -f $(TOP)/eco_access_insts.txt; touch $(TOP)/eco_access_insts.txt
 	for try in 1 2 3 4 5 6; do \
-	  known=$$(wc -l < $(TOP)/eco_access_insts.txt); status=0; \
+	  status=0; \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco_$$try NUM_CORES=$(ROUTE_CORES) $(TOP_VIEW_LIBS) || status=$$?; \
-	  [ $$status -ne 0 ] && [ $$(wc -l < $(TOP)/eco_access_insts.txt) -gt $$known ] || exit $$status; \
+	  [ $$status -ne 0 ] || exit 0; \
+	  inst=$$(sed -n 's|.*\[ERROR DRT-1231\] Pin \(.*\)/[^/ ]* does not have access point.*|\1|p' $(TOP)/orfs/logs/asap7/houstonia_svr/base/11_eco_$$try.log | head -n 1); \
+	  [ -n "$$inst" ] || exit $$status; \
+	  echo "ECO: no access point on a pin of $$inst; the stage runs again"; \
+	  echo "$$inst" >> $(TOP)/eco_access_insts.txt; \
 	done; echo "ECO: pins without access point after six tries"; exit 1
 
 TOP_FINAL_FROM ?= eco

@@ -107,21 +107,12 @@ if {$changed > 0 || $left > 0} {
   # A pin without an access point (DRT-1231) stops the router; its instance
   # is written down and the stage stops, so that the Makefile runs it
   # again with that instance's nets unrouted as well.
-  if {[catch {
-    detailed_route \
-      -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-      -droute_end_iter $end_iter \
-      -verbose 1
-  } message]} {
-    if {[regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> inst_name]} {
-      set handle [open $extra_file a]
-      puts $handle $inst_name
-      close $handle
-      puts "ECO: no access point on a pin of $inst_name; the stage runs again"
-      exit 1
-    }
-    error $message
-  }
+  # A pin without access point (DRT-1231) stops the router; the Makefile
+  # finds its instance in this session's log and runs the stage again
+  detailed_route \
+    -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
+    -droute_end_iter $end_iter \
+    -verbose 1
 }
 if {![design_is_routed]} {
   error "unrouted nets remain"
