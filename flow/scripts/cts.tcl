@@ -27,17 +27,17 @@ foreach inst [macros_of fakeram*] {
 }
 
 # Tree
-# SLVT buffers took 50 ps off the stock LVT tree's insertion. Leaf clusters
-# of up to 50 sinks within 80 um gave the shortest and tightest tree of the
-# settings tried on the placed partition (stock clustering, 100 sinks,
-# BUFx16f and BUFx24, 100 um between buffers): 507 ps at most and 73 ps of
-# skew at SS on placement parasitics.
+# SLVT buffers took 50 ps off the stock LVT tree's insertion. Leaves of 50
+# sinks within 80 um on BUFx8 left 615 clock pins of the partition over the
+# 60 ps clock slew limit at TT on global-route parasitics (run B3). Leaves of
+# 30 sinks within 60 um on BUFx12 left 50, at the same mean insertion.
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable \
-  -sink_clustering_size 50 \
-  -sink_clustering_max_diameter 80 \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 60 \
+  -sink_clustering_buffer BUFx12_ASAP7_75t_SL \
   -repair_clock_nets
 
 # Macro clock pins on the register tree
