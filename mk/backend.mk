@@ -29,9 +29,9 @@ $(PART)/eco.odb: $(PART)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco
 	  status=0; \
 	  $(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco_$$try NUM_CORES=$(ROUTE_CORES) || status=$$?; \
 	  [ $$status -ne 0 ] || exit 0; \
-	  inst=$$(sed -n 's|.*\[ERROR DRT-1231\] Pin \(.*\)/[^/ ]* does not have access point.*|\1|p' $(PART)/orfs/logs/asap7/svr_partition/base/11_eco_$$try.log | head -n 1); \
+	  inst=$$(sed -n 's|.*\[ERROR DRT-1231\] Pin \(.*\)/[^/ ]* does not have access point.*|\1|p' $(PART)/orfs/logs/asap7/svr_partition/base/11_eco_$$try.log | sort -u); \
 	  [ -n "$$inst" ] || exit $$status; \
-	  echo "ECO: no access point on a pin of $$inst; the stage runs again"; \
+	  echo "ECO: no access point on pins of" $$inst "; the stage runs again"; \
 	  echo "$$inst" >> $(PART)/eco_access_insts.txt; \
 	done; echo "ECO: pins without access point after six tries"; exit 1
 
@@ -80,9 +80,9 @@ $(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.t
 	  status=0; \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco_$$try NUM_CORES=$(ROUTE_CORES) $(TOP_VIEW_LIBS) || status=$$?; \
 	  [ $$status -ne 0 ] || exit 0; \
-	  inst=$$(sed -n 's|.*\[ERROR DRT-1231\] Pin \(.*\)/[^/ ]* does not have access point.*|\1|p' $(TOP)/orfs/logs/asap7/houstonia_svr/base/11_eco_$$try.log | head -n 1); \
+	  inst=$$(sed -n 's|.*\[ERROR DRT-1231\] Pin \(.*\)/[^/ ]* does not have access point.*|\1|p' $(TOP)/orfs/logs/asap7/houstonia_svr/base/11_eco_$$try.log | sort -u); \
 	  [ -n "$$inst" ] || exit $$status; \
-	  echo "ECO: no access point on a pin of $$inst; the stage runs again"; \
+	  echo "ECO: no access point on pins of" $$inst "; the stage runs again"; \
 	  echo "$$inst" >> $(TOP)/eco_access_insts.txt; \
 	done; echo "ECO: pins without access point after six tries"; exit 1
 

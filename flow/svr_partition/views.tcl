@@ -11,9 +11,10 @@ foreach lib [corner_libs $corner] {
 }
 
 # The final database with its extracted parasitics. An earlier stage
-# (VIEW_SOURCE=cts) gives trial views on placement parasitics, and
-# VIEW_SOURCE=global_route on global-route parasitics, so that the top
-# level's tree can be built before the partition is routed.
+# gives trial views, so that the top level's tree can be built before the
+# partition is finished: the routed one (VIEW_SOURCE=route) with the ECO
+# stage's extraction, global_route on global-route parasitics, and cts on
+# placement parasitics.
 set source [env_var_or_empty VIEW_SOURCE]
 if {$source eq ""} {
   set source final
@@ -27,8 +28,8 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 strict_read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$source eq "final"} {
-  read_spef $level/final.spef
+if {[file exists $level/$source.spef]} {
+  read_spef $level/$source.spef
 } elseif {$source eq "global_route"} {
   if {![grt::have_routes]} {
     error "$source.odb holds no global routes"
