@@ -59,6 +59,30 @@ derate, so every slack here is an estimate. The runs use eight threads.
      - 11,660 when killed
      -
      -
+   * - B2, global route
+     - global route
+     - -9.6 / (flow report)
+     - +9.1 / 0
+     - 0
+     -
+     - 350 to 470, mean 399 / 120 (tree stage, placement parasitics)
+     - 21,951 um2
+   * - B2, final (from the routed database)
+     - whole sign-off run
+     - met at every corner and mode
+     - -1.27 / -1.27 at FF
+     - 0
+     - 0 after seven iterations
+     - 264 to 433, mean 347 / 168 (slow view)
+     - 86,512 without buffers and ties
+   * - B3, rebuild of B2 (twelve routing threads)
+     - whole sign-off run (final from the routed database)
+     - as B2 through global route (-9.6)
+     - see the record below
+     - 0
+     - 0 after seven iterations
+     - as B2 (slow view)
+     - 21,951 um2 after global route
 
 Run B1: first pass
 ------------------
@@ -771,3 +795,87 @@ The router stopped 15 minutes into its first pass on a pin that the repair
 had not touched. The stage needs to take off the wires of such nets too and
 route again; that is not written yet, so run B2's final database, GDS, views
 and sign-off run come from the routed database without the ECO.
+
+Partition, run B3: the rebuild, and the ECO stage's second attempt
+-------------------------------------------------------------------
+
+B3 is B2 made again from synthesis on a new machine, on the RTL of commit
+5218e10 and the flow of commit 7dfae7a: ``make NUM_CORES=4 cts-part``,
+global route on eight threads, and detailed route on twelve (``ROUTE_CORES``,
+now pinned in the Makefile). Every figure we compared came out as in B2:
+21,685 um2 after the tree, and after global route the same 1,326 hold
+buffers, -9.61 ps setup and 21,951 um2. The detailed route took 50 minutes
+on twelve threads and 35.8 GB at its peak, and its iterations were B2's::
+
+    28083, 4249, 2815, 93, 4, 4, 0 violations
+    [INFO DRT-0267] cpu time = 08:47:21, elapsed time = 00:49:34, memory = 31569.66 (MB), peak = 35770.49 (MB)
+    Total wire length = 635791 um.
+
+The ECO stage repaired the same 10 hold endpoints and 3 slew nets as in
+B2, and its first try stopped on the same pin::
+
+    [ERROR DRT-1231] Pin u_ctl/u_skid/head_data\[88\]$_DFFE_PP_/SE does not have access point
+    Error: eco.tcl, 125 DRT-1231
+
+The router's error carries only its code, so the script's own match on the
+message never fired. The Makefile now reads the instance from the try's log
+(commit 01cf249). The second try took that flop's nets off and routed
+through two iterations (790, then 681 violations, 12 minutes each on twelve
+threads and 36.5 GB, since each iteration of the incremental route still
+covers the whole die), then stopped on two other pins that no repair had
+touched::
+
+    [ERROR DRT-1231] Pin u_fft/operand\[226\]$_DFFE_PP_/D does not have access point
+    [ERROR DRT-1231] Pin u_ctl/u_out_fifo/entries\[1\]\[66\]$_DFFE_PP_/SE does not have access point
+
+At 25 minutes a try, and with new pins turning up in later iterations, the
+stage was stopped, and B3's final database, GDS and views come from the
+routed database (``make PART_FINAL_FROM=route final-part``), as B2's did.
+The stage now takes every such pin of a try (commit aa85737). Taking every
+wire off and routing again from the guides is the other way left to try.
+The final views equal B2's to the tenth of a picosecond::
+
+    clk_core slow: insertion min 264.5 ps, max 432.5 ps, mean 347.1 ps, skew 168.1 ps, 10887 sinks
+    clk_core fast: insertion min 177.4 ps, max 308.2 ps, mean 229.8 ps, skew 130.8 ps, 10887 sinks
+    clk_core typical: insertion min 208.4 ps, max 352.0 ps, mean 271.5 ps, skew 143.6 ps, 10887 sinks
+
+Tree leaves for the TT clock slew
+---------------------------------
+
+B2's whole run found 381 clock pins over the 60 ps limit at TT. On B3's
+globally routed database at TT, 615 register clock pins are over it, almost
+all on leaf nets of 50 sinks that a BUFx8 drives (the tree stage's
+clustering: 50 sinks within 80 um). A trial tree on B3's placed database
+with leaves of 30 sinks within 60 um, each on a BUFx12 (commit a788dcd), and
+the same global route, on three threads::
+
+    Leaves                        Over 60 ps at TT    TT arrivals (ps)          Setup after GRT repair    Hold
+    50 sinks, 80 um, BUFx8 (B3)   615 of 10,877       not measured              -9.61 ps                  +9.12 ps
+    30 sinks, 60 um, BUFx12       50                  276 to 383, mean 315      -25.15 ps                 +9.69 ps
+
+On placement parasitics the count fell from 123 to 22 at the same mean
+arrival (304 ps at TT) and the same SS mean (394 ps). The 50 pins left hang
+on mid-level BUFx12 buffers with 7 to 12 loads spread over a small gated
+branch (``clkbuf_1_0__f_port_clk_regs``, the engine's gate copies). Setup
+after global route is 16 ps worse, which the detailed route usually gives
+back (B2 gained 20 ps from global route to extraction). This tree is the
+flow's from commit a788dcd on, and was not yet routed in detail; B3 keeps
+the older leaves.
+
+Partition, run B3: whole sign-off run
+-------------------------------------
+
+``make signoff-part SIGNOFF_FLAGS=--record`` on B3's final database, GDS and
+views took 21 minutes (B2's took 43 on the older machine) and wrote the
+partition's rows of runs/signoff.csv. Every item came out as in B2: size,
+the one hold endpoint at -1.27 ps, the port register's skew, the TT clock
+slew on 381 pins, the 13 data slews and the rtl item (now a tool row, with
+the own check ``twiddle_sign`` standing in) stay open, and the only failure
+was the open row for the missing record, which the run itself made void::
+
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row svr_partition:record: remove the row
+    SIGNOFF FAIL svr_partition (not signed off): 22 passed; failed: record; open: size, rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+That row is gone. On B3's final netlist the own checks ``twiddle_sign``
+(both proofs) and ``scan_shift`` (4 of 4 chains, 10,877 flops) passed.
