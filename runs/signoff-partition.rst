@@ -879,3 +879,43 @@ was the open row for the missing record, which the run itself made void::
 
 That row is gone. On B3's final netlist the own checks ``twiddle_sign``
 (both proofs) and ``scan_shift`` (4 of 4 chains, 10,877 flops) passed.
+
+Top level, run T7: from synthesis through global route on B3's views
+----------------------------------------------------------------------
+
+T7 is the top level from synthesis on the RTL of commit 5218e10 with the
+flow of commit aa85737: the scan input and output stages of commit 265d0a6,
+the tree leaves of commit a788dcd, and B3's views. The tree stage read
+views written from B3's routed database and its extraction
+(``VIEW_SOURCE=route``, the same database that B3's final came from, so the
+same insertion), and so was balanced to B3's final mean of 347 ps, where
+T6 was balanced to a trial view's 373 ps. Placement ended at +0.7 ps on
+165,929 um2 (90%), with 42 scan port stages::
+
+    Scan: 42 port stages (21 inputs, 21 outputs)
+    Top tree: registers' mean 537 ps; target 588 ps (partition pins 241 ps + mean insertion 347 ps)
+    Top tree: 2 delay stages, registers' mean 604 ps against 588 ps
+    [INFO RSZ-0032] Inserted 15140 hold buffers.
+    worst slack max -6.19
+    worst slack min -45.14
+
+The hold misses left by the tree stage were scan shift paths between the
+top's units (``u_clocks.part_rst_n[1]`` SI, -45 ps). Timed again at SS
+alone on placement parasitics after the tree, the worst setup endpoints
+are an output port (``eq_x_re[3]``, -6.5 ps) and the training arithmetic
+(-2.2 ps); the partitions' scan inputs, -70 ps in T6, no longer appear, and
+the training unit's registers arrive at 552 to 659 ps against the top's
+mean of about 605 ps. Global route had no overflow (M2 to M7 at 31.6% in
+all), and repair left::
+
+    [INFO RSZ-0032] Inserted 2693 hold buffers.
+    worst slack max -18.88
+    worst slack min -4.60
+    tns max -42.85
+    tns min -16.33
+    Design area 168173 um^2 92% utilization.
+
+The worst setup path is again inside the training arithmetic
+(``u_train/u_transform/input_accept_point[1]`` to
+``u_train/u_arith/t_re[0][66]``), against -51.1 ps in T6. The hold repair
+on global-route parasitics took 27 of the stage's 44 minutes.

@@ -12,18 +12,18 @@ macros in all.
 
 ![Placed cluster (run 7): four partitions (grey) around the top level's strip, its SRAMs in blue, the channels between north and south partitions kept empty](runs/houstonia_svr_placed.png)
 
-The design is **not signed off**. The partition (run B2) is routed with no
-violation, has a GDS, hand-off views for three corners and a whole sign-off
-run, which left six items open: size, one hold endpoint at -1.27 ps, one
-port register's clock skew and a clock slew at TT, 13 data slews, an
-unexplained rtl item and the missing record. The top level (run T6, with the
-RTL change of commit 5218e10) is through global routing with no overflow
-at -51 ps setup and -3.9 ps hold; it has no detailed route, GDS or sign-off
-run yet. CI passed in a clean clone of commit c2162f8 in 1,891 s, beside
-flow runs. The build folder of these runs is not kept: B2's partition has
-been rebuilt from synthesis through its clock tree at the same thread
-counts (21,685 um2, as B2), and the top level through synthesis; the
-databases of the later stages must be made again.
+The design is **not signed off**. The partition was rebuilt from synthesis
+as run B3 and reproduced run B2 in every figure compared: routed with no
+violation, a GDS, hand-off views for three corners and a whole sign-off run
+(commit bb21211), which leaves five items open: size, one hold endpoint at
+-1.27 ps, one port register's clock skew and a clock slew at TT, 13 data
+slews, and the rtl item, which is a fault of the check's register matching
+with the project's own proof standing in. The ECO stage that would mend the
+hold and slew misses stopped on pins without access point in the router.
+The top level (run T7, on B3's views) is through global routing with no
+overflow at -18.9 ps setup and -4.6 ps hold; its detailed route, GDS and
+sign-off run are not recorded yet. CI passed in a clean clone of commit
+c2162f8 in 1,891 s, beside flow runs.
 
 ## Targets
 
@@ -39,7 +39,8 @@ runs/own-checks-timing.rst and runs/own-checks-simulation.rst. Bench
 figures, coverage and mutants are from the bench of commit 2e49a77 on the
 RTL after commit 5218e10. Runs T5 and T6 and B2's detailed route, final
 database and sign-off run (flow at commit 265d0a6) are in
-runs/signoff-partition.rst too. Slack is at the slow
+runs/signoff-partition.rst too, as are runs B3 (flow of commit 7dfae7a,
+with B2's RTL) and T7 (flow of commit aa85737). Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV; the SRAMs have only a typical view,
 so every slack is an estimate.
 
@@ -47,12 +48,12 @@ so every slack is an estimate.
 |---|---|---|---|
 | Throughput, 512 new samples per polarization | at most 1,100 cycles | 993 cycles (training on) | bench `+test=workload` |
 | Training block to taps in use | at most 4,400 cycles | 4,287 cycles | bench `+test=workload` |
-| Setup at SS, partition | slack >= 0 at 888 ps | met at every corner and mode (sign-off, final database) | run B2 |
-| Hold, partition | slack >= 0 | -1.27 ps on one scan endpoint at FF (sign-off) | run B2 |
-| Setup at SS, top level | slack >= 0 at 888 ps | -51.1 ps after global route: six partition scan inputs (-70.5 ps on placement parasitics) and nine training-arithmetic endpoints | run T6 |
-| Hold, top level | slack >= 0 | -3.9 ps after global route | run T6 |
-| Clock insertion / skew | <= 600 ps / <= 100 ps | partition 536 ps / 114 ps at SS (B1), 470 ps / 120 ps with the new tree stage (B2, not routed); top registers balanced to a mean of 660 ps (partition pins 250 ps + B1's mean insertion 410 ps) | runs B1, B2 and T4 |
-| Detailed routing, partition | no violation | 0 after seven iterations; sign-off routing, antenna, DRC and LVS pass | run B2 |
+| Setup at SS, partition | slack >= 0 at 888 ps | met at every corner and mode (sign-off, final database) | runs B2 and B3 |
+| Hold, partition | slack >= 0 | -1.27 ps on one scan endpoint at FF (sign-off) | runs B2 and B3 |
+| Setup at SS, top level | slack >= 0 at 888 ps | -18.9 ps after global route, in the training arithmetic | run T7 |
+| Hold, top level | slack >= 0 | -4.6 ps after global route | run T7 |
+| Clock insertion / skew | <= 600 ps / <= 100 ps | partition 264 to 433 ps, mean 347 ps, 168 ps from earliest to latest at SS (final view); top registers balanced to 588 ps (partition pins 241 ps + 347 ps), a mean of 604 ps after the tree, so the partitions' latest flops reach about 675 ps | runs B3 and T7 |
+| Detailed routing, partition | no violation | 0 after seven iterations; sign-off routing, DRC and LVS pass | runs B2 and B3 |
 | Idle / partial-load power | <= 15% / <= 60% of full load | estimates 1.7% / 39.2% on the placed netlists without parasitics, with 68% of nets simulated (the check stops below 95%) | own check `power_ratio` |
 | Flops behind clock gates | >= 90% | 99.8% over the cluster (placed views) | own check `clock_gated_flops` |
 | Macro enables low (idle, parked) | >= 99% of cycles | 100% in the idle and partial windows (RTL) | own check `macro_enable_low` |
@@ -90,19 +91,21 @@ Closed:
   to the partitions' insertion (run T4).
 
 Open, each listed with its figure in `tb/pending` (the one list of open items):
-- The top level's detailed route, ECO, GDS and whole sign-off run. It now
-  needs a run from its stitch stage with the scan input stages (commit
-  265d0a6), a tree balanced to B2's final views, and the training unit's
-  delay buffers looked at.
-- The ECO stage stopped with DRT-1231 on an untouched pin in run B2. It
-  now writes such a pin's instance down and runs again with that
-  instance's nets unrouted too (commit b765c74); this has not run yet,
-  so B2's final came from its routed database (`make PART_FINAL_FROM=route`),
-  with its one hold miss.
-- Clock insertion: about 620 ps at the top's registers against 600 ps, and
-  the partition's port skew and clock slew items (runs/signoff-partition.rst).
-- The partition's rtl item (15 twiddle bits, one register removed by
-  synthesis), its 13 data slews and its record row (`--record`).
+- The top level's detailed route, GDS and whole sign-off run (run T7 is
+  through global route).
+- The ECO stage's routing stops on pins without access point (DRT-1231)
+  that no repair touched, on new pins in each try (run B3), so the final
+  databases come from the routed ones with the partition's one hold miss
+  and 13 data slews.
+- Clock insertion: the top's registers at about 604 ps against 600 ps, and
+  the partition's latest flops at about 675 ps through the top; the
+  partition's port skew and TT clock slew items. The tree leaves of commit
+  a788dcd took the partition's clock pins over the slew limit from 615 to
+  50 on global-route parasitics; a partition with them has not been routed.
+- The partition's rtl item stands as a tool row: synthesis ties off the
+  engine's leg 0 sign registers, which are constant after reset, and the
+  check pairs registers without reset from a start of 0. The own check
+  `twiddle_sign` proves the netlist right in their place.
 - Cell counts far above the plan (see runs/placement.rst for the cause).
 - Power ratios, flat timing and the top's scan shift on final netlists.
 - One mutant survives (a root gate's hold pause, which moves output timing
@@ -120,7 +123,7 @@ for `make ci`.
 | `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design, bench and coverage checks on both levels and its mutant check, the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It took 1,891 s in a clean clone of commit c2162f8, beside flow runs, set by synthesis and the mutant check |
 | `make place` | Both levels through detailed placement, databases under build/ |
 | `make signoff` | Both levels to GDS with their hand-off views, then sign-off of each level and the project's own checks |
-| `make own-checks-timing`, `make own-checks-simulation` | The project's own checks on the final databases (and `...-selftest` for their bad inputs) |
+| `make own-checks-timing`, `make own-checks-simulation`, `make check-twiddle-sign` | The project's own checks on the final databases (and `...-selftest`, `selftest-twiddle-sign` for their bad inputs); `make own-checks` runs them all |
 | `make pictures` | The layout pictures in runs/ |
 | `signoff run signoff/houstonia_svr.toml` | The full sign-off run of the top level (also `signoff/svr_partition.toml`) |
 | `python3 model/gen_cases.py` | Rewrites the test vectors in tests/cases/ |
