@@ -4,8 +4,12 @@
 KLAYOUT_STAGES = do-klayout_tech do-klayout do-gds-merged
 
 # Detailed routing and the ECO's routing run on a thread count of their own,
-# since the router's result depends on it (about 34 GB at the partition)
+# since the router's result depends on it. The partition took 36 GB on
+# twelve threads; the top level passed 45 GB on twelve in its first
+# iteration (run T7) and runs on eight, with few malloc arenas.
 ROUTE_CORES ?= 12
+TOP_ROUTE_CORES ?= 8
+TOP_ROUTE_ENV = MALLOC_ARENA_MAX=2
 
 # Partition
 $(PART)/cts.odb: $(PART)/placed.odb flow/svr_partition/cts.tcl flow/svr_partition/cts_gates.tcl flow/scripts/clock_balance.tcl flow/scripts/cts.tcl $(PART_STAGE)
@@ -70,7 +74,7 @@ $(TOP)/global_route.odb: $(TOP)/cts.odb flow/scripts/global_route.tcl $(TOP_STAG
 
 $(TOP)/route.odb: $(TOP)/global_route.odb flow/scripts/detail_route.tcl $(TOP_STAGE)
 	$(stage_guard)
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_route.tcl RUN_LOG_NAME_STEM=10_detail_route NUM_CORES=$(ROUTE_CORES) $(TOP_VIEW_LIBS)
+	$(TOP_ROUTE_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_route.tcl RUN_LOG_NAME_STEM=10_detail_route NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_VIEW_LIBS)
 
 $(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl $(TOP_STAGE)
 	$(stage_guard)
@@ -78,7 +82,7 @@ $(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.t
 	rm -f $(TOP)/eco_access_insts.txt; touch $(TOP)/eco_access_insts.txt
 	for try in 1 2 3 4 5 6; do \
 	  status=0; \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco_$$try NUM_CORES=$(ROUTE_CORES) $(TOP_VIEW_LIBS) || status=$$?; \
+	  $(TOP_ROUTE_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco_$$try NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_VIEW_LIBS) || status=$$?; \
 	  [ $$status -ne 0 ] || exit 0; \
 	  inst=$$(sed -n 's|.*\[ERROR DRT-1231\] Pin \(.*\)/[^/ ]* does not have access point.*|\1|p' $(TOP)/orfs/logs/asap7/houstonia_svr/base/11_eco_$$try.log | sort -u); \
 	  [ -n "$$inst" ] || exit $$status; \

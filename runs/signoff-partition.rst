@@ -919,3 +919,25 @@ The worst setup path is again inside the training arithmetic
 (``u_train/u_transform/input_accept_point[1]`` to
 ``u_train/u_arith/t_re[0][66]``), against -51.1 ps in T6. The hold repair
 on global-route parasitics took 27 of the stage's 44 minutes.
+
+Top level, run T7: first detailed route
+-----------------------------------------
+
+The top level's first detailed route (twelve threads, as the partition's)
+took far more memory than the partition's, and grew in steps as each batch
+of its first iteration's regions was routed::
+
+    progress   violations   elapsed    memory
+    10%        0            0:00:03     6.8 GB
+    20%        12,701       0:03:13    31.4 GB
+    50%        23,645       0:09:13    33.5 GB
+    70%        33,398       0:17:51    41.6 GB
+    90%        33,399       0:28:08    45.2 GB
+
+At 45 GB, with the machine's 47 GB nearly gone, the run was killed 34
+minutes in by a memory guard of the session, which had been set up to
+protect the partition's route and did not spare the top's. The top's route
+now runs on eight threads (``TOP_ROUTE_CORES``) with glibc held to two
+malloc arenas (``MALLOC_ARENA_MAX=2``), since the jumps came with each
+batch of worker threads; it was started again that way (commit below) and
+had not ended when this record was written.
