@@ -918,7 +918,8 @@ all), and repair left::
 The worst setup path is again inside the training arithmetic
 (``u_train/u_transform/input_accept_point[1]`` to
 ``u_train/u_arith/t_re[0][66]``), against -51.1 ps in T6. The hold repair
-on global-route parasitics took 27 of the stage's 44 minutes.
+on global-route parasitics took 27 of the stage's 44 minutes. The picture
+runs/houstonia_svr_global_route.png now shows T7 after this stage.
 
 Top level, run T7: first detailed route
 -----------------------------------------
