@@ -6,10 +6,10 @@ KLAYOUT_STAGES = do-klayout_tech do-klayout do-gds-merged
 # Detailed routing and the ECO's routing run on a thread count of their own,
 # since the router's result depends on it. The partition took 36 GB on
 # twelve threads; the top level passed 45 GB on twelve in its first
-# iteration (run T7) and runs on eight, with few malloc arenas.
+# iteration (run T7) and runs on eight, with one malloc arena a thread.
 ROUTE_CORES ?= 12
 TOP_ROUTE_CORES ?= 8
-TOP_ROUTE_ENV = MALLOC_ARENA_MAX=2
+TOP_ROUTE_ENV = MALLOC_ARENA_MAX=8
 
 # Partition
 $(PART)/cts.odb: $(PART)/placed.odb flow/svr_partition/cts.tcl flow/svr_partition/cts_gates.tcl flow/scripts/clock_balance.tcl flow/scripts/cts.tcl $(PART_STAGE)

@@ -938,7 +938,10 @@ of its first iteration's regions was routed::
 At 45 GB, with the machine's 47 GB nearly gone, the run was killed 34
 minutes in by a memory guard of the session, which had been set up to
 protect the partition's route and did not spare the top's. The top's route
-now runs on eight threads (``TOP_ROUTE_CORES``) with glibc held to two
-malloc arenas (``MALLOC_ARENA_MAX=2``), since the jumps came with each
-batch of worker threads; it was started again that way (commit below) and
-had not ended when this record was written.
+now runs on eight threads (``TOP_ROUTE_CORES``), since the jumps came with
+each batch of worker threads. A start with glibc held to two malloc arenas
+ran its pin access on about five cores and had done 10,000 of 78,456 pin
+groups after 75 CPU-minutes (the whole of pin access took 61 on twelve
+threads before), so it was stopped, and the stage runs with one arena a
+thread (``MALLOC_ARENA_MAX=8``). That run had not ended when this record
+was written.

@@ -94,7 +94,7 @@ Open, each listed with its figure in `tb/pending` (the one list of open items):
 - The top level's detailed route, GDS and whole sign-off run (run T7 is
   through global route). Its first detailed route passed 45 GB on twelve
   threads in its first iteration and was stopped; the stage now runs on
-  eight threads with two malloc arenas.
+  eight threads with one malloc arena a thread.
 - The ECO stage's routing stops on pins without access point (DRT-1231)
   that no repair touched, on new pins in each try (run B3), so the final
   databases come from the routed ones with the partition's one hold miss
