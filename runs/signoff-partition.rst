@@ -943,5 +943,18 @@ each batch of worker threads. A start with glibc held to two malloc arenas
 ran its pin access on about five cores and had done 10,000 of 78,456 pin
 groups after 75 CPU-minutes (the whole of pin access took 61 on twelve
 threads before), so it was stopped, and the stage runs with one arena a
-thread (``MALLOC_ARENA_MAX=8``). That run had not ended when this record
-was written.
+thread (``MALLOC_ARENA_MAX=8``). On eight threads the
+first iteration took the same steps with about 1.5 GB less at each, and
+more time::
+
+    progress   violations   elapsed    memory
+    20%        12,701       0:04:39    30.1 GB
+    60%        23,646       0:12:26    34.1 GB
+    80%        33,399       0:24:08    40.3 GB
+
+So the memory does not follow the thread count: it grows with the regions
+routed, and the top level's first iteration needs about 45 GB of the
+machine's 47 whatever the threads. The run was still in its first
+iteration, at 40 GB, when the session's work was landed, and it ended
+with the session; the top level has no routed database yet. Lowering the
+router's memory, or a machine with more of it, comes before the top's GDS.

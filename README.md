@@ -93,8 +93,9 @@ Closed:
 Open, each listed with its figure in `tb/pending` (the one list of open items):
 - The top level's detailed route, GDS and whole sign-off run (run T7 is
   through global route). Its first detailed route passed 45 GB on twelve
-  threads in its first iteration and was stopped; the stage now runs on
-  eight threads with one malloc arena a thread.
+  threads in its first iteration and was stopped; on eight threads it
+  reached 40 GB at 80% of that iteration, so it needs about 45 GB of the
+  machine's 47 whatever the thread count (runs/signoff-partition.rst).
 - The ECO stage's routing stops on pins without access point (DRT-1231)
   that no repair touched, on new pins in each try (run B3), so the final
   databases come from the routed ones with the partition's one hold miss
