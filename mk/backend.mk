@@ -4,12 +4,20 @@
 KLAYOUT_STAGES = do-klayout_tech do-klayout do-gds-merged
 
 # Detailed routing and the ECO's routing run on a thread count of their own,
-# since the router's result depends on it. The partition took 36 GB on
-# twelve threads; the top level passed 45 GB on twelve in its first
-# iteration (run T7) and runs on eight, with one malloc arena a thread.
+# since the router's result depends on it.
 ROUTE_CORES ?= 12
 TOP_ROUTE_CORES ?= 8
-TOP_ROUTE_ENV = MALLOC_ARENA_MAX=8
+# The router's workers of one batch keep their data until the batch ends, and
+# glibc's malloc keeps what they then free: the partition's resident size
+# stayed at 30 GB after its first iteration (run B3), and the top level's
+# passed 45 GB within it (run T7). Under jemalloc the memory goes back between
+# batches: the partition held 8 GB after its first quarter, against 24 GB.
+JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_ENV = LD_PRELOAD=$(JEMALLOC)
+TOP_ROUTE_ENV = $(ROUTE_ENV)
+define need_jemalloc
+test -f $(JEMALLOC) || { echo "detailed routing needs jemalloc at $(JEMALLOC) (Debian package libjemalloc2)"; exit 1; }
+endef
 
 # Partition
 $(PART)/cts.odb: $(PART)/placed.odb flow/svr_partition/cts.tcl flow/svr_partition/cts_gates.tcl flow/scripts/clock_balance.tcl flow/scripts/cts.tcl $(PART_STAGE)
@@ -22,16 +30,18 @@ $(PART)/global_route.odb: $(PART)/cts.odb flow/scripts/global_route.tcl $(PART_S
 
 $(PART)/route.odb: $(PART)/global_route.odb flow/scripts/detail_route.tcl $(PART_STAGE)
 	$(stage_guard)
-	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_route.tcl RUN_LOG_NAME_STEM=10_detail_route NUM_CORES=$(ROUTE_CORES)
+	$(need_jemalloc)
+	$(ROUTE_ENV) $(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_route.tcl RUN_LOG_NAME_STEM=10_detail_route NUM_CORES=$(ROUTE_CORES)
 
 # Timing ECO on the routed database
 $(PART)/eco.odb: $(PART)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl $(PART_STAGE)
 	$(stage_guard)
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=11_eco_extract
+	$(need_jemalloc)
 	rm -f $(PART)/eco_access_insts.txt; touch $(PART)/eco_access_insts.txt
 	for try in 1 2 3 4 5 6; do \
 	  status=0; \
-	  $(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco_$$try NUM_CORES=$(ROUTE_CORES) || status=$$?; \
+	  $(ROUTE_ENV) $(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco_$$try NUM_CORES=$(ROUTE_CORES) || status=$$?; \
 	  [ $$status -ne 0 ] || exit 0; \
 	  inst=$$(sed -n 's|.*\[ERROR DRT-1231\] Pin \(.*\)/[^/ ]* does not have access point.*|\1|p' $(PART)/orfs/logs/asap7/svr_partition/base/11_eco_$$try.log | sort -u); \
 	  [ -n "$$inst" ] || exit $$status; \
@@ -74,11 +84,13 @@ $(TOP)/global_route.odb: $(TOP)/cts.odb flow/scripts/global_route.tcl $(TOP_STAG
 
 $(TOP)/route.odb: $(TOP)/global_route.odb flow/scripts/detail_route.tcl $(TOP_STAGE)
 	$(stage_guard)
+	$(need_jemalloc)
 	$(TOP_ROUTE_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_route.tcl RUN_LOG_NAME_STEM=10_detail_route NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_VIEW_LIBS)
 
 $(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl $(TOP_STAGE)
 	$(stage_guard)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=11_eco_extract $(TOP_VIEW_LIBS)
+	$(need_jemalloc)
 	rm -f $(TOP)/eco_access_insts.txt; touch $(TOP)/eco_access_insts.txt
 	for try in 1 2 3 4 5 6; do \
 	  status=0; \

@@ -117,8 +117,9 @@ Open, each listed with its figure in `tb/pending` (the one list of open items):
 ## Use
 
 The tools are the installed ones: OpenROAD-flow-scripts with Yosys and
-OpenROAD, Verilator, Icarus Verilog, Python 3 with NumPy and pytest, and the
-machine's `signoff` command, which is this project's sign-off and is needed
+OpenROAD, Verilator, Icarus Verilog, Python 3 with NumPy and pytest, jemalloc
+(Debian package libjemalloc2, which detailed routing loads in place of glibc's
+malloc to keep its memory within 47 GB), and the machine's `signoff` command, which is this project's sign-off and is needed
 for `make ci`.
 
 | Command | What it does |
