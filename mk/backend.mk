@@ -4,8 +4,9 @@
 KLAYOUT_STAGES = do-klayout_tech do-klayout do-gds-merged
 
 # Detailed routing and the ECO's routing run on a thread count of their own,
-# since the router's result depends on it.
-ROUTE_CORES ?= 12
+# since the router's result depends on it: seven for the partition and eight
+# for the top level, so that both fit the machine's fifteen cores together.
+ROUTE_CORES ?= 7
 TOP_ROUTE_CORES ?= 8
 # The router's workers of one batch keep their data until the batch ends, and
 # glibc's malloc keeps what they then free: the partition's resident size
