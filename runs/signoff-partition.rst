@@ -958,3 +958,24 @@ machine's 47 whatever the threads. The run was still in its first
 iteration, at 40 GB, when the session's work was landed, and it ended
 with the session; the top level has no routed database yet. Lowering the
 router's memory, or a machine with more of it, comes before the top's GDS.
+
+Partition, run B3: the rtl item with the retimed register
+-----------------------------------------------------------
+
+The rtl item was open in B3's whole run: 15 of 11,098 registers' next
+states differed from the RTL, all through leg 0's sign register
+``negate_difference``, which had no partner in the netlist. Every twiddle
+exponent is below 64, so leg 0's sign registers load constants after reset
+and synthesis replaces them with those constants. With
+``u_fft.g_twiddle[0].u_twiddle.negate_difference`` listed under
+``[[retimed]]`` in signoff/svr_partition.toml, sign-off 1.6d passed the item
+on B3's final netlist (``signoff run signoff/svr_partition.toml --only rtl``)::
+
+    PASS  rtl          7 of 7 items passed, 369 s
+          note: compared only with scan_en = 0
+          note: not a full proof: 51 of 33820 compare points rest on 20000
+                random cycles (u_fft.g_twiddle[0].u_twiddle.twiddle[33], ...)
+
+A pattern with ``?`` or ``[[]`` in place of the brackets matched no
+register; the plain name did. The own check ``twiddle_sign`` stays: it is
+the proof behind the 15 twiddle flops that the item leaves to random runs.

@@ -41,3 +41,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# Every twiddle exponent of the engine is below 64, so leg 0's sign registers
+# load the same constants at every step after reset, and synthesis (opt_dff)
+# replaces them with those constants. negate_real and negate_sum (constant 0)
+# pair with the netlist's start state of 0; negate_difference (constant 1) has
+# no partner. The own check twiddle_sign proves that leg 0's twiddle flops of
+# the netlist load the negated difference.
+[[retimed]]
+registers = ["u_fft.g_twiddle[0].u_twiddle.negate_difference"]
+reason = "synthesis replaces leg 0's sign register negate_difference, which loads 1 at every step after reset, with a constant 1"

@@ -15,10 +15,11 @@ macros in all.
 The design is **not signed off**. The partition was rebuilt from synthesis
 as run B3 and reproduced run B2 in every figure compared: routed with no
 violation, a GDS, hand-off views for three corners and a whole sign-off run
-(commit bb21211), which leaves five items open: size, one hold endpoint at
--1.27 ps, one port register's clock skew and a clock slew at TT, 13 data
-slews, and the rtl item, which is a fault of the check's register matching
-with the project's own proof standing in. The ECO stage that would mend the
+(commit bb21211), which leaves four items open: size, one hold endpoint at
+-1.27 ps, one port register's clock skew and a clock slew at TT, and 13
+data slews. Its rtl item, open in that run, passes on B3's final netlist
+once the one sign register that synthesis replaces by a constant is listed
+as retimed in the sign-off configuration (run of that item alone). The ECO stage that would mend the
 hold and slew misses stopped on pins without access point in the router.
 The top level (run T7, on B3's views) is through global routing with no
 overflow at -18.9 ps setup and -4.6 ps hold; its detailed route, GDS and
@@ -105,10 +106,6 @@ Open, each listed with its figure in `tb/pending` (the one list of open items):
   partition's port skew and TT clock slew items. The tree leaves of commit
   a788dcd took the partition's clock pins over the slew limit from 615 to
   50 on global-route parasitics; a partition with them has not been routed.
-- The partition's rtl item stands as a tool row: synthesis ties off the
-  engine's leg 0 sign registers, which are constant after reset, and the
-  check pairs registers without reset from a start of 0. The own check
-  `twiddle_sign` proves the netlist right in their place.
 - Cell counts far above the plan (see runs/placement.rst for the cause).
 - Power ratios, flat timing and the top's scan shift on final netlists.
 - One mutant survives (a root gate's hold pause, which moves output timing
