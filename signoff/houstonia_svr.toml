@@ -1,5 +1,8 @@
 include = "signoff/houstonia_svr.limits.toml"
 design = "design.json"
+# The top level reads four partitions' GDS flat in its decks: every tool's
+# time-out is tripled
+patience = 3
 
 [files]
 synth = "build/houstonia_svr/synth.v"
