@@ -29,7 +29,28 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -sequence "sizeup,swap,buffer" -skip_last_gasp -repair_tns 20
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+
+# Only new and resized cells move in legalization: every other cell is
+# locked around it, so that no routed cell is pushed under another net's
+# wires, where its pins can lose their access points (DRT-1231 in run B3's
+# ECO, on cells that the repair had not touched)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict get $before $name] eq $now} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO: [llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of every net on a new, resized or moved cell
@@ -104,9 +125,6 @@ if {$changed > 0 || $left > 0} {
   if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
     set end_iter $::env(DRT_END_ITER)
   }
-  # A pin without an access point (DRT-1231) stops the router; its instance
-  # is written down and the stage stops, so that the Makefile runs it
-  # again with that instance's nets unrouted as well.
   # A pin without access point (DRT-1231) stops the router; the Makefile
   # finds its instance in this session's log and runs the stage again
   detailed_route \
