@@ -196,4 +196,4 @@ runs/houstonia_svr_placed.png: $(TOP)/placed.odb flow/scripts/picture.py
 	PICTURE_DATABASE=$< PICTURE_OUTPUT=$@ PICTURE_WIDTH=760 openroad -python -exit flow/scripts/picture.py
 
 .PHONY: pictures
-pictures: runs/svr_partition_placed.png runs/houstonia_svr_placed.png
+pictures: runs/svr_partition_placed.png runs/houstonia_svr_placed.png runs/houstonia_svr_routed.png

@@ -169,3 +169,7 @@ relink-top:
 # Picture of the top level after global route (cells shaded by density)
 runs/houstonia_svr_global_route.png: $(TOP)/global_route.odb flow/scripts/picture.py
 	PICTURE_DATABASE=$< PICTURE_OUTPUT=$@ PICTURE_WIDTH=760 openroad -python -exit flow/scripts/picture.py
+
+# Picture of the routed top level, before fill
+runs/houstonia_svr_routed.png: $(TOP)/route.odb flow/scripts/picture.py
+	PICTURE_DATABASE=$< PICTURE_OUTPUT=$@ PICTURE_WIDTH=760 openroad -python -exit flow/scripts/picture.py
