@@ -158,3 +158,36 @@ sources.VSS = [
   ["M9", 450.0, 300.0], ["M9", 450.0, 308.0], ["M9", 450.0, 342.0], ["M9", 450.0, 350.0],
   ["M9", 450.0, 358.0],
 ]
+
+# Clock-domain crossings of the register interface (clk_reg) and the core
+# (clk_core): a four-phase request and acknowledge, each through a two-stage
+# synchronizer, with the access and the read data held by their sender
+# until the other side has loaded them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core.core_ack", "u_regs.u_front.front_request"]
+reason = "request (clk_reg to clk_core) and acknowledge (clk_core to clk_reg) of the register access handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_clocks.u_reg_reset_sync.stage1"]
+reason = "register-interface reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clocks.u_core_reset_sync.stage1"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_front.hold_write", "u_regs.u_front.hold_addr", "u_regs.u_front.hold_wdata"]
+to = ["u_regs.u_core.access_write", "u_regs.u_core.access_addr", "u_regs.u_core.access_wdata"]
+reason = "held by the front from the request until the acknowledge; the core loads them when it accepts the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.core_rdata"]
+to = ["u_regs.u_front.reg_rdata"]
+reason = "held by the core until the request falls; the front loads it on the synchronized acknowledge"

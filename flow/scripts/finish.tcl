@@ -9,7 +9,21 @@ set level $::env(LEVEL_DIR)
 set fillers [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 filler_placement $fillers
 check_placement -verbose
+# global_connect passes over cells held from repair (the top level's clock
+# trunk and delay chain), which left their supply pins on no net (sign-off's
+# grid item, run T7): they are released for it and held again
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts "Supply pins of [llength $held] held cells connected"
 
 # The database and DEF go out before extraction, which drops the router's patches
 save_stage final
