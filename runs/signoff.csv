@@ -1,4 +1,27 @@
 name,figure,value
+houstonia_svr,bench_bist_cycles,2627
+houstonia_svr,bench_cycles_per_512_samples,993
+houstonia_svr,bench_full_load_end_ns,17371
+houstonia_svr,bench_full_load_start_ns,16045
+houstonia_svr,bench_idle_end_ns,3744
+houstonia_svr,bench_idle_start_ns,1524
+houstonia_svr,bench_partial_cycles_per_512_samples,1937
+houstonia_svr,bench_partial_load_end_ns,9826
+houstonia_svr,bench_partial_load_start_ns,4238
+houstonia_svr,bench_training_latency_cycles,4287
+houstonia_svr,cell_area_um2,21704.4
+houstonia_svr,core_area_um2,183581
+houstonia_svr,die_area_um2,185453
+houstonia_svr,excepted_endpoints,324
+houstonia_svr,exceptions,8
+houstonia_svr,hold_slack_ns,-0.013696
+houstonia_svr,max_delays_ns,0.888
+houstonia_svr,period_ns,0.888
+houstonia_svr,power_mw,290.977
+houstonia_svr,setup_slack_ns,-0.063589
+houstonia_svr,synth_cells,134324
+houstonia_svr,timed_endpoints,71172
+houstonia_svr,wire_length_um,1.12621e+06
 svr_partition,bench_bist_cycles,2627
 svr_partition,bench_cycles_per_512_samples,993
 svr_partition,bench_full_load_end_ns,17371

@@ -12,6 +12,8 @@ macros in all.
 
 ![Placed cluster (run 7): four partitions (grey) around the top level's strip, its SRAMs in blue, the channels between north and south partitions kept empty](runs/houstonia_svr_placed.png)
 
+![Routed top level (run T7), cells shaded by unit, before fill](runs/houstonia_svr_routed.png)
+
 The design is **not signed off**. The partition was rebuilt from synthesis
 as run B3 and reproduced run B2 in every figure compared: routed with no
 violation, a GDS, hand-off views for three corners and a whole sign-off run
@@ -19,12 +21,19 @@ violation, a GDS, hand-off views for three corners and a whole sign-off run
 -1.27 ps, one port register's clock skew and a clock slew at TT, and 13
 data slews. Its rtl item, open in that run, passes on B3's final netlist
 once the one sign register that synthesis replaces by a constant is listed
-as retimed in the sign-off configuration (run of that item alone). The ECO stage that would mend the
-hold and slew misses stopped on pins without access point in the router.
-The top level (run T7, on B3's views) is through global routing with no
-overflow at -18.9 ps setup and -4.6 ps hold; its detailed route, GDS and
-sign-off run are not recorded yet. CI passed in a clean clone of commit
-c2162f8 in 1,891 s, beside flow runs.
+as retimed in the sign-off configuration (a run of that item alone). The
+top level (run T7, on B3's views) now has a routed and final database, a
+GDS and a first whole sign-off run (flow of commit 3cfcf73), which reads
+SIGNOFF FAIL: DRC (on its sampled windows), LVS, power, placement, gatesim,
+structure, corners and parasitics pass, and failed only on their pending
+rows, which still said "not run"; those rows are removed. It leaves setup
+-63.6 ps and hold -13.7 ps, 2 routing violations at two SRAM pins, slews,
+the TT clock slew, crossings not yet listed, clock-trunk supply pins on no
+net, rtl and equiv differences, a partition LEF that differs from the one
+in the top database, and size open (runs/signoff-partition.rst). Detailed
+routing now runs under jemalloc, which brought the top level's route
+within the machine's memory. CI passed in a clean clone of commit c2162f8
+in 1,891 s, beside flow runs.
 
 ## Targets
 
@@ -51,15 +60,16 @@ so every slack is an estimate.
 | Training block to taps in use | at most 4,400 cycles | 4,287 cycles | bench `+test=workload` |
 | Setup at SS, partition | slack >= 0 at 888 ps | met at every corner and mode (sign-off, final database) | runs B2 and B3 |
 | Hold, partition | slack >= 0 | -1.27 ps on one scan endpoint at FF (sign-off) | runs B2 and B3 |
-| Setup at SS, top level | slack >= 0 at 888 ps | -18.9 ps after global route, in the training arithmetic | run T7 |
-| Hold, top level | slack >= 0 | -4.6 ps after global route | run T7 |
-| Clock insertion / skew | <= 600 ps / <= 100 ps | partition 264 to 433 ps, mean 347 ps, 168 ps from earliest to latest at SS (final view); top registers balanced to 588 ps (partition pins 241 ps + 347 ps), a mean of 604 ps after the tree, so the partitions' latest flops reach about 675 ps | runs B3 and T7 |
+| Setup at SS, top level | slack >= 0 at 888 ps | -63.6 ps on the final database (294 endpoints, TNS -4.79 ns), in the training unit; flat timing agrees | run T7 (sign-off, own check `flat_timing`) |
+| Hold, top level | slack >= 0 | -13.7 ps at FF (50 endpoints, at SRAM data inputs and more); flat -13.7 ps at FF, -9.1 ps at SS | run T7 (sign-off, own check `flat_timing`) |
+| Clock insertion / skew | <= 600 ps / <= 100 ps | flat at SS: 693.5 ps and 144.5 ps (means: top 568 ps, partitions 560 to 569 ps); TT 561 ps and 132 ps; FF 489 ps and 126 ps | run T7 with B3 (own check `clock_insertion`) |
 | Detailed routing, partition | no violation | 0 after seven iterations; sign-off routing, DRC and LVS pass | runs B2 and B3 |
+| Detailed routing, top level | no violation | 2 M4 spacing violations at two SRAM read-data pins after 24 iterations (3 h 30 min, 8 threads, 41.8 GB peak); sign-off DRC and LVS pass | run T7 |
 | Idle / partial-load power | <= 15% / <= 60% of full load | estimates 1.7% / 39.2% on the placed netlists without parasitics, with 68% of nets simulated (the check stops below 95%) | own check `power_ratio` |
-| Flops behind clock gates | >= 90% | 99.8% over the cluster (placed views) | own check `clock_gated_flops` |
+| Flops behind clock gates | >= 90% | 99.65% over the cluster (final netlists) | run T7 with B3 (own check `clock_gated_flops`) |
 | Macro enables low (idle, parked) | >= 99% of cycles | 100% in the idle and partial windows (RTL) | own check `macro_enable_low` |
 | Static IR drop | <= 3% per rail at 1.25 x full load | partition 0.69% per rail with ideal supplies on its pins; top level not run | run B2 |
-| SLVT share | <= 25% of cells | 23.3% over the cluster (partition 23.1%, run 6; top level 23.9%, run 7) | runs/placement.rst |
+| SLVT share | <= 25% of cells | 22.08% over the cluster (top level 22.34%, partition 21.99%; final netlists) | run T7 with B3 (own check `slvt_share`) |
 | Coverage | 90% of lines and branches | top level 99.1% / 98.9%, partition 100% / 100% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 (top level); the partition's own draw passes | sign-off `mutants` |
 | Planned size, partition | 52,000 cells (1.5 x allowed) | 93,959 cells | RTL freeze |
@@ -83,31 +93,39 @@ Closed:
   power grid, scan-flop swap and stitching, and placement for both levels.
   Every internal path of both levels meets 888 ps at placement.
 - Back-end stages as make rules for both levels (tree, global and detailed
-  route, final database, GDS, hand-off views per corner, sign-off runs,
+  route under jemalloc, final database, GDS, hand-off views per corner, sign-off runs,
   `make signoff`), and the project's own checks (checks/) with their
   bad-input self-tests.
+- The top level through detailed route, final database, GDS and its first
+  whole sign-off run (run T7), with the flat own checks on the final
+  netlists of both levels.
 - The top level's tree stage: root gates on a trunk of their own from the
   clock port, stronger clock gates, the tree builder's padding measured and
   trimmed (flow/scripts/clock_balance.tcl), and the top's own tree delayed
   to the partitions' insertion (run T4).
 
 Open, each listed with its figure in `tb/pending` (the one list of open items):
-- The top level's detailed route, GDS and whole sign-off run (run T7 is
-  through global route). Its first detailed route passed 45 GB on twelve
-  threads in its first iteration and was stopped; on eight threads it
-  reached 40 GB at 80% of that iteration, so it needs about 45 GB of the
-  machine's 47 whatever the thread count (runs/signoff-partition.rst).
-- The ECO stage's routing stops on pins without access point (DRT-1231)
-  that no repair touched, on new pins in each try (run B3), so the final
-  databases come from the routed ones with the partition's one hold miss
-  and 13 data slews.
-- Clock insertion: the top's registers at about 604 ps against 600 ps, and
-  the partition's latest flops at about 675 ps through the top; the
-  partition's port skew and TT clock slew items. The tree leaves of commit
-  a788dcd took the partition's clock pins over the slew limit from 615 to
-  50 on global-route parasitics; a partition with them has not been routed.
+- The top level's closure (run T7): setup -63.6 ps and hold -13.7 ps on the
+  final database taken from the routed one, 87 data slews at SS and 28
+  input ports without a buffer, and 2 M4 spacing violations at two SRAM
+  read-data pins. The ECO stage has not been run at the top level.
+- Sign-off items of the top level with a fix committed but not yet run: the
+  clock trunk's supply pins (the final stage connects them, commit
+  6b3b986, which also lets the ir item count them) and the clock-domain
+  crossings (listed, same commit). The partition LEF in the top database
+  is the earlier abstract (relink), and the rtl and equiv items show
+  differences not yet traced (equiv only at the partitions' scan inputs,
+  which the top's scan input stages drive).
+- The ECO stage's routing stopped on pins without access point (DRT-1231)
+  in run B3; the stage now locks every unchanged cell around legalization
+  (commit 0244096), not yet run.
+- Clock insertion and skew, flat: 693.5 ps and 144.5 ps at SS against 600
+  and 100; the top's TT clock slew (379 pins) and the partition's port skew
+  and TT clock slew items. The partition's tree leaves of commit a788dcd
+  (run B4) have not been routed: their route was stopped twice by the
+  kernel for memory beside the top level's runs.
 - Cell counts far above the plan (see runs/placement.rst for the cause).
-- Power ratios, flat timing and the top's scan shift on final netlists.
+- Power ratios and the top's scan shift on final netlists.
 - One mutant survives (a root gate's hold pause, which moves output timing
   by about a cycle); three control mutants leave every port trace unchanged.
 
