@@ -28,9 +28,10 @@ SIGNOFF FAIL: DRC (on its sampled windows), LVS, power, placement, gatesim,
 structure, corners and parasitics pass, and failed only on their pending
 rows, which still said "not run"; those rows are removed. It leaves setup
 -63.6 ps and hold -13.7 ps, 2 routing violations at two SRAM pins, slews,
-the TT clock slew, crossings not yet listed, clock-trunk supply pins on no
-net, rtl and equiv differences, a partition LEF that differs from the one
-in the top database, and size open (runs/signoff-partition.rst). Detailed
+the TT clock slew, the ir item, rtl and equiv differences, a partition LEF that differs from the one
+in the top database, and size open; its grid and crossings items, open
+in the whole run, pass on the final database of commit 6b3b986
+(runs/signoff-partition.rst). Detailed
 routing now runs under jemalloc, which brought the top level's route
 within the machine's memory. CI passed in a clean clone of commit c2162f8
 in 1,891 s, beside flow runs.
@@ -109,10 +110,9 @@ Open, each listed with its figure in `tb/pending` (the one list of open items):
   final database taken from the routed one, 87 data slews at SS and 28
   input ports without a buffer, and 2 M4 spacing violations at two SRAM
   read-data pins. The ECO stage has not been run at the top level.
-- Sign-off items of the top level with a fix committed but not yet run: the
-  clock trunk's supply pins (the final stage connects them, commit
-  6b3b986, which also lets the ir item count them) and the clock-domain
-  crossings (listed, same commit). The partition LEF in the top database
+- The top level's ir item (not computed in the whole run, since the clock
+  trunk's supply pins were on no net; the grid and crossings items pass on
+  the final database of commit 6b3b986). The partition LEF in the top database
   is the earlier abstract (relink), and the rtl and equiv items show
   differences not yet traced (equiv only at the partitions' scan inputs,
   which the top's scan input stages drive).
