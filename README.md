@@ -125,7 +125,7 @@ Open, each listed with its figure in `tb/pending` (the one list of open items):
   (run B4) have not been routed: their route was stopped twice by the
   kernel for memory beside the top level's runs.
 - Cell counts far above the plan (see runs/placement.rst for the cause).
-- Power ratios and the top's scan shift on final netlists.
+- Power ratios on final netlists.
 - One mutant survives (a root gate's hold pause, which moves output timing
   by about a cycle); three control mutants leave every port trace unchanged.
 
