@@ -28,7 +28,7 @@ SIGNOFF FAIL: DRC (on its sampled windows), LVS, power, placement, gatesim,
 structure, corners and parasitics pass, and failed only on their pending
 rows, which still said "not run"; those rows are removed. It leaves setup
 -63.6 ps and hold -13.7 ps, 2 routing violations at two SRAM pins, slews,
-the TT clock slew, the ir item, rtl and equiv differences, a partition LEF that differs from the one
+the TT clock slew, IR drop (5.2 and 5.4% against 1.6%), rtl and equiv differences, a partition LEF that differs from the one
 in the top database, and size open; its grid and crossings items, open
 in the whole run, pass on the final database of commit 6b3b986
 (runs/signoff-partition.rst). Detailed
@@ -69,7 +69,7 @@ so every slack is an estimate.
 | Idle / partial-load power | <= 15% / <= 60% of full load | estimates 1.7% / 39.2% on the placed netlists without parasitics, with 68% of nets simulated (the check stops below 95%) | own check `power_ratio` |
 | Flops behind clock gates | >= 90% | 99.65% over the cluster (final netlists) | run T7 with B3 (own check `clock_gated_flops`) |
 | Macro enables low (idle, parked) | >= 99% of cycles | 100% in the idle and partial windows (RTL) | own check `macro_enable_low` |
-| Static IR drop | <= 3% per rail at 1.25 x full load | partition 0.69% per rail with ideal supplies on its pins; top level not run | run B2 |
+| Static IR drop | <= 3% per rail at 1.25 x full load | partition 0.69% per rail with ideal supplies on its pins (run B2); top level 5.24% on VDD and 5.45% on VSS from the bump points, against sign-off's 1.6% for it (run T7, ir item alone) | runs B2 and T7 |
 | SLVT share | <= 25% of cells | 22.08% over the cluster (top level 22.34%, partition 21.99%; final netlists) | run T7 with B3 (own check `slvt_share`) |
 | Coverage | 90% of lines and branches | top level 99.1% / 98.9%, partition 100% / 100% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 (top level); the partition's own draw passes | sign-off `mutants` |
@@ -110,9 +110,10 @@ Open, each listed with its figure in `tb/pending` (the one list of open items):
   final database taken from the routed one, 87 data slews at SS and 28
   input ports without a buffer, and 2 M4 spacing violations at two SRAM
   read-data pins. The ECO stage has not been run at the top level.
-- The top level's ir item (not computed in the whole run, since the clock
-  trunk's supply pins were on no net; the grid and crossings items pass on
-  the final database of commit 6b3b986). The partition LEF in the top database
+- The top level's static IR drop: 5.24% on VDD and 5.45% on VSS against
+  1.6%, with ideal supplies at the bump points (the ir item alone on the
+  final database of commit 6b3b986; the grid and crossings items pass
+  there). The grid has not been sized against it yet. The partition LEF in the top database
   is the earlier abstract (relink), and the rtl and equiv items show
   differences not yet traced (equiv only at the partitions' scan inputs,
   which the top's scan input stages drive).
