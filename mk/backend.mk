@@ -104,7 +104,7 @@ $(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.t
 	done; echo "ECO: pins without access point after six tries"; exit 1
 
 TOP_FINAL_FROM ?= eco
-$(TOP)/final.odb: $(TOP)/$(TOP_FINAL_FROM).odb flow/scripts/finish.tcl $(TOP_STAGE)
+$(TOP)/final.odb: $(TOP)/$(TOP_FINAL_FROM).odb flow/scripts/finish.tcl flow/houstonia_svr/upper_grid.tcl $(TOP_STAGE)
 	$(stage_guard)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/finish.tcl RUN_LOG_NAME_STEM=11_finish FINAL_FROM=$(TOP_FINAL_FROM) $(TOP_VIEW_LIBS)
 

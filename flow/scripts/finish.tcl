@@ -25,6 +25,16 @@ foreach inst $held {
 }
 puts "Supply pins of [llength $held] held cells connected"
 
+# A level's supply mesh above its routing layers, completed here
+# (UPPER_GRID_TCL: the top level's M8 and M9, flow/houstonia_svr/upper_grid.tcl)
+set upper_grid [env_var_or_empty UPPER_GRID_TCL]
+if {$upper_grid ne ""} {
+  source $upper_grid
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
+
 # The database and DEF go out before extraction, which drops the router's patches
 save_stage final
 write_def $level/final.def
