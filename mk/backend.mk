@@ -103,10 +103,13 @@ $(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.t
 	  echo "$$inst" >> $(TOP)/eco_access_insts.txt; \
 	done; echo "ECO: pins without access point after six tries"; exit 1
 
+# The top level's final stage also completes its M8 and M9 supply mesh
+# (flow/houstonia_svr/upper_grid.tcl)
 TOP_FINAL_FROM ?= eco
 $(TOP)/final.odb: $(TOP)/$(TOP_FINAL_FROM).odb flow/scripts/finish.tcl flow/houstonia_svr/upper_grid.tcl $(TOP_STAGE)
 	$(stage_guard)
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/finish.tcl RUN_LOG_NAME_STEM=11_finish FINAL_FROM=$(TOP_FINAL_FROM) $(TOP_VIEW_LIBS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/finish.tcl RUN_LOG_NAME_STEM=11_finish FINAL_FROM=$(TOP_FINAL_FROM) \
+	  UPPER_GRID_TCL=$(PROJECT)/flow/houstonia_svr/upper_grid.tcl $(TOP_VIEW_LIBS)
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 

@@ -34,5 +34,3 @@ export CLOCK_GATE_MIN_REGISTERS = 4
 # Routing layers; M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# The final stage completes the M8 and M9 supply mesh over the routed database
-export UPPER_GRID_TCL = $(PROJECT)/flow/houstonia_svr/upper_grid.tcl

@@ -26,7 +26,7 @@ foreach inst $held {
 puts "Supply pins of [llength $held] held cells connected"
 
 # A level's supply mesh above its routing layers, completed here
-# (UPPER_GRID_TCL: the top level's M8 and M9, flow/houstonia_svr/upper_grid.tcl)
+# (UPPER_GRID_TCL: the top level's M8 and M9, given by its final recipe)
 set upper_grid [env_var_or_empty UPPER_GRID_TCL]
 if {$upper_grid ne ""} {
   source $upper_grid
