@@ -20,14 +20,69 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Ports that meet logic with no buffer between get one beside their pin:
+# an input whose net has a load other than a buffer, and an output whose
+# driver is neither a buffer nor an inverter (sign-off's electrical item,
+# run T7: 28 of the top level's ports, register-interface and reset inputs
+# and scan outputs). Clock inputs stay as they are: the tree starts there;
+# so do the inputs that every sign-off mode holds by case analysis (skip).
+proc buffer_bare_ports {cell skip} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_ports [dict create]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_ports [get_full_name $source] 1
+    }
+  }
+  set bare {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_ports [$bterm getName]]
+        || [$bterm getName] in $skip} {
+      continue
+    }
+    set masters {}
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+        lappend masters $master
+      } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+        lappend masters $master
+      }
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set logic [lsearch -all -inline -not $masters BUF*]
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      set logic [lsearch -all -inline -not -regexp $masters {^(BUF|INV)}]
+    } else {
+      continue
+    }
+    if {[llength $logic] > 0} {
+      lappend bare $bterm
+    }
+  }
+  foreach bterm $bare {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+    set name [$bterm getName]
+    insert_buffer -buffer_cell $cell -net [[$bterm getNet] getName] -location [list $x $y] \
+      -buffer_name port_buffer_[regsub -all {[^A-Za-z0-9_]} $name _]
+  }
+  puts "ECO: [llength $bare] ports given a buffer: [lmap bterm $bare {$bterm getName}]"
+}
+
 # Repair
-# Slew first (B2's extraction put 13 pins 17 ps over the limit), then the
-# same margins as at global route; only sizing, swaps and new buffers, so
-# that the routed trunks stay where they are.
+# Port buffers first, then slew (B2's extraction put 13 pins 17 ps over the
+# limit), then setup on every failing endpoint and hold; only sizing, swaps
+# and new buffers, so that the routed trunks stay where they are.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+buffer_bare_ports BUFx2_ASAP7_75t_R {scan_en}
 repair_design
-repair_timing -setup -sequence "sizeup,swap,buffer" -skip_last_gasp -repair_tns 20
+repair_timing -setup -sequence "sizeup,swap,buffer" -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 
 # Only new and resized cells move in legalization: every other cell is
