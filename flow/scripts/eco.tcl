@@ -102,6 +102,28 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: [llength $locked] unchanged cells locked for legalization"
+# From the third try of the stage on (two instances or more whose pins lost
+# their access points, in eco_access_insts.txt), new and changed cells are
+# legalized a site apart from their neighbours: the pins that lost their
+# access points (DRT-1231, runs B3 and T8) were on unchanged cells, and
+# the router picks a cell's access points together with its neighbours'
+set retry_names {}
+set retry_file $::env(LEVEL_DIR)/eco_access_insts.txt
+if {[file exists $retry_file]} {
+  set handle [open $retry_file]
+  set retry_names [lsearch -all -inline -not [split [string trim [read $handle]] "\n"] {}]
+  close $handle
+}
+if {[llength $retry_names] >= 2} {
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend padded [sta::find_instance [$inst getName]]
+    }
+  }
+  set_placement_padding -instances $padded -left 1 -right 1
+  puts "ECO: [llength $padded] new and changed cells padded by a site for legalization"
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
