@@ -12,10 +12,15 @@ export PROJECT FLOW_HOME
 
 # A stage runs again only when the content of its inputs has changed. An input
 # that is merely newer (a fresh checkout, or an earlier stage that ran again
-# and wrote the same file) only renews the stage's date.
+# and wrote the same file) only renews the stage's date. The record of the
+# inputs is written only when the stage wrote its database: a stage that was
+# stopped once left its record beside the older database, which then passed
+# for done.
 define stage_guard
 if [ -f $@ ] && [ -f $@.inputs ] && sha1sum $^ | cmp -s - $@.inputs; then touch $@; exit 0; fi
-trap 'status=$$?; if [ $$status -eq 0 ]; then sha1sum $^ > $@.inputs; fi; exit $$status' EXIT
+rm -f $@.inputs
+touch $@.started
+trap 'status=$$?; if [ $$status -eq 0 ] && [ -f $@ ] && [ $@ -nt $@.started ]; then sha1sum $^ > $@.inputs; fi; rm -f $@.started; exit $$status' EXIT
 endef
 
 # DFFHQx4 has no scan twin, so it never enters the netlist
