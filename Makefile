@@ -19,6 +19,7 @@ export PROJECT FLOW_HOME
 define stage_guard
 if [ -f $@ ] && [ -f $@.inputs ] && sha1sum $^ | cmp -s - $@.inputs; then touch $@; exit 0; fi
 rm -f $@.inputs
+mkdir -p $(@D)
 touch $@.started
 trap 'status=$$?; if [ $$status -eq 0 ] && [ -f $@ ] && [ $@ -nt $@.started ]; then sha1sum $^ > $@.inputs; fi; rm -f $@.started; exit $$status' EXIT
 endef

@@ -20,6 +20,37 @@ define need_jemalloc
 test -f $(JEMALLOC) || { echo "detailed routing needs jemalloc at $(JEMALLOC) (Debian package libjemalloc2)"; exit 1; }
 endef
 
+# The ECO's routing runs in steps, one session each, from the repair's
+# database (eco_placed.odb): ECO_ROUTE_STEPS gives the router's end
+# iteration of each step, and each step starts from the database that the
+# step before wrote. A step that stops on a pin without access point
+# (DRT-1231) runs again from the same database, with the wires of that
+# instance's nets taken off (eco_access_insts.txt, begun from the level's
+# list of instances seen so in earlier runs, if it has one); a stop then
+# costs only its own step. The first step ends after iteration 1, where
+# run T8's first iterations took 35 minutes each.
+ECO_ROUTE_STEPS ?= 2 24
+# $(call eco_routing,level folder,log folder,flow command,folder of the level's flow files)
+define eco_routing
+cp $(1)/eco_placed.odb $(1)/eco_route_in.odb
+cat /dev/null $(wildcard $(4)/eco_access_insts.txt) > $(1)/eco_access_insts.txt
+steps="$(ECO_ROUTE_STEPS)"; count=$$(echo $$steps | wc -w); n=0
+for step in $$steps; do
+  n=$$((n + 1)); last=0; [ $$n -eq $$count ] && last=1; routed=0
+  for try in 1 2 3 4 5 6; do
+    status=0
+    $(3) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=11_eco_route_$${n}_$$try ECO_END_ITER=$$step ECO_LAST_STEP=$$last || status=$$?
+    if [ $$status -eq 0 ]; then routed=1; break; fi
+    inst=$$(sed -n 's|.*\[ERROR DRT-1231\] Pin \(.*\)/[^/ ]* does not have access point.*|\1|p' $(2)/11_eco_route_$${n}_$$try.log | sort -u)
+    [ -n "$$inst" ] || exit $$status
+    echo "ECO: no access point on pins of" $$inst "; step $$n runs again"
+    echo "$$inst" >> $(1)/eco_access_insts.txt
+  done
+  [ $$routed -eq 1 ] || { echo "ECO: pins without access point after six tries of step $$n"; exit 1; }
+  mv $(1)/eco_route_out.odb $(1)/eco_route_in.odb
+done
+endef
+
 # Partition
 $(PART)/cts.odb: $(PART)/placed.odb flow/svr_partition/cts.tcl flow/svr_partition/cts_gates.tcl flow/scripts/clock_balance.tcl flow/scripts/cts.tcl $(PART_STAGE)
 	$(stage_guard)
@@ -35,20 +66,12 @@ $(PART)/route.odb: $(PART)/global_route.odb flow/scripts/detail_route.tcl $(PART
 	$(ROUTE_ENV) $(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_route.tcl RUN_LOG_NAME_STEM=10_detail_route NUM_CORES=$(ROUTE_CORES)
 
 # Timing ECO on the routed database
-$(PART)/eco.odb: $(PART)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl $(PART_STAGE)
+$(PART)/eco.odb: $(PART)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(wildcard flow/svr_partition/eco_access_insts.txt) $(PART_STAGE)
 	$(stage_guard)
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=11_eco_extract
 	$(need_jemalloc)
-	rm -f $(PART)/eco_access_insts.txt; touch $(PART)/eco_access_insts.txt
-	for try in 1 2 3 4 5 6; do \
-	  status=0; \
-	  $(ROUTE_ENV) $(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco_$$try NUM_CORES=$(ROUTE_CORES) || status=$$?; \
-	  [ $$status -ne 0 ] || exit 0; \
-	  inst=$$(sed -n 's|.*\[ERROR DRT-1231\] Pin \(.*\)/[^/ ]* does not have access point.*|\1|p' $(PART)/orfs/logs/asap7/svr_partition/base/11_eco_$$try.log | sort -u); \
-	  [ -n "$$inst" ] || exit $$status; \
-	  echo "ECO: no access point on pins of" $$inst "; the stage runs again"; \
-	  echo "$$inst" >> $(PART)/eco_access_insts.txt; \
-	done; echo "ECO: pins without access point after six tries"; exit 1
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco_repair NUM_CORES=$(ROUTE_CORES)
+	$(call eco_routing,$(PART),$(PART)/orfs/logs/asap7/svr_partition/base,$(ROUTE_ENV) $(PART_ORFS) NUM_CORES=$(ROUTE_CORES),flow/svr_partition)
 
 # The final database, DEF, netlist and parasitics come from one session, on
 # the ECO's database, or on the routed one with PART_FINAL_FROM=route
@@ -88,20 +111,12 @@ $(TOP)/route.odb: $(TOP)/global_route.odb flow/scripts/detail_route.tcl $(TOP_ST
 	$(need_jemalloc)
 	$(TOP_ROUTE_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_route.tcl RUN_LOG_NAME_STEM=10_detail_route NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_VIEW_LIBS)
 
-$(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl $(TOP_STAGE)
+$(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(wildcard flow/houstonia_svr/eco_access_insts.txt) $(TOP_STAGE)
 	$(stage_guard)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=11_eco_extract $(TOP_VIEW_LIBS)
 	$(need_jemalloc)
-	rm -f $(TOP)/eco_access_insts.txt; touch $(TOP)/eco_access_insts.txt
-	for try in 1 2 3 4 5 6; do \
-	  status=0; \
-	  $(TOP_ROUTE_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco_$$try NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_VIEW_LIBS) || status=$$?; \
-	  [ $$status -ne 0 ] || exit 0; \
-	  inst=$$(sed -n 's|.*\[ERROR DRT-1231\] Pin \(.*\)/[^/ ]* does not have access point.*|\1|p' $(TOP)/orfs/logs/asap7/houstonia_svr/base/11_eco_$$try.log | sort -u); \
-	  [ -n "$$inst" ] || exit $$status; \
-	  echo "ECO: no access point on pins of" $$inst "; the stage runs again"; \
-	  echo "$$inst" >> $(TOP)/eco_access_insts.txt; \
-	done; echo "ECO: pins without access point after six tries"; exit 1
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco_repair NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_VIEW_LIBS)
+	$(call eco_routing,$(TOP),$(TOP)/orfs/logs/asap7/houstonia_svr/base,$(TOP_ROUTE_ENV) $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_VIEW_LIBS),flow/houstonia_svr)
 
 # The top level's final stage also completes its M8 and M9 supply mesh
 # (flow/houstonia_svr/upper_grid.tcl)

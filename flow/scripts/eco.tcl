@@ -102,28 +102,18 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: [llength $locked] unchanged cells locked for legalization"
-# From the third try of the stage on (two instances or more whose pins lost
-# their access points, in eco_access_insts.txt), new and changed cells are
-# legalized a site apart from their neighbours: the pins that lost their
-# access points (DRT-1231, runs B3 and T8) were on unchanged cells, and
-# the router picks a cell's access points together with its neighbours'
-set retry_names {}
-set retry_file $::env(LEVEL_DIR)/eco_access_insts.txt
-if {[file exists $retry_file]} {
-  set handle [open $retry_file]
-  set retry_names [lsearch -all -inline -not [split [string trim [read $handle]] "\n"] {}]
-  close $handle
-}
-if {[llength $retry_names] >= 2} {
-  set padded {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend padded [sta::find_instance [$inst getName]]
-    }
+# New and changed cells are legalized a site apart from their neighbours:
+# the pins that lost their access points in run T8's routing (DRT-1231) were
+# on unchanged cells, and its third try, the first with this padding, came
+# two iterations further than the two without
+set padded {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend padded [sta::find_instance [$inst getName]]
   }
-  set_placement_padding -instances $padded -left 1 -right 1
-  puts "ECO: [llength $padded] new and changed cells padded by a site for legalization"
 }
+set_placement_padding -instances $padded -left 1 -right 1
+puts "ECO: [llength $padded] new and changed cells padded by a site for legalization"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -147,30 +137,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Instances whose pins the router found without an access point in an
-# earlier try of this stage (DRT-1231, on nets that the repair had not
-# touched): their nets lose their wires too
-set extra_file $level/eco_access_insts.txt
-if {[file exists $extra_file]} {
-  set handle [open $extra_file]
-  foreach name [split [string trim [read $handle]] "\n"] {
-    if {$name eq ""} {
-      continue
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "ECO: instance $name of $extra_file not found"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-    puts "ECO: wires of $name taken off (pin without access point in an earlier try)"
-  }
-  close $handle
-}
 set changed 0
 dict for {name inst_state} $before {
   if {[$block findInst $name] eq "NULL"} {
@@ -188,41 +154,7 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
 
-# Route what changed, and what the router left
-set left 0
-set report $::env(REPORTS_DIR)/route_drc.rpt
-if {[file exists $report]} {
-  set handle [open $report]
-  set left [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
-puts "ECO: $left violations left by the detailed route"
-if {$changed > 0 || $left > 0} {
-  set end_iter 24
-  if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
-    set end_iter $::env(DRT_END_ITER)
-  }
-  # A pin without access point (DRT-1231) stops the router; the Makefile
-  # finds its instance in this session's log and runs the stage again
-  detailed_route \
-    -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-    -droute_end_iter $end_iter \
-    -verbose 1
-}
-if {![design_is_routed]} {
-  error "unrouted nets remain"
-}
-save_stage eco
-
-# Report on new parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $level/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $level/eco.spef
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_tns -min
-report_design_area
+# The routing runs in sessions of its own from this database
+# (eco_route.tcl), so that a routing session that stops costs only itself
+puts "ECO: $changed changes to route"
+save_stage eco_placed
