@@ -27,8 +27,10 @@ endef
 # (DRT-1231) runs again from the same database, with the wires of that
 # instance's nets taken off (eco_access_insts.txt, begun from the level's
 # list of instances seen so in earlier runs, if it has one); a stop then
-# costs only its own step. The first step ends after iteration 1, where
-# run T8's first iterations took 35 minutes each.
+# costs only its own step. Each step first takes off the wires of nets that
+# end on a gcell line inside a pin of their own (eco_split_nets.py), the
+# cause of every such stop so far. The router's end iteration counts
+# inclusively: the first step ends after iteration 2.
 ECO_ROUTE_STEPS ?= 2 24
 # $(call eco_routing,level folder,log folder,flow command,folder of the level's flow files)
 define eco_routing
@@ -39,6 +41,7 @@ for step in $$steps; do
   n=$$((n + 1)); last=0; [ $$n -eq $$count ] && last=1; routed=0
   for try in 1 2 3 4 5 6; do
     status=0
+    openroad -python -no_splash $(PROJECT)/flow/scripts/eco_split_nets.py $(1)/eco_route_in.odb $(1)/eco_split_nets.txt
     $(3) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=11_eco_route_$${n}_$$try ECO_END_ITER=$$step ECO_LAST_STEP=$$last || status=$$?
     if [ $$status -eq 0 ]; then routed=1; break; fi
     inst=$$(sed -n 's|.*\[ERROR DRT-1231\] Pin \(.*\)/[^/ ]* does not have access point.*|\1|p' $(2)/11_eco_route_$${n}_$$try.log | sort -u)
@@ -66,7 +69,7 @@ $(PART)/route.odb: $(PART)/global_route.odb flow/scripts/detail_route.tcl $(PART
 	$(ROUTE_ENV) $(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_route.tcl RUN_LOG_NAME_STEM=10_detail_route NUM_CORES=$(ROUTE_CORES)
 
 # Timing ECO on the routed database
-$(PART)/eco.odb: $(PART)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(wildcard flow/svr_partition/eco_access_insts.txt) $(PART_STAGE)
+$(PART)/eco.odb: $(PART)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_split_nets.py $(wildcard flow/svr_partition/eco_access_insts.txt) $(PART_STAGE)
 	$(stage_guard)
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=11_eco_extract
 	$(need_jemalloc)
@@ -111,7 +114,7 @@ $(TOP)/route.odb: $(TOP)/global_route.odb flow/scripts/detail_route.tcl $(TOP_ST
 	$(need_jemalloc)
 	$(TOP_ROUTE_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_route.tcl RUN_LOG_NAME_STEM=10_detail_route NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_VIEW_LIBS)
 
-$(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(wildcard flow/houstonia_svr/eco_access_insts.txt) $(TOP_STAGE)
+$(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_split_nets.py $(wildcard flow/houstonia_svr/eco_access_insts.txt) $(TOP_STAGE)
 	$(stage_guard)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=11_eco_extract $(TOP_VIEW_LIBS)
 	$(need_jemalloc)

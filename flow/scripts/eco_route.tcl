@@ -5,14 +5,11 @@
 # (eco_route_in.odb) up to iteration ECO_END_ITER and writes
 # eco_route_out.odb; the last step (ECO_LAST_STEP = 1) saves the stage.
 #
-# The router stops on a pin that it finds without access point (DRT-1231):
-# in run T8, three times, each on a cell that the repair had not touched
-# (two of three on SDFHx1's SE pin, whose M2 strap is 1 um long). The
-# router's worker takes a pin's access points only inside its own box, so a
-# pin that the box's edge cuts, reached by an old wire inside the box, has
-# none there. The Makefile then adds the instance to eco_access_insts.txt and
-# runs the step again from the same database, with the wires of that
-# instance's nets taken off, so that they are routed anew.
+# The router stops on a pin that it finds without access point (DRT-1231),
+# in runs T8 and T9 on pins whose net's old wire ended on a gcell line
+# inside the pin (see eco_split_nets.py). Should it stop all the same, the
+# Makefile adds the instance to eco_access_insts.txt and runs the step again
+# from the same database, with the wires of that instance's nets taken off.
 source $::env(PROJECT)/flow/scripts/common.tcl
 set level $::env(LEVEL_DIR)
 open_tree_stage $level/eco_route_in.odb
@@ -51,6 +48,33 @@ foreach name $names {
   puts "ECO: wires of $name taken off (pin without access point in an earlier try)"
 }
 puts "ECO: $taken more nets lost their wires"
+
+# Nets whose wires end on a gcell line inside a pin of their own
+# (eco_split_nets.py, run by the Makefile on this step's database) are
+# routed anew, since such a pin stops the router (DRT-1231)
+set split_file $level/eco_split_nets.txt
+if {![file exists $split_file]} {
+  error "ECO: $split_file is missing"
+}
+set handle [open $split_file]
+set split 0
+foreach line [split [read $handle] "\n"] {
+  set name [lindex $line 0]
+  if {$name eq ""} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO: net $name of $split_file not found"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr split
+  }
+}
+close $handle
+puts "ECO: $split nets ending on a gcell line inside a pin of their own lost their wires"
 
 # Every net without wires must have its global route in the database
 set unguided 0
