@@ -59,7 +59,7 @@ if {![file exists $split_file]} {
 set handle [open $split_file]
 set split 0
 foreach line [split [read $handle] "\n"] {
-  set name [lindex $line 0]
+  set name [lindex [split [string trim $line] " "] 0]
   if {$name eq ""} {
     continue
   }
