@@ -22,16 +22,17 @@ endef
 
 # The ECO's routing runs in steps, one session each, from the repair's
 # database (eco_placed.odb): ECO_ROUTE_STEPS gives the router's end
-# iteration of each step, and each step starts from the database that the
-# step before wrote. A step that stops on a pin without access point
-# (DRT-1231) runs again from the same database, with the wires of that
-# instance's nets taken off (eco_access_insts.txt, begun from the level's
-# list of instances seen so in earlier runs, if it has one); a stop then
-# costs only its own step. Each step first takes off the wires of nets that
-# end on a gcell line inside a pin of their own (eco_split_nets.py), the
-# cause of every such stop so far. The router's end iteration counts
-# inclusively: the first step ends after iteration 2.
-ECO_ROUTE_STEPS ?= 2 24
+# iteration of each step (inclusive), and each step starts from the database
+# that the step before wrote. Each step first takes off the wires of nets
+# that end on a gcell line inside a pin of their own (eco_split_nets.py),
+# the cause of every stop on a pin without access point (DRT-1231) so far.
+# A step that stops so all the same runs again from the same database, with
+# the wires of that instance's nets taken off (eco_access_insts.txt, begun
+# from the level's list of instances seen so in earlier runs). Run T9 routed
+# in one step; "2 24" would keep a database after iteration 2, at the cost
+# of the router's pin access and first iteration again (about 40 minutes at
+# the top level).
+ECO_ROUTE_STEPS ?= 24
 # $(call eco_routing,level folder,log folder,flow command,folder of the level's flow files)
 define eco_routing
 cp $(1)/eco_placed.odb $(1)/eco_route_in.odb

@@ -20,23 +20,27 @@ violation, a GDS, hand-off views for three corners and a whole sign-off run
 (commit bb21211), which leaves four items open: size, one hold endpoint at
 -1.27 ps, one port register's clock skew and a clock slew at TT, and 13
 data slews. Its rtl item passes on B3's final netlist (a run of that item
-alone). The top level's latest database is run T8b: run T7's routed
-database (on B3's views) through the final stage of commit 59684a3, which
-completes the M8 and M9 supply mesh over the routed layout, relinked to the
-partition's final abstract. On it the ir item passes (static drop 1.56% on
-VDD and 1.10% on VSS against 1.6%, from 5.24% and 5.45% in run T7), and so
-do equiv and grid. Its whole sign-off run (T8b, flow of commit 59684a3)
-reads SIGNOFF FAIL only because the macros item, which now passes after the
-relink, still had its pending row (since removed); DRC on its sampled
-windows, LVS, power (291 mW), gatesim, mutants and 14 more pass. It leaves
-setup -62.5 ps and hold -13.9 ps, 2 routing violations at two SRAM pins,
-data slews and 28 ports without a buffer, the TT clock slew, rtl
-differences, size and levels open. The ECO stage (run T8:
-28 port buffers, slew, setup and hold repair, which in its own session
-reached setup +30 ps and hold +5 ps) has no routed database: its router
-stopped on a pin without access point in each of three tries
-(runs/signoff-partition.rst). CI passed in a clean clone of commit c2162f8
-in 1,891 s, beside flow runs.
+alone). The top level's latest database is run T9: the ECO stage routed on
+run T7's database (flow of commit 2bc81df), through the final stage with the
+M8 and M9 supply mesh. The ECO's router had stopped on pins without access
+point in each earlier try (run T8); the cause was found in the databases (a
+net's old wire ending on a gcell line inside its own pin), and such nets are
+now routed anew first. On run T9, sign-off's slack item alone reads hold met
+at every corner and setup -52.6 ps at SS (87 endpoints, TNS -1.39 ns,
+against -62.5 ps and 307 endpoints on run T8b), since the ECO's repair saw no
+parasitics on the nets it added; its electrical item reads 6 slews at SS and
+4 at FF, with the port buffers in place. The last whole sign-off run is on
+run T8b (run T7's routing without ECO, flow of commit 59684a3): it passes
+ir (1.56% on VDD and 1.10% on VSS against 1.6%), equiv, grid, macros, DRC on
+its sampled windows, LVS, power (291 mW), gatesim, mutants and 14 more, and
+leaves slack, slews, the TT clock slew, 2 routing violations at two SRAM
+pins, rtl, size and levels open. Run T9 has had no whole sign-off run
+(runs/signoff-partition.rst). CI on commit 642f69d stopped in its placement
+step, where the stage guard marked a folder that a clean build had not made
+yet; the guard now makes the folder (commit 7ba4548, seen through synthesis
+from an empty build folder), and the steps after it (early sign-off of both
+levels and the floorplan check) pass on the present files. CI has not been
+run in a clean clone since.
 
 ## Targets
 
@@ -53,9 +57,9 @@ figures, coverage and mutants are from the bench of commit 2e49a77 on the
 RTL after commit 5218e10. Runs T5 and T6 and B2's detailed route, final
 database and sign-off run (flow at commit 265d0a6) are in
 runs/signoff-partition.rst too, as are runs B3 (flow of commit 7dfae7a,
-with B2's RTL) and T7 (flow of commit aa85737), and runs T8 (the ECO stage
+with B2's RTL) and T7 (flow of commit aa85737), runs T8 (the ECO stage
 on T7's route, not completed) and T8b (T7's route through the final stage
-of commit 59684a3). Slack is at the slow
+of commit 59684a3), and run T9 (the ECO stage routed, flow of commit 2bc81df). Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV; the SRAMs have only a typical view,
 so every slack is an estimate.
 
@@ -65,8 +69,8 @@ so every slack is an estimate.
 | Training block to taps in use | at most 4,400 cycles | 4,287 cycles | bench `+test=workload` |
 | Setup at SS, partition | slack >= 0 at 888 ps | met at every corner and mode (sign-off, final database) | runs B2 and B3 |
 | Hold, partition | slack >= 0 | -1.27 ps on one scan endpoint at FF (sign-off) | runs B2 and B3 |
-| Setup at SS, top level | slack >= 0 at 888 ps | -62.5 ps on the final database (307 endpoints, TNS -5.04 ns), in the training unit (run T8b, sign-off); run T7 -63.6 ps, with flat timing agreeing | runs T8b and T7 (own check `flat_timing` on T7) |
-| Hold, top level | slack >= 0 | -13.9 ps at FF (47 endpoints; run T8b, sign-off); run T7 -13.7 ps, flat -13.7 ps at FF, -9.1 ps at SS | runs T8b and T7 (own check `flat_timing` on T7) |
+| Setup at SS, top level | slack >= 0 at 888 ps | -52.6 ps after the ECO (87 endpoints, TNS -1.39 ns), in the training unit's multipliers (run T9, sign-off's slack item); without ECO -62.5 ps (run T8b, whole sign-off run) | runs T9 and T8b |
+| Hold, top level | slack >= 0 | met at every corner in both modes after the ECO (run T9, sign-off's slack item); without ECO -13.9 ps at FF (run T8b) | runs T9 and T8b |
 | Clock insertion / skew | <= 600 ps / <= 100 ps | flat at SS: 693.5 ps and 144.5 ps (means: top 568 ps, partitions 560 to 569 ps); TT 561 ps and 132 ps; FF 489 ps and 126 ps | run T7 with B3 (own check `clock_insertion`) |
 | Detailed routing, partition | no violation | 0 after seven iterations; sign-off routing, DRC and LVS pass | runs B2 and B3 |
 | Detailed routing, top level | no violation | 2 M4 spacing violations at two SRAM read-data pins after 24 iterations (3 h 30 min, 8 threads, 41.8 GB peak); sign-off DRC and LVS pass with the upper mesh | runs T7 and T8b |
@@ -114,12 +118,10 @@ Closed:
   to the partitions' insertion (run T4).
 
 Open, each listed with its figure in `tb/pending` (the one list of open items):
-- The top level's closure: setup and hold, data slews (see the targets
-  above), from run T7's routed database without ECO. The ECO stage repairs
-  them in its own session and gives 28 ports their buffers, but its routing
-  stopped on pins without access point (DRT-1231) in each of three tries
-  (run T8), the third after two iterations; from its third try on it
-  legalizes new cells a site apart from their neighbours.
+- The top level's closure: setup -52.6 ps at SS and 10 data slews after the
+  ECO (run T9). The ECO's repair read parasitics only for the nets that were
+  there before it, so its next round repairs on run T9's own extraction.
+  Run T9 has had only sign-off's slack, electrical and clocks items.
 - The rtl item: registers of some unpacked arrays are named by synthesis
   with one flattened index split in two (u_train.step_value[8] of 34 bits
   becomes step_value[0][0..135] and step_value[1][0..135]), which the check
