@@ -112,6 +112,11 @@ Closed:
   final stage (flow/houstonia_svr/upper_grid.tcl): the ir item passes on
   run T8b, with the bump feed points on the five M9 straps under each pad;
   equiv and grid pass there too.
+- The ECO stage through detailed routing at the top level (run T9): port
+  buffers, slew, setup and hold repair, routed in 2 h 12 min with only the
+  two router violations of run T7 left; nets whose old wire ends on a gcell
+  line inside their own pin are routed anew first
+  (flow/scripts/eco_split_nets.py).
 - The top level's tree stage: root gates on a trunk of their own from the
   clock port, stronger clock gates, the tree builder's padding measured and
   trimmed (flow/scripts/clock_balance.tcl), and the top's own tree delayed
@@ -122,6 +127,10 @@ Open, each listed with its figure in `tb/pending` (the one list of open items):
   ECO (run T9). The ECO's repair read parasitics only for the nets that were
   there before it, so its next round repairs on run T9's own extraction.
   Run T9 has had only sign-off's slack, electrical and clocks items.
+- Hold across the partition edge, flat: the own check flat_timing on run
+  T9's netlists reads hold -13.3 ps at FF on 170 paths from the partitions'
+  output registers into the top level, which sign-off, timing the
+  partitions by their views, reads as met.
 - The rtl item: registers of some unpacked arrays are named by synthesis
   with one flattened index split in two (u_train.step_value[8] of 34 bits
   becomes step_value[0][0..135] and step_value[1][0..135]), which the check
