@@ -37,10 +37,8 @@ leaves slack, slews, the TT clock slew, 2 routing violations at two SRAM
 pins, rtl, size and levels open. Run T9 has had no whole sign-off run
 (runs/signoff-partition.rst). CI on commit 642f69d stopped in its placement
 step, where the stage guard marked a folder that a clean build had not made
-yet; the guard now makes the folder (commit 7ba4548, seen through synthesis
-from an empty build folder), and the steps after it (early sign-off of both
-levels and the floorplan check) pass on the present files. CI has not been
-run in a clean clone since.
+yet; the guard now makes the folder (commit 7ba4548). CI then passed in a clean
+clone of commit c112b15 with an empty HOME, in 851 s.
 
 ## Targets
 
@@ -159,7 +157,7 @@ for `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design, bench and coverage checks on both levels and its mutant check, the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It took 1,891 s in a clean clone of commit c2162f8, beside flow runs, set by synthesis and the mutant check |
+| `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design, bench and coverage checks on both levels and its mutant check, the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It took 851 s in a clean clone of commit c112b15, set by synthesis and the mutant check |
 | `make place` | Both levels through detailed placement, databases under build/ |
 | `make signoff` | Both levels to GDS with their hand-off views, then sign-off of each level and the project's own checks |
 | `make own-checks-timing`, `make own-checks-simulation`, `make check-twiddle-sign` | The project's own checks on the final databases (and `...-selftest`, `selftest-twiddle-sign` for their bad inputs); `make own-checks` runs them all |
