@@ -127,7 +127,7 @@ $(PART)/svr_partition_%.lib: $(PART)/final.odb $(PART)/final.spef flow/svr_parti
 $(PART)/svr_partition_%_early.lib: $(PART)/svr_partition_%.lib ;
 
 # Top level
-$(TOP)/cts.odb: $(TOP)/placed.odb flow/houstonia_svr/cts.tcl flow/scripts/cts.tcl $(TOP_STAGE) $(PART_VIEWS)
+$(TOP)/cts.odb: $(TOP)/placed.odb flow/houstonia_svr/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/cts.tcl $(TOP_STAGE) $(PART_VIEWS)
 	$(stage_guard)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/cts.tcl RUN_LOG_NAME_STEM=8_cts $(TOP_VIEW_LIBS)
 
