@@ -170,6 +170,47 @@ proc buffer_bare_ports {cell skip} {
   puts "ECO: [llength $bare] ports given a buffer: [lmap bterm $bare {$bterm getName}]"
 }
 
+# A port's net that runs far from the one cell pin on it gets a repeater
+# halfway: run B5's stitched scan_out[0] ran 175 um from its buffer at
+# (22, 174) to the pin at (197, 94), and read 325 ps of slew at SS
+# (at most 320) in both ECO rounds, which repair_design did not mend.
+proc repeat_long_port_nets {cell max_len skip} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_ports [dict create]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_ports [get_full_name $source] 1
+    }
+  }
+  set repeated {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_ports $name] || $name in $skip} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    lassign [[lindex $iterms 0] getAvgXY] found xc yc
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set xp [expr {([$box xMin] + [$box xMax]) / 2}]
+    set yp [expr {([$box yMin] + [$box yMax]) / 2}]
+    set length [expr {double(abs($xc - $xp) + abs($yc - $yp)) / $dbu}]
+    if {$length <= $max_len} {
+      continue
+    }
+    set x [expr {($xc + $xp) / 2.0 / $dbu}]
+    set y [expr {($yc + $yp) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $cell -net [$net getName] -location [list $x $y] \
+      -buffer_name port_repeater_[regsub -all {[^A-Za-z0-9_]} $name _]
+    lappend repeated [format "%s (%.0f um)" $name $length]
+  }
+  puts "ECO: [llength $repeated] port nets over $max_len um given a repeater: $repeated"
+}
+
 # Repair
 # Port buffers first, then slew (B2's extraction put 13 pins 17 ps over the
 # limit), then setup on every failing endpoint and hold; only sizing, swaps
@@ -177,6 +218,7 @@ proc buffer_bare_ports {cell skip} {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 buffer_bare_ports BUFx2_ASAP7_75t_R {scan_en}
+repeat_long_port_nets BUFx4_ASAP7_75t_R 100 {scan_en}
 # ECO_SLEW_MARGIN (per cent of the limit) repairs slews that sign-off's
 # own extraction reads over the limit where the flow's reads them just under
 set slew_margin [env_var_or_empty ECO_SLEW_MARGIN]

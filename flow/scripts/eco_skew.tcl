@@ -123,6 +123,36 @@ proc move_launch_clocks {margin handle} {
 # behind the long trunk of the ungated tree. A register later than the
 # mean by more than the bound moves up its own tree, one buffer at a time,
 # no further than the bound below the mean; early ones are only reported.
+# A net above a leaf drives buffers, and the router lays any clock net that
+# reaches a register pin on the signal layers, as a leaf: a register may
+# join such a net only while the net's pins, the registers moved onto it
+# included, stay within MOVE_SPAN (um of half-perimeter, the tree stage's
+# bound for splitting a leaf). Run B5 moved ten registers onto a trunk
+# net of 19 buffers over 67 by 70 um; routed low, it read 181.8 ps of
+# clock slew at TT, and the registers below it came 55 ps late.
+set ::move_span 45.0
+proc net_box {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+proc box_span {box} {
+  lassign $box x0 y0 x1 y1
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+}
+proc box_add {box iterm} {
+  lassign $box x0 y0 x1 y1
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+}
 proc port_net {port} {
   set net [get_nets -quiet [get_full_name $port]]
   if {$net eq ""} {
@@ -176,6 +206,7 @@ proc port_registers {} {
 }
 
 proc move_port_clocks {bound handle} {
+  set ::move_boxes [dict create]
   set registers {}
   set sum 0.0
   foreach cell [port_registers] {
@@ -204,8 +235,10 @@ proc move_port_clocks {bound handle} {
       continue
     }
     set net [get_nets -of_objects $clk_pin]
+    set iterm [sta::sta_to_db_pin $clk_pin]
     set target ""
     set new_arrival $arrival
+    set why "no buffer above it"
     while {$new_arrival > $mean + $bound} {
       set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
       if {[llength $driver] != 1} {
@@ -218,18 +251,31 @@ proc move_port_clocks {bound handle} {
       set input [pin_named $driver_cell A]
       set step_arrival [get_property $input arrival_max_rise]
       if {$step_arrival < $mean - $bound} {
+        set why "the net above would clock it too early"
         break
       }
-      set net [get_nets -of_objects $input]
+      set up [get_nets -of_objects $input]
+      set db_up [sta::sta_to_db_net $up]
+      set key [$db_up getName]
+      if {![dict exists $::move_boxes $key]} {
+        dict set ::move_boxes $key [net_box $db_up]
+      }
+      set box [box_add [dict get $::move_boxes $key] $iterm]
+      if {[box_span $box] > $::move_span} {
+        set why [format "the net above (%s) would span %.1f um" $key [box_span $box]]
+        break
+      }
+      set net $up
       set target $net
       set new_arrival $step_arrival
     }
     if {$target eq ""} {
-      puts [format "ECO: %s clocked %.1f ps after the mean keeps its clock" $name [expr {$arrival - $mean}]]
+      puts [format "ECO: %s clocked %.1f ps after the mean keeps its clock: %s" $name [expr {$arrival - $mean}] $why]
       continue
     }
-    set iterm [sta::sta_to_db_pin $clk_pin]
-    puts $handle [list [[$iterm getInst] getName] [[$iterm getNet] getName] [[sta::sta_to_db_net $target] getName]]
+    set key [[sta::sta_to_db_net $target] getName]
+    dict set ::move_boxes $key [box_add [dict get $::move_boxes $key] $iterm]
+    puts $handle [list [[$iterm getInst] getName] [[$iterm getNet] getName] $key]
     incr moved
     puts [format "ECO: clock of %s to move from %.1f to about %.1f ps (mean %.1f ps)" $name $arrival $new_arrival $mean]
   }
