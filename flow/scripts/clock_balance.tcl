@@ -278,3 +278,76 @@ proc split_long_leaves {max_span} {
   }
   puts "Clock leaves: [llength $leaves] over $max_span um split under $added buffers"
 }
+
+# Clock buffers off the ends of the rows
+# A row's M1 and M2 rails are fed through the M5 straps' via stacks, 5.4 um
+# apart, from both sides, except at a row's end beside a macro or the die's
+# edge, where the first stack can be 4.4 um away on one side only. Run B5's
+# partition had six clock buffers (the tap SRAM's clock buffer, the port
+# registers' root and split buffers, a delay buffer and a regs buffer) at the
+# start of the rows beside the tap SRAM, and sign-off's ir item read its worst
+# VDD drop there: 0.965% (at most 0.8%). The same grid and currents with
+# those six buffers 3.7 um further in read 0.669%, worst elsewhere. Every
+# buffer that drives a clock net is put at least min_gap um inside its row
+# before the tree's cells are legalized; one that lies between two rows'
+# ends, over a macro's halo, goes into the nearer.
+proc clock_buffers_off_row_ends {min_gap} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round($min_gap * $dbu)}]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+  set row_ys [lsort -integer [dict keys $rows]]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![balance_is_buffer $inst] || [$inst isFixed]} {
+      continue
+    }
+    set out [balance_output_net $inst]
+    if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    # the row nearest the cell's bottom edge
+    set best_y ""
+    foreach row_y $row_ys {
+      if {$best_y eq "" || abs($row_y - $y) < abs($best_y - $y)} {
+        set best_y $row_y
+      }
+    }
+    if {$best_y eq ""} {
+      error "clock_buffers_off_row_ends: the block has no rows"
+    }
+    # the segment of that row that holds the cell, else the nearest
+    set segment ""
+    set best_distance ""
+    foreach seg [dict get $rows $best_y] {
+      lassign $seg x0 x1
+      if {$x >= $x0 && $x + $width <= $x1} {
+        set distance 0
+      } else {
+        set distance [expr {min(abs($x - $x0), abs($x + $width - $x1))}]
+      }
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best_distance $distance
+        set segment $seg
+      }
+    }
+    lassign $segment x0 x1
+    if {$x1 - $x0 < 2 * $gap + $width} {
+      set new_x [expr {($x0 + $x1 - $width) / 2}]
+    } else {
+      set new_x [expr {min(max($x, $x0 + $gap), $x1 - $gap - $width)}]
+    }
+    if {$new_x != $x} {
+      $inst setLocation $new_x $y
+      incr moved
+      puts [format "Clock buffer %s moved %.2f um, off its row's end" [$inst getName] [expr {double($new_x - $x) / $dbu}]]
+    }
+  }
+  puts "Clock buffers off the row ends: $moved moved to at least $min_gap um inside their rows"
+}

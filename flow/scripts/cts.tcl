@@ -125,6 +125,9 @@ report_clock_skew -hold
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp -repair_tns 20
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+# Clock buffers off the rows' ends, where the rails are fed from one side
+# (clock_balance.tcl)
+clock_buffers_off_row_ends 4.0
 detailed_placement
 check_placement -verbose
 global_connect
