@@ -10,75 +10,52 @@ dispersion and 2x2 MIMO bin unit and five SRAMs. The top level trains the taps
 by decision-directed block LMS on one block in sixteen. There are 24 SRAM
 macros in all.
 
-![Top level after global route (run T11): partitions grey, cells shaded by unit](runs/houstonia_svr_global_route.png)
+![Top level after global route (run T12): partitions grey, cells shaded by unit](runs/houstonia_svr_global_route.png)
 
 ![Placed cluster (run 7): four partitions (grey) around the top level's strip, its SRAMs in blue, the channels between north and south partitions kept empty](runs/houstonia_svr_placed.png)
 
 ![Routed top level after its second ECO round (run T10), cells shaded by unit, before fill](runs/houstonia_svr_routed.png)
 
-The design is **not signed off**. Latest: the partition was rebuilt as
-run B5 (flow of commit a869911, runs/signoff-partition.rst): synthesis
-now keeps the RTL's register names (89,959 cells), long clock leaves are
-split under buffers of their own, and the second ECO round moves late
-port registers up their trees. Its whole sign-off run passes rtl for the
-first time and cuts the TT clock slew from 35 pins to 10 and size to
-82,863 cells, but fails hold (-6.7 ps at FF on 9 endpoints), one port
-buffer's slew (325.2 ps), ir (0.965%) and port skew (55.0 ps on 3
-registers), the last two from the port-register move onto a trunk net.
-CI passed in a clean clone of commit a869911 with an empty HOME in 906 s.
-The top level was not rebuilt on B5's views; its figures below are still
-run T10's. Earlier state follows.
+The design is **not signed off**. Figures below come from the flow of
+commit a0b7049 (runs B7 and T12) unless they name an earlier run; the
+run records are in runs/signoff-partition.rst.
 
-The machine was replaced between
-sessions and the build folder with it, so both levels were made again from
-the committed files. The partition of record is run B4 (flow of commit
-9ca0e5a): synthesis to GDS with the tree leaves of commit a788dcd, detailed
-route with no violation, and for the first time its ECO stage routed, in
-two rounds. Its whole sign-off run meets setup (+4.65 ps) and hold
-(+5.14 ps) at every corner and in both modes, and every slew; drc, lvs,
-ir (0.70%), power, routing, equiv and gatesim pass. Open: size, the clocks
-item (port skew 48.8 ps on 11 of 501 port registers against 44.4 ps, and
-the TT clock slew on 35 pins, from 381), and rtl, which fails on 263
-registers: synthesis widened two-word register arrays into one word and
-named the flops by it. Both levels' synthesis now maps such arrays early
-(commit b9b7e90), which keeps the RTL's names and took the partition's
-synthesis from 93,954 to 89,954 cells; the partition has not been rebuilt
-with it.
+Partition. Run B7 rebuilt it from its placement with the flow of commit
+a0b7049: the tree stage now keeps every clock buffer at least 4 um inside
+its row, since the rows' ends beside macros are fed from one side and six
+clock buffers there gave run B5 its VDD drop of 0.965%; the second ECO
+round moves a late port register onto the net above its leaf only while
+that net stays within 45 um (B5 had moved ten onto a trunk net, which the
+router then laid as a leaf: 181.8 ps of TT clock slew and 55 ps of port
+skew); and every port net that runs more than 100 um from its cell gets a
+repeater (scan_out[0] ran 254 um with 325 ps of slew). Detailed route and
+both ECO routes finished with 0 violations. Its whole sign-off run (20 minutes) passes slack (setup +8.41 ps at SS, hold +5.26 ps at FF), electrical, ir (0.446% on VDD, 0.400% on VSS, from 0.965%), the TT clock slew (52.6 ps worst) and the 22 other items; open are size (82,863 cells against 78,000) and port skew (48.2 ps at SS on 10 of 501 port registers, 45.3 ps at TT and 44.9 ps at FF, against 44.4 ps), for registers below a trunk net that the second round may no longer move onto; a buffer of their own on that trunk is the next step. The report read SIGNOFF FAIL, also from the pending rows of the three items that now pass, since removed.
 
-The top level was synthesized again with that mapping (run T11), placed
-(141,610 cells, setup met at placement), and brought through its tree and
-global route on B4's views: no overflow, setup -15.5 ps (TNS -38.8 ps,
-worst the training unit's clock gate enable) and hold -1.7 ps after the
-stage's repair, against run T7's -18.9 ps and -4.6 ps at the same stage
-(runs/signoff-partition.rst, run T11; picture
-runs/houstonia_svr_global_route.png). Its routing, ECO rounds and
-sign-off, about nine hours of runs, are not done; the top level's figures
-below are still run T10's, whose databases were lost with the old machine.
+Top level. Its figures in the table are still run T10's (flow of commit
+b0f288e, on older partition views; its databases were lost with an earlier
+machine). Run T12 took the new synthesis through placement, the tree with
+split leaves and clock buffers off the row ends, and global route on run
+B6's partition views: no overflow, but setup -66.66 ps (the training
+unit's clock gate enable) and hold -12.99 ps (partition outputs into
+u_train/spec_data_q) after the stage's repair, worse than run T11's -15.5
+and -1.7 ps. Its detailed route (about 3.5 hours alone on the machine),
+ECO rounds, final stage and sign-off are not done, and need the tree
+again on the partition's final views.
 
-The top level's last routed database was run T10 (flow of commit b0f288e): a
-second ECO round (stage eco2) on run T9's routed ECO database and its own
-extraction, through the final stage with the M8 and M9 supply mesh and the
-GDS. It moved the clock pins of eight late-clocked launch registers up
-their own trees (flow/scripts/eco_skew.tcl), repaired hold through the
-partitions' early views with 10 ps of margin (1,185 buffers), and routed
-2,331 nets in 2 h 41 min, leaving only the two router violations of run T7.
-Its whole sign-off run (SIGNOFF FAIL: 21 items pass, among them drc, lvs,
-ir at 1.56% and 1.11%, equiv, macros, power and mutants; sdc failed on a
-late derate of 1.0 for the partitions, taken out in commit b660762, whose
-slack and sdc rerun passes sdc with the same slack; record failed on the old
-figures in runs/signoff.csv, now updated) reads setup -26.2 ps at SS on 44
-endpoints (TNS -0.33 ns, against -52.6 ps and 87 on run T9), hold -3.1 ps
-at FF on one endpoint, and 5 slews at SS and 4 at FF. The top level's
-constraints now give the partitions' views no second late derate, since
-the views carry the partition's own (flow/houstonia_svr/houstonia_svr.sdc).
-The own check flat_timing on run T10's netlists agrees on setup and reads
-hold -8.7 ps at FF on 22 paths and -9.4 ps at SS on 4, all but one from the
-partitions' output registers into the top level (170 and 42 on run T9)
-(runs/signoff-partition.rst, run T10). CI passed in a clean
-clone of commit b9b7e90 with an empty HOME, in 1,094 s (its last run on
-record before this had failed on the model check's list of committed
-cases, which did not yet leave out tests/cases/flow; fixed in commit
-c630a7d).
+CI passed in a clean clone of commit a0b7049 with an empty HOME in 1,337
+s, run beside the flow's jobs.
+
+Earlier runs, in short (all in runs/): run B4 (commit 9ca0e5a) was the
+first partition to meet setup and hold at every corner after two ECO
+rounds, with ir at 0.70%, and failed only size, rtl and clocks; run B5
+(commit a869911) kept the RTL's register names, which passes rtl, and
+split long clock leaves. Run T10 (commit b0f288e) is the top level's last
+routed database and whole sign-off run: setup -26.2 ps at SS on 44
+endpoints, hold -3.1 ps at FF on one, 5 and 4 data slews, two router
+violations at SRAM pins; drc, lvs, ir (1.56% and 1.11% from the bump
+points), equiv, power and mutants pass. The own check flat_timing on
+T10's netlists reads hold -8.7 ps at FF and -9.4 ps at SS from the
+partitions' outputs into the top level.
 
 ## Targets
 
@@ -108,17 +85,17 @@ so every slack is an estimate.
 |---|---|---|---|
 | Throughput, 512 new samples per polarization | at most 1,100 cycles | 993 cycles (training on) | bench `+test=workload` |
 | Training block to taps in use | at most 4,400 cycles | 4,287 cycles | bench `+test=workload` |
-| Setup at SS, partition | slack >= 0 at 888 ps | +4.65 ps, met at every corner and mode (whole sign-off run after the second ECO round; -1.49 ps on one input port's path after the first) | run B4 |
-| Hold, partition | slack >= 0 | +5.14 ps at FF, met at every corner and mode (whole sign-off run); B2 and B3 had -1.27 ps on one scan endpoint | run B4 |
+| Setup at SS, partition | slack >= 0 at 888 ps | +8.41 ps, met at every corner and mode (whole sign-off run); run B4 +4.65 ps | run B7 |
+| Hold, partition | slack >= 0 | +5.26 ps at FF, met at every corner and mode (whole sign-off run); run B5 had -6.7 ps at FF on 9 endpoints | run B7 |
 | Setup at SS, top level | slack >= 0 at 888 ps | -26.2 ps after the second ECO round (44 endpoints, TNS -0.33 ns), in the training unit's multipliers (run T10, whole sign-off run); after the first round -52.6 ps (run T9), without ECO -62.5 ps (run T8b) | runs T10, T9 and T8b |
 | Hold, top level | slack >= 0 | -3.1 ps at FF on one scan endpoint (u_front/mix_sum[0][37] SI) in both modes (run T10, whole sign-off run, with the partitions' views derated once); flat -8.7 ps at FF on 22 paths and -9.4 ps at SS on 4, from the partitions' output registers (own check flat_timing, run T10) | run T10 |
 | Clock insertion / skew | <= 600 ps / <= 100 ps | flat at SS: 693.5 ps and 144.5 ps (means: top 568 ps, partitions 560 to 569 ps); TT 561 ps and 132 ps; FF 489 ps and 126 ps | run T7 with B3 (own check `clock_insertion`) |
-| Detailed routing, partition | no violation | 0 after the route (49 min on eleven threads) and after each of two ECO rounds; sign-off routing, DRC and LVS pass | run B4 |
+| Detailed routing, partition | no violation | 0 after the route (1 h 10 min on eleven threads) and after each of two ECO rounds; sign-off routing, DRC and LVS pass | run B7 |
 | Detailed routing, top level | no violation | 2 M4 spacing violations at two SRAM read-data pins, the same after the ECO rounds (run T10: 2,331 nets rerouted in 2 h 41 min, 41.5 GB peak); sign-off DRC (sampled windows) and LVS pass | runs T7 and T10 |
 | Idle / partial-load power | <= 15% / <= 60% of full load | estimates 1.7% / 39.2% on the placed netlists without parasitics, with 68% of nets simulated (the check stops below 95%) | own check `power_ratio` |
 | Flops behind clock gates | >= 90% | 99.65% over the cluster (final netlists) | run T7 with B3 (own check `clock_gated_flops`) |
 | Macro enables low (idle, parked) | >= 99% of cycles | 100% in the idle and partial windows (RTL) | own check `macro_enable_low` |
-| Static IR drop | <= 3% per rail at 1.25 x full load | partition 0.70% per rail with ideal supplies on its pins (run B4, sign-off ir); top level 1.56% on VDD and 1.10% on VSS from the bump points, within sign-off's 1.6% for it (runs/ir_houstonia_svr.png) | runs B4 and T8b |
+| Static IR drop | <= 3% per rail at 1.25 x full load | partition 0.446% on VDD and 0.400% on VSS with ideal supplies on its pins (run B7, sign-off ir, within its 0.8%); top level 1.56% on VDD and 1.10% on VSS from the bump points, within sign-off's 1.6% for it (runs/ir_houstonia_svr.png) | runs B7 and T8b |
 | SLVT share | <= 25% of cells | 22.08% over the cluster (top level 22.34%, partition 21.99%; final netlists) | run T7 with B3 (own check `slvt_share`) |
 | Coverage | 90% of lines and branches | top level 99.1% / 98.9%, partition 100% / 100% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 (top level, bench of commit ddad599); partition 27 of 30, 17 of 20 | sign-off `mutants` |
@@ -166,8 +143,9 @@ Closed:
   through the partitions' early views, routed with only the two router
   violations of run T7 left.
 - The partition through two ECO rounds, routed with no violation, to a
-  whole sign-off run whose slack, electrical, drc, lvs, ir, routing and
-  power items pass (run B4).
+  whole sign-off run whose slack, electrical, drc, lvs, ir, rtl, routing,
+  power and TT clock slew items pass (run B7); only size and port skew
+  are open there.
 - Early copies of the partition's views (flow/scripts/early_view.py), with
   each output's earliest clock-to-output from the view sessions, for the top
   level's hold repair.
@@ -177,8 +155,11 @@ Closed:
   to the partitions' insertion (run T4).
 
 Open, each listed with its figure in `tb/pending` (the one list of open items):
-- The top level's rebuild (run T11): routing, the two ECO rounds, the
-  final stage and sign-off on the new synthesis, about nine hours of runs.
+- The top level's rebuild on the new synthesis: run T12 reached global
+  route on run B6's views (setup -66.66 ps, hold -12.99 ps after the
+  stage's repair); the tree again on the partition's final views, routing,
+  the two ECO rounds, the final stage and sign-off, about nine hours of
+  runs, are not done.
 - The top level's closure: setup -26.2 ps at SS on 44 endpoints, hold
   -3.1 ps at FF on one scan endpoint, and 5 and 4 data slews after the
   second ECO round (run T10). The worst setup register could move its clock
@@ -190,7 +171,8 @@ Open, each listed with its figure in `tb/pending` (the one list of open items):
   4 from the partitions' output registers into the top level (170 and 42
   before the second round); the early views with 10 ps of margin fell short
   on them, for a cause not yet traced.
-- The rtl item at both levels: synthesis made register arrays that are
+- The rtl item at the top level (the partition's passes since run B5,
+  and in run B7): synthesis made register arrays that are
   written whole into memories, widened them and named their flops by the
   wide word (the top level's u_train.step_value[8] of 34 bits became
   step_value[0][0..135] and [1][0..135]; the partition's two-word arrays in
@@ -198,11 +180,12 @@ Open, each listed with its figure in `tb/pending` (the one list of open items):
   RTL's; what they feed then differs (top level 6,767 registers, run T8b;
   partition 263, run B4). Synthesis now maps such arrays early (commits
   d90f6ee and b9b7e90) and the flops keep the RTL's word and bit; the
-  item has not yet been run on a netlist so made. equiv passes.
+  top level's item has not yet been run on a netlist so made. equiv passes.
 - Clock insertion and skew, flat: 693.5 ps and 144.5 ps at SS against 600
   and 100 (run T7 with B3); the top's TT clock slew (376 pins). The
-  partition's clocks item: port skew 48.8 ps on 11 of 501 port registers
-  (at most 44.4 ps) and TT clock slew on 35 pins (run B4).
+  partition's clocks item: see the status above for run B7's figures; the
+  registers behind the trunk net clknet_1_0_0_clk_core_regs need a buffer
+  of their own on it, not yet written.
 - Cell counts far above the plan (see runs/placement.rst for the cause).
 - Power ratios on final netlists.
 - Mutant survivors. At the top level, the root gate's hold pause (one
@@ -227,7 +210,7 @@ for `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design, bench and coverage checks on both levels and its mutant check, the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It took 1,094 s in a clean clone of commit b9b7e90, set by synthesis and the mutant check |
+| `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design, bench and coverage checks on both levels and its mutant check, the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It took 1,337 s in a clean clone of commit a0b7049 (beside the flow's jobs), set by synthesis and the mutant check |
 | `make place` | Both levels through detailed placement, databases under build/ |
 | `make signoff` | Both levels to GDS with their hand-off views, then sign-off of each level and the project's own checks |
 | `make own-checks-timing`, `make own-checks-simulation`, `make check-twiddle-sign` | The project's own checks on the final databases (and `...-selftest`, `selftest-twiddle-sign` for their bad inputs); `make own-checks` runs them all |
