@@ -16,6 +16,8 @@ macros in all.
 
 ![Routed top level after its second ECO round (run T10), cells shaded by unit, before fill](runs/houstonia_svr_routed.png)
 
+![Partition after detailed route (run B7): SRAMs in blue, cells shaded by unit](runs/svr_partition_routed.png)
+
 The design is **not signed off**. Figures below come from the flow of
 commit a0b7049 (runs B7 and T12) unless they name an earlier run; the
 run records are in runs/signoff-partition.rst.
