@@ -31,7 +31,15 @@ that net stays within 45 um (B5 had moved ten onto a trunk net, which the
 router then laid as a leaf: 181.8 ps of TT clock slew and 55 ps of port
 skew); and every port net that runs more than 100 um from its cell gets a
 repeater (scan_out[0] ran 254 um with 325 ps of slew). Detailed route and
-both ECO routes finished with 0 violations. Its whole sign-off run (20 minutes) passes slack (setup +8.41 ps at SS, hold +5.26 ps at FF), electrical, ir (0.446% on VDD, 0.400% on VSS, from 0.965%), the TT clock slew (52.6 ps worst) and the 22 other items; open are size (82,863 cells against 78,000) and port skew (48.2 ps at SS on 10 of 501 port registers, 45.3 ps at TT and 44.9 ps at FF, against 44.4 ps), for registers below a trunk net that the second round may no longer move onto; a buffer of their own on that trunk is the next step. The report read SIGNOFF FAIL, also from the pending rows of the three items that now pass, since removed.
+both ECO routes finished with 0 violations. Its whole sign-off run (20
+minutes) passes slack (setup +8.41 ps at SS, hold +5.26 ps at FF),
+electrical, ir (0.446% on VDD, 0.400% on VSS, from 0.965%), the TT clock
+slew (52.6 ps worst), 22 items in all; open are size (82,863 cells against
+78,000) and port skew (48.2 ps at SS on 10 of 501 port registers, 45.3 ps
+at TT and 44.9 ps at FF, against 44.4 ps), for registers below a trunk net
+that the second round may no longer move onto; a buffer of their own on
+that trunk is the next step. The report read SIGNOFF FAIL, also from the
+pending rows of the three items that now pass, since removed.
 
 Top level. Its figures in the table are still run T10's (flow of commit
 b0f288e, on older partition views; its databases were lost with an earlier
@@ -79,8 +87,10 @@ on T7's route, not completed) and T8b (T7's route through the final stage
 of commit 59684a3), run T9 (the ECO stage routed, flow of commit 2bc81df) and run T10 (a second
 ECO round on T9, flow of commit b0f288e), and the rebuild on a new
 machine: run B4 (the partition, flow of commit 9ca0e5a) and run T11 (the
-top level's new synthesis through global route). Slack is at the slow
-corner (SS, 0.63 V, 100 C) with 5% OCV; the SRAMs have only a typical view,
+top level's new synthesis through global route), and runs B6 (the
+partition's ECO rounds again, commit fce6f7c), B7 (the partition from its
+tree, commit a0b7049) and T12 (the top level through global route on B6's
+views). Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV; the SRAMs have only a typical view,
 so every slack is an estimate.
 
 | Target | Specification | Measured | Source |
