@@ -62,6 +62,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ECO_SKEW_MARGIN or ECO_PORT_SKEW set): each listed register's clock pin
 # moves to the net named, and those nets are routed anew
 set skew_nets [dict create]
+set skew_cells [dict create]
 set spef $level/$source.spef
 if {![file exists $spef]} {
   error "ECO: $spef is missing"
@@ -72,10 +73,36 @@ if {[env_var_or_empty ECO_SKEW_MARGIN] ne "" || [env_var_or_empty ECO_PORT_SKEW]
     if {[string trim $line] eq "" || [string match "#*" $line]} {
       continue
     }
-    lassign $line inst_name old_name new_name
+    lassign $line inst_name old_name new_name up_name master_name
     set inst [$block findInst $inst_name]
     set old [$block findNet $old_name]
     set new [$block findNet $new_name]
+    # A move with five fields goes to a new buffer on the net named fourth
+    # (eco_skew.tcl makes such a group of the late registers whose leaf's
+    # parent is too wide to join); the buffer is placed at the centre of
+    # its registers, and legalized as a new cell
+    if {[llength $line] == 5 && $new eq "NULL"} {
+      set up [$block findNet $up_name]
+      set master [[ord::get_db] findMaster $master_name]
+      if {$up eq "NULL" || $master eq "NULL"} {
+        error "ECO: clock move $line: no net $up_name or master $master_name"
+      }
+      set new [odb::dbNet_create $block $new_name]
+      $new setSigType CLOCK
+      set buffer [odb::dbInst_create $block $master [string map {clknet_ clkbuf_} $new_name]]
+      [$buffer findITerm A] connect $up
+      [$buffer findITerm Y] connect $new
+      dict set skew_cells [$buffer getName] [list $buffer {}]
+      dict set skew_nets $up_name $up
+      puts "ECO: new clock buffer [$buffer getName] ($master_name) on $up_name drives $new_name"
+    } elseif {[llength $line] == 5} {
+      set buffer [[$new getFirstOutput] getInst]
+      if {![dict exists $skew_cells [$buffer getName]]} {
+        error "ECO: clock move $line: $new_name exists and was not made here"
+      }
+    } elseif {[llength $line] != 3} {
+      error "ECO: clock move $line: three or five fields"
+    }
     if {$inst eq "NULL" || $old eq "NULL" || $new eq "NULL"} {
       error "ECO: clock move $line: not in the database"
     }
@@ -86,10 +113,30 @@ if {[env_var_or_empty ECO_SKEW_MARGIN] ne "" || [env_var_or_empty ECO_PORT_SKEW]
     $iterm disconnect
     $iterm connect $new
     dict set skew_nets $old_name $old
-    dict set skew_nets $new_name $new
+    if {[llength $line] == 5} {
+      lassign [dict get $skew_cells [$buffer getName]] buffer sinks
+      lappend sinks [$iterm getAvgXY]
+      dict set skew_cells [$buffer getName] [list $buffer $sinks]
+    } else {
+      dict set skew_nets $new_name $new
+    }
     puts "ECO: clock of $inst_name moved from $old_name to $new_name"
   }
   close $handle
+  dict for {name entry} $skew_cells {
+    lassign $entry buffer sinks
+    set sx 0
+    set sy 0
+    foreach xy $sinks {
+      lassign $xy found x y
+      incr sx $x
+      incr sy $y
+    }
+    set n [llength $sinks]
+    $buffer setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+    $buffer setPlacementStatus PLACED
+    puts "ECO: $name placed at the centre of its $n registers, [expr {$sx / $n}] [expr {$sy / $n}]"
+  }
   set handle [open $level/${stage}_skew_nets.txt w]
   puts $handle [join [dict keys $skew_nets] "\n"]
   close $handle
@@ -114,6 +161,10 @@ report_tns -min
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+# The clock buffers made above are new cells: legalized, and their nets routed
+dict for {name entry} $skew_cells {
+  dict unset before $name
 }
 
 # Ports that meet logic with no buffer between get one beside their pin:

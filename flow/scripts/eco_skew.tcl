@@ -130,6 +130,15 @@ proc move_launch_clocks {margin handle} {
 # bound for splitting a leaf). Run B5 moved ten registers onto a trunk
 # net of 19 buffers over 67 by 70 um; routed low, it read 181.8 ps of
 # clock slew at TT, and the registers below it came 55 ps late.
+# Late registers that may not join the net above their leaf, since it
+# would span too far, get a buffer of their own on that net, placed at
+# their centre, of the master that drives their leaf: their leaf buffer
+# takes the slow edge at the end of a long trunk and a full leaf (run B7:
+# clknet_1_0_0_clk_core_regs spans 121 um, its far pins see 100 to 125 ps
+# of slew at SS, and the 19-pin leaf under it took 45 ps; the 12 port
+# registers on it and one on its neighbour came 37 to 45 ps after the
+# mean). Such a move is written with two more fields, the net that feeds
+# the new buffer and its master, and eco.tcl makes the buffer and its net.
 set ::move_span 45.0
 proc net_box {net} {
   set xs {}
@@ -167,15 +176,15 @@ proc port_registers {} {
   set work {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
-    if {[string match scan* $name] || [string match *rst* $name] || [string match *reset* $name] || [llength [get_clocks -quiet $name]]} {
+    # Scan inputs count (sign-off's clocks item holds a chain's first
+    # register to the bound: run B7's worst at SS, u_bin/dispersion_k2_sum
+    # [0][9], is one); the scan enable reaches every register and does not
+    if {$name eq "scan_en" || [string match *rst* $name] || [string match *reset* $name] || [llength [get_clocks -quiet $name]]} {
       continue
     }
     lappend work [list [port_net $port] input]
   }
   foreach port [all_outputs] {
-    if {[string match scan* [get_full_name $port]]} {
-      continue
-    }
     lappend work [list [port_net $port] output]
   }
   while {[llength $work]} {
@@ -207,6 +216,7 @@ proc port_registers {} {
 
 proc move_port_clocks {bound handle} {
   set ::move_boxes [dict create]
+  set groups [dict create]
   set registers {}
   set sum 0.0
   foreach cell [port_registers] {
@@ -239,6 +249,7 @@ proc move_port_clocks {bound handle} {
     set target ""
     set new_arrival $arrival
     set why "no buffer above it"
+    set blocked ""
     while {$new_arrival > $mean + $bound} {
       set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
       if {[llength $driver] != 1} {
@@ -263,11 +274,20 @@ proc move_port_clocks {bound handle} {
       set box [box_add [dict get $::move_boxes $key] $iterm]
       if {[box_span $box] > $::move_span} {
         set why [format "the net above (%s) would span %.1f um" $key [box_span $box]]
+        if {$target eq ""} {
+          set blocked [list $key [[sta::sta_to_db_net $net] getName] [get_property $driver_cell ref_name] $step_arrival]
+        }
         break
       }
       set net $up
       set target $net
       set new_arrival $step_arrival
+    }
+    if {$target eq "" && $blocked ne ""} {
+      lassign $blocked up_name leaf_name master up_arrival
+      dict lappend groups [list $up_name $leaf_name $master $up_arrival] [list $name $iterm $arrival]
+      puts [format "ECO: %s clocked %.1f ps after the mean: %s; it takes a buffer of its own on that net" $name [expr {$arrival - $mean}] $why]
+      continue
     }
     if {$target eq ""} {
       puts [format "ECO: %s clocked %.1f ps after the mean keeps its clock: %s" $name [expr {$arrival - $mean}] $why]
@@ -280,6 +300,19 @@ proc move_port_clocks {bound handle} {
     puts [format "ECO: clock of %s to move from %.1f to about %.1f ps (mean %.1f ps)" $name $arrival $new_arrival $mean]
   }
   puts "ECO: $moved port registers to move up their trees"
+  set made 0
+  dict for {group members} $groups {
+    lassign $group up_name leaf_name master up_arrival
+    set new_name [format "clknet_%s_port_skew_%d" $::stage $made]
+    incr made
+    foreach member $members {
+      lassign $member name iterm arrival
+      puts $handle [list [[$iterm getInst] getName] $leaf_name $new_name $up_name $master]
+    }
+    puts [format "ECO: %d port registers of %s to a new %s on %s (its pin at that leaf's buffer: %.1f ps, mean %.1f ps)" \
+      [llength $members] $leaf_name $master $up_name $up_arrival $mean]
+  }
+  puts "ECO: $made new clock buffers for port registers"
 }
 
 set handle [open $level/${stage}_skew_moves.txt w]
