@@ -10,11 +10,15 @@ pins, so they are left out and the timer sees only their pins' load until
 the nets are routed and extracted again. Fails on a name that the SPEF does
 not hold.
 """
+import re
 import sys
 
 
 def variants(name):
-    return {name, name.replace("\\", "")}
+    # The database keeps a bus bracket escaped and a hierarchy dot plain
+    # (clknet_leaf_11_u_gate_bin.u_icg_region5_gclk); the SPEF escapes both
+    plain = name.replace("\\", "")
+    return {name, plain, re.sub(r"([.\[\]$])", r"\\\1", plain)}
 
 
 def main():
