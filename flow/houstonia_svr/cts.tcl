@@ -222,6 +222,121 @@ proc delay_top_tree {port_net} {
   }
 }
 
+# Long leaves split beside their driver, not below it
+# The shared step (split_long_leaves, clock_balance.tcl) puts each part of a
+# long leaf behind a buffer of its own under the old leaf driver: one more
+# level for its registers. On the top level it split 217 leaves before the
+# padding was trimmed and 63 after (run T12), which no trimming undoes:
+# the training unit's registers came at 530 to 722 ps at SS, the latest
+# (u_train/spec_valid_q, two levels below a split) launching the training
+# gate's enable at -106 ps, and the same late capture set hold at -59 ps on
+# the partitions' spec_data. Here each part past the first gets a copy of
+# the leaf driver on the driver's own input net, at the part's centre, and
+# the driver moves to the first part's centre: the registers keep their
+# depth, and the net above takes the copies (it drives buffers only, and
+# the router takes it to the clock layers).
+proc clone_long_leaves {max_span} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[$iterm isInputSignal]} {
+        set cell [[$inst getMaster] getName]
+        # The tree builder's dummy loads are buffers with no output net
+        if {([balance_is_buffer $inst] && [balance_output_net $inst] ne "NULL") || [string match ICG* $cell] || [$inst isBlock]} {
+          set leaf 0
+        }
+        lappend sinks $iterm
+      }
+    }
+    if {!$leaf || $driver eq "" || ![balance_is_buffer $driver] || [llength $sinks] < 4 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set feed [balance_input_iterm $driver]
+    if {$feed eq "NULL" || [$feed getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] x0 y0
+    set xs [list $x0]
+    set ys [list $y0]
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+    set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$width + $height > $max_span} {
+      lappend leaves [list $net $driver [$feed getNet] $sinks [expr {$width >= $height ? 0 : 1}] [expr {$width + $height}]]
+    }
+  }
+
+  set added 0
+  foreach leaf $leaves {
+    lassign $leaf net driver feed sinks axis span
+    set groups [expr {int(ceil($span / $max_span))}]
+    set groups [expr {min($groups, [llength $sinks] / 2)}]
+    set points {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm $x $y]
+    }
+    set points [lsort -integer -index [expr {$axis + 1}] $points]
+    set size [expr {double([llength $points]) / $groups}]
+    for {set g 0} {$g < $groups} {incr g} {
+      set group [lrange $points [expr {int(round($g * $size))}] [expr {int(round(($g + 1) * $size)) - 1}]]
+      set sx 0.0
+      set sy 0.0
+      foreach point $group {
+        set sx [expr {$sx + [lindex $point 1]}]
+        set sy [expr {$sy + [lindex $point 2]}]
+      }
+      set cx [expr {round($sx / [llength $group])}]
+      set cy [expr {round($sy / [llength $group])}]
+      if {$g == 0} {
+        $driver setLocation $cx $cy
+        $driver setPlacementStatus PLACED
+        continue
+      }
+      set stem "[$net getName]_part$g"
+      regsub -all {[^A-Za-z0-9_]+} $stem _ stem
+      # A leaf split in the first pass can be split again in the second
+      set name $stem
+      set again 0
+      while {[$block findNet clknet_$name] ne "NULL" || [$block findInst clkbuf_$name] ne "NULL"} {
+        set name ${stem}_[incr again]
+      }
+      set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_$name]
+      set leaf_net [odb::dbNet_create $block clknet_$name]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm [[[balance_input_iterm $driver] getMTerm] getName]] connect $feed
+      foreach it [$buffer getITerms] {
+        if {[$it isOutputSignal]} {
+          $it connect $leaf_net
+        }
+      }
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts "Clock leaves: [llength $leaves] over $max_span um split beside their drivers by $added copies"
+}
+
 rename clock_tree_synthesis build_clock_tree
 proc clock_tree_synthesis {args} {
   find_root_gates
@@ -230,10 +345,10 @@ proc clock_tree_synthesis {args} {
     [$gate findITerm CLK] disconnect
   }
   build_clock_tree {*}$args
-  split_long_leaves 45
+  clone_long_leaves 45
   set_propagated_clock [all_clocks]
   balance_clock_tree clk_core
-  split_long_leaves 45
+  clone_long_leaves 45
   set port_net [[[ord::get_db_block] findBTerm clk_core] getNet]
   build_root_trunk $port_net
   delay_top_tree $port_net
