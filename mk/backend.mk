@@ -98,9 +98,27 @@ $(PART)/eco2.odb: $(PART)/eco.odb $(PART)/eco.spef flow/scripts/eco_skew.tcl flo
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco2_repair NUM_CORES=$(ROUTE_CORES) ECO_SOURCE=eco ECO_STAGE=eco2 $(PART_ECO2_FLAGS)
 	$(call eco_routing,$(PART),$(PART)/orfs/logs/asap7/svr_partition/base,$(ROUTE_ENV) $(PART_ORFS) NUM_CORES=$(ROUTE_CORES),flow/svr_partition,eco2)
 
+$(PART)/eco2.spef: $(PART)/eco2.odb ;
+
+# A third round on the second round's routing and its own extraction, with
+# no clock moves: the second round times the clock nets whose pins it moves
+# without their parasitics, which exist only once they are routed again,
+# and repairs hold against those estimates. In run B8 it gave 12 port
+# registers a buffer of their own on the trunk clknet_1_0_0_clk_core_regs,
+# whose wire it then could not see; the trunk, routed again, put the
+# registers below it later than the repair had assumed, and the final
+# stage read hold -1.20 ps at FF on a scan path into one of them
+# (u_fft/flight_address[103] to u_ctl/unload_in_flight[2] SI).
+PART_ECO3_FLAGS ?= ECO_SETUP_MARGIN=20 ECO_SLEW_MARGIN=10
+$(PART)/eco3.odb: $(PART)/eco2.odb $(PART)/eco2.spef flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_split_nets.py $(wildcard flow/svr_partition/eco_access_insts.txt) $(PART_STAGE)
+	$(stage_guard)
+	$(need_jemalloc)
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco3_repair NUM_CORES=$(ROUTE_CORES) ECO_SOURCE=eco2 ECO_STAGE=eco3 $(PART_ECO3_FLAGS)
+	$(call eco_routing,$(PART),$(PART)/orfs/logs/asap7/svr_partition/base,$(ROUTE_ENV) $(PART_ORFS) NUM_CORES=$(ROUTE_CORES),flow/svr_partition,eco3)
+
 # The final database, DEF, netlist and parasitics come from one session, on
-# the second ECO round's database, or on another with PART_FINAL_FROM
-PART_FINAL_FROM ?= eco2
+# the third ECO round's database, or on another with PART_FINAL_FROM
+PART_FINAL_FROM ?= eco3
 $(PART)/final.odb: $(PART)/$(PART_FINAL_FROM).odb flow/scripts/finish.tcl $(PART_STAGE)
 	$(stage_guard)
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/finish.tcl RUN_LOG_NAME_STEM=11_finish FINAL_FROM=$(PART_FINAL_FROM)
@@ -188,11 +206,12 @@ $(TOP)/final.gds: $(TOP)/final.def $(PART)/final.gds
 TOP_VIEW_LIBS = EXTRA_LIBS_SLOW=$(PART)/svr_partition_slow.lib EXTRA_LIBS_FAST=$(PART)/svr_partition_fast.lib \
   EXTRA_LIBS_TYPICAL=$(PART)/svr_partition_typical.lib
 
-.PHONY: cts-part route-part eco-part eco2-part final-part views-part gds-part cts-top route-top eco-top eco2-top final-top gds-top
+.PHONY: cts-part route-part eco-part eco2-part eco3-part final-part views-part gds-part cts-top route-top eco-top eco2-top final-top gds-top
 cts-part: $(PART)/cts.odb
 route-part: $(PART)/route.odb
 eco-part: $(PART)/eco.odb
 eco2-part: $(PART)/eco2.odb
+eco3-part: $(PART)/eco3.odb
 final-part: $(PART)/final.odb
 gds-part: $(PART)/final.gds
 views-part: $(PART_VIEWS)
