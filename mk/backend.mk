@@ -108,11 +108,15 @@ $(PART)/eco2.spef: $(PART)/eco2.odb ;
 # whose wire it then could not see; the trunk, routed again, put the
 # registers below it later than the repair had assumed, and the final
 # stage read hold -1.20 ps at FF on a scan path into one of them
-# (u_fft/flight_address[103] to u_ctl/unload_in_flight[2] SI).
-PART_ECO3_FLAGS ?= ECO_SETUP_MARGIN=20 ECO_SLEW_MARGIN=10
-$(PART)/eco3.odb: $(PART)/eco2.odb $(PART)/eco2.spef flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_split_nets.py $(wildcard flow/svr_partition/eco_access_insts.txt) $(PART_STAGE)
+# (u_fft/flight_address[103] to u_ctl/unload_in_flight[2] SI). The round
+# sizes up the clock buffers of port registers still late by more than 30
+# ps (ECO_PORT_SIZE, eco_skew.tcl), which moves no pin, and repairs hold
+# to 10 ps, since the nets of a sized buffer are routed again after it.
+PART_ECO3_FLAGS ?= ECO_SETUP_MARGIN=20 ECO_SLEW_MARGIN=10 ECO_PORT_SIZE=30 ECO_HOLD_MARGIN=10
+$(PART)/eco3.odb: $(PART)/eco2.odb $(PART)/eco2.spef flow/scripts/eco_skew.tcl flow/scripts/spef_drop_nets.py flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_split_nets.py $(wildcard flow/svr_partition/eco_access_insts.txt) $(PART_STAGE)
 	$(stage_guard)
 	$(need_jemalloc)
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_skew.tcl RUN_LOG_NAME_STEM=11_eco3_skew ECO_SOURCE=eco2 ECO_STAGE=eco3 $(PART_ECO3_FLAGS)
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=11_eco3_repair NUM_CORES=$(ROUTE_CORES) ECO_SOURCE=eco2 ECO_STAGE=eco3 $(PART_ECO3_FLAGS)
 	$(call eco_routing,$(PART),$(PART)/orfs/logs/asap7/svr_partition/base,$(ROUTE_ENV) $(PART_ORFS) NUM_CORES=$(ROUTE_CORES),flow/svr_partition,eco3)
 

@@ -63,14 +63,31 @@ set_dont_use $::env(DONT_USE_CELLS)
 # moves to the net named, and those nets are routed anew
 set skew_nets [dict create]
 set skew_cells [dict create]
+set skew_sized [dict create]
 set spef $level/$source.spef
 if {![file exists $spef]} {
   error "ECO: $spef is missing"
 }
-if {[env_var_or_empty ECO_SKEW_MARGIN] ne "" || [env_var_or_empty ECO_PORT_SKEW] ne ""} {
+if {[env_var_or_empty ECO_SKEW_MARGIN] ne "" || [env_var_or_empty ECO_PORT_SKEW] ne "" || [env_var_or_empty ECO_PORT_SIZE] ne ""} {
   set handle [open $level/${stage}_skew_moves.txt]
   foreach line [split [read $handle] "\n"] {
     if {[string trim $line] eq "" || [string match "#*" $line]} {
+      continue
+    }
+    # A clock buffer sized up (ECO_PORT_SIZE): its pins stay on their nets,
+    # whose parasitics stay valid until the cell is legalized and its nets
+    # routed again
+    if {[lindex $line 0] eq "SIZE" && [llength $line] == 3} {
+      lassign $line - inst_name master_name
+      set inst [$block findInst $inst_name]
+      set master [[ord::get_db] findMaster $master_name]
+      if {$inst eq "NULL" || $master eq "NULL"} {
+        error "ECO: clock sizing $line: no instance or master"
+      }
+      set sized_from [[$inst getMaster] getName]
+      $inst swapMaster $master
+      dict set skew_sized $inst_name 1
+      puts "ECO: clock buffer $inst_name sized from $sized_from to $master_name"
       continue
     }
     lassign $line inst_name old_name new_name up_name master_name
@@ -162,8 +179,12 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-# The clock buffers made above are new cells: legalized, and their nets routed
+# The clock buffers made or sized above are new or changed cells: legalized,
+# and their nets routed
 dict for {name entry} $skew_cells {
+  dict unset before $name
+}
+dict for {name entry} $skew_sized {
   dict unset before $name
 }
 

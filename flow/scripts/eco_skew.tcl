@@ -315,6 +315,69 @@ proc move_port_clocks {bound handle} {
   puts "ECO: $made new clock buffers for port registers"
 }
 
+# Port registers' clock buffers sized up (ECO_PORT_SIZE, ps), with no pin
+# moved: a round whose clock nets are all routed and extracted keeps them
+# so. For each port register later than the mean by more than the bound,
+# the buffer that drives its clock pin and the one above it become the
+# listed faster masters. Run B8: the 12 registers given their own buffers
+# on the trunk clknet_1_0_0_clk_core_regs stayed 45.4 to 45.6 ps late in
+# sign-off (at most 44.4 ps): the trunk's far pins now see 148 to 162 ps of
+# slew at SS; on B8's second-round database and extraction, those two
+# buffers and the trunk's driver as BUFx12f bring u_ctl/mem_bist_addr[0]
+# from 428.2 to 411.8 ps, against a mean of about 384 ps.
+set ::faster_clock_master [dict create BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL]
+proc size_port_clocks {bound handle} {
+  set registers {}
+  set sum 0.0
+  foreach cell [port_registers] {
+    set clk_pin [pin_named $cell CLK]
+    set arrival [get_property $clk_pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    lappend registers [list $cell $clk_pin $arrival]
+    set sum [expr {$sum + $arrival}]
+  }
+  if {[llength $registers] == 0} {
+    error "ECO: no registers on port paths"
+  }
+  set mean [expr {$sum / [llength $registers]}]
+  puts [format "ECO: %d registers on port paths, mean clock arrival %.1f ps" [llength $registers] $mean]
+  set sized [dict create]
+  foreach register $registers {
+    lassign $register cell clk_pin arrival
+    if {$arrival <= $mean + $bound} {
+      continue
+    }
+    set net [get_nets -of_objects $clk_pin]
+    set path {}
+    for {set level 0} {$level < 2} {incr level} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set driver_cell [get_cells -of_objects $driver]
+      set ref [get_property $driver_cell ref_name]
+      set input [pin_named $driver_cell A]
+      if {$input eq ""} {
+        break
+      }
+      if {[dict exists $::faster_clock_master $ref]} {
+        set db_name [[sta::sta_to_db_inst $driver_cell] getName]
+        dict set sized $db_name [dict get $::faster_clock_master $ref]
+        lappend path $db_name
+      }
+      set net [get_nets -of_objects $input]
+    }
+    puts [format "ECO: %s clocked %.1f ps after the mean: drivers sized up: %s" [get_full_name $cell] [expr {$arrival - $mean}] [join $path ", "]]
+  }
+  dict for {name master} $sized {
+    puts $handle [list SIZE $name $master]
+  }
+  puts "ECO: [dict size $sized] clock buffers to size up for port registers"
+}
+
+set port_size [env_var_or_empty ECO_PORT_SIZE]
 set handle [open $level/${stage}_skew_moves.txt w]
 puts $handle "# register, clock net, clock net it moves to (eco_skew.tcl, from $source.odb)"
 if {$margin ne ""} {
@@ -322,5 +385,8 @@ if {$margin ne ""} {
 }
 if {$port_skew ne ""} {
   move_port_clocks $port_skew $handle
+}
+if {$port_size ne ""} {
+  size_port_clocks $port_size $handle
 }
 close $handle
