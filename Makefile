@@ -184,7 +184,9 @@ ci-place:
 
 # The flow's own generators on small inputs (tests/cases/flow): the early
 # view of a one-pin model takes the listed earliest arrival at the listed
-# load, and the SPEF copy leaves out the named net; each fails on a bad input
+# load, and the SPEF copy leaves out the named nets (one with a hierarchy
+# dot, which the SPEF escapes and the database does not); each fails on a
+# bad input
 FLOW_CASES = tests/cases/flow
 .PHONY: ci-flow-scripts
 ci-flow-scripts:
@@ -199,6 +201,7 @@ ci-flow-scripts:
 	python3 flow/scripts/spef_drop_nets.py $(FLOW_CASES)/small.spef $(FLOW_CASES)/drop_good.txt $$out/small.spef
 	grep -q 'D_NET \*1 ' $$out/small.spef
 	! grep -q 'D_NET \*2 ' $$out/small.spef
+	! grep -q 'D_NET \*3 ' $$out/small.spef
 	if python3 flow/scripts/spef_drop_nets.py $(FLOW_CASES)/small.spef $(FLOW_CASES)/drop_unknown.txt $$out/bad.spef; then \
 	  echo "spef_drop_nets.py passed the bad input drop_unknown.txt"; exit 1; fi
 	echo "ci-flow-scripts PASS"
