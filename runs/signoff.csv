@@ -32,15 +32,15 @@ svr_partition,bench_partial_cycles_per_512_samples,1937
 svr_partition,bench_partial_load_end_ns,9826
 svr_partition,bench_partial_load_start_ns,4238
 svr_partition,bench_training_latency_cycles,4287
-svr_partition,cell_area_um2,14505
+svr_partition,cell_area_um2,14539
 svr_partition,core_area_um2,34881.1
 svr_partition,die_area_um2,35693.2
 svr_partition,excepted_endpoints,0
 svr_partition,exceptions,2
-svr_partition,hold_slack_ns,0.005261
+svr_partition,hold_slack_ns,0.007349
 svr_partition,period_ns,0.888
-svr_partition,power_mw,56.1187
-svr_partition,setup_slack_ns,0.00841
+svr_partition,power_mw,56.2085
+svr_partition,setup_slack_ns,0.003256
 svr_partition,synth_cells,89954
 svr_partition,timed_endpoints,45170
-svr_partition,wire_length_um,612692
+svr_partition,wire_length_um,613237
