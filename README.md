@@ -10,7 +10,7 @@ dispersion and 2x2 MIMO bin unit and five SRAMs. The top level trains the taps
 by decision-directed block LMS on one block in sixteen. There are 24 SRAM
 macros in all.
 
-![Top level after global route (run T12): partitions grey, cells shaded by unit](runs/houstonia_svr_global_route.png)
+![Top level after global route (run T13): partitions grey, cells shaded by unit](runs/houstonia_svr_global_route.png)
 
 ![Placed cluster (run 7): four partitions (grey) around the top level's strip, its SRAMs in blue, the channels between north and south partitions kept empty](runs/houstonia_svr_placed.png)
 
@@ -19,41 +19,43 @@ macros in all.
 ![Partition after detailed route (run B7): SRAMs in blue, cells shaded by unit](runs/svr_partition_routed.png)
 
 The design is **not signed off**. Figures below come from the flow of
-commit a0b7049 (runs B7 and T12) unless they name an earlier run; the
+commit 94f1d75 (runs B9 and T13) unless they name an earlier run; the
 run records are in runs/signoff-partition.rst.
 
-Partition. Run B7 rebuilt it from its placement with the flow of commit
-a0b7049: the tree stage now keeps every clock buffer at least 4 um inside
-its row, since the rows' ends beside macros are fed from one side and six
-clock buffers there gave run B5 its VDD drop of 0.965%; the second ECO
-round moves a late port register onto the net above its leaf only while
-that net stays within 45 um (B5 had moved ten onto a trunk net, which the
-router then laid as a leaf: 181.8 ps of TT clock slew and 55 ps of port
-skew); and every port net that runs more than 100 um from its cell gets a
-repeater (scan_out[0] ran 254 um with 325 ps of slew). Detailed route and
-both ECO routes finished with 0 violations. Its whole sign-off run (20
-minutes) passes slack (setup +8.41 ps at SS, hold +5.26 ps at FF),
-electrical, ir (0.446% on VDD, 0.400% on VSS, from 0.965%), the TT clock
-slew (52.6 ps worst), 22 items in all; open are size (82,863 cells against
-78,000) and port skew (48.2 ps at SS on 10 of 501 port registers, 45.3 ps
-at TT and 44.9 ps at FF, against 44.4 ps), for registers below a trunk net
-that the second round may no longer move onto; a buffer of their own on
-that trunk is the next step. The report read SIGNOFF FAIL, also from the
-pending rows of the three items that now pass, since removed.
+Partition. Run B9 is run B7's placement, tree and routing with three ECO
+rounds. The second round now also counts the scan ports' registers among
+the port registers (sign-off's worst at SS in B7, u_bin/dispersion_k2_sum
+[0][9], heads a chain) and gives the late registers below the 121 um trunk
+clknet_1_0_0_clk_core_regs a clock buffer of their own on it (run B8);
+alone that left them 45.6 ps late, since the trunk's far pins see 148 to
+162 ps of slew at SS. A third round, which moves no clock pin, sizes up
+those buffers and the trunk's driver and repairs hold to 10 ps. Every
+routing step ended with 0 violations. Its whole sign-off run (22 minutes)
+passes every item but size: slack (setup +3.26 ps at SS, hold +7.35 ps at
+FF), port skew (32.1, 36.1 and 39.5 ps at SS, TT and FF against 44.4 ps),
+TT clock slew (52.6 ps), electrical, ir (0.446% on VDD, 0.409% on VSS),
+rtl, equiv, drc, lvs, power, mutants; 25 items in all. Open is size
+(82,863 cells against 78,000). The report read SIGNOFF FAIL, also from
+the clocks item's pending row, which had nothing left under it and is
+removed.
 
 Top level. Its figures in the table are still run T10's (flow of commit
 b0f288e, on older partition views; its databases were lost with an earlier
-machine). Run T12 took the new synthesis through placement, the tree with
-split leaves and clock buffers off the row ends, and global route on run
-B6's partition views: no overflow, but setup -66.66 ps (the training
-unit's clock gate enable) and hold -12.99 ps (partition outputs into
-u_train/spec_data_q) after the stage's repair, worse than run T11's -15.5
-and -1.7 ps. Its detailed route (about 3.5 hours alone on the machine),
-ECO rounds, final stage and sign-off are not done, and need the tree
-again on the partition's final views.
+machine). Run T13 took the new synthesis through
+placement, the tree and global route on run B9's partition views. Its tree
+stage now splits a long leaf beside its driver, by copies of the driver,
+instead of under it: in run T12 the added level had put the training
+unit's registers up to 722 ps at SS and its clock gate's enable at -106
+ps. Global route has no overflow (32.9%); after the stage's repair the
+flow's timer on global-route parasitics reads setup -1.07 ps (one
+endpoint) and hold -21.11 ps (TNS -73.9 ps), against T12's -66.66 and
+-12.99 ps; on placement parasitics the training gate's enable reads
+-26.94 ps and the worst hold, -7.24 ps, is on scan paths from u_merge into
+u_train. Its detailed route (about 3.5 hours alone on the machine), ECO
+rounds, final stage and sign-off are not done.
 
-CI passed in a clean clone of commit a0b7049 with an empty HOME in 1,337
-s, run beside the flow's jobs.
+CI passed in a clean clone of commit 10ac02d with an empty HOME in 1,143
+s, run beside the top level's tree stage.
 
 Earlier runs, in short (all in runs/): run B4 (commit 9ca0e5a) was the
 first partition to meet setup and hold at every corner after two ECO
@@ -90,24 +92,26 @@ machine: run B4 (the partition, flow of commit 9ca0e5a) and run T11 (the
 top level's new synthesis through global route), and runs B6 (the
 partition's ECO rounds again, commit fce6f7c), B7 (the partition from its
 tree, commit a0b7049) and T12 (the top level through global route on B6's
-views). Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV; the SRAMs have only a typical view,
+views), and runs B8 and B9 (the partition's second and third ECO rounds,
+commits 65500fc and 94f1d75) and T13 (the top level through global route
+on B9's views, commit 1c5ded3). Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV; the SRAMs have only a typical view,
 so every slack is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, 512 new samples per polarization | at most 1,100 cycles | 993 cycles (training on) | bench `+test=workload` |
 | Training block to taps in use | at most 4,400 cycles | 4,287 cycles | bench `+test=workload` |
-| Setup at SS, partition | slack >= 0 at 888 ps | +8.41 ps, met at every corner and mode (whole sign-off run); run B4 +4.65 ps | run B7 |
-| Hold, partition | slack >= 0 | +5.26 ps at FF, met at every corner and mode (whole sign-off run); run B5 had -6.7 ps at FF on 9 endpoints | run B7 |
+| Setup at SS, partition | slack >= 0 at 888 ps | +3.26 ps, met at every corner and mode (whole sign-off run); run B7 +8.41 ps | run B9 |
+| Hold, partition | slack >= 0 | +7.35 ps at FF, met at every corner and mode (whole sign-off run); run B8 had -1.20 ps at FF on 2 endpoints | run B9 |
 | Setup at SS, top level | slack >= 0 at 888 ps | -26.2 ps after the second ECO round (44 endpoints, TNS -0.33 ns), in the training unit's multipliers (run T10, whole sign-off run); after the first round -52.6 ps (run T9), without ECO -62.5 ps (run T8b) | runs T10, T9 and T8b |
 | Hold, top level | slack >= 0 | -3.1 ps at FF on one scan endpoint (u_front/mix_sum[0][37] SI) in both modes (run T10, whole sign-off run, with the partitions' views derated once); flat -8.7 ps at FF on 22 paths and -9.4 ps at SS on 4, from the partitions' output registers (own check flat_timing, run T10) | run T10 |
 | Clock insertion / skew | <= 600 ps / <= 100 ps | flat at SS: 693.5 ps and 144.5 ps (means: top 568 ps, partitions 560 to 569 ps); TT 561 ps and 132 ps; FF 489 ps and 126 ps | run T7 with B3 (own check `clock_insertion`) |
-| Detailed routing, partition | no violation | 0 after the route (1 h 10 min on eleven threads) and after each of two ECO rounds; sign-off routing, DRC and LVS pass | run B7 |
+| Detailed routing, partition | no violation | 0 after the route (1 h 10 min on eleven threads, run B7) and after each of three ECO rounds; sign-off routing, DRC and LVS pass | runs B7 and B9 |
 | Detailed routing, top level | no violation | 2 M4 spacing violations at two SRAM read-data pins, the same after the ECO rounds (run T10: 2,331 nets rerouted in 2 h 41 min, 41.5 GB peak); sign-off DRC (sampled windows) and LVS pass | runs T7 and T10 |
 | Idle / partial-load power | <= 15% / <= 60% of full load | estimates 1.7% / 39.2% on the placed netlists without parasitics, with 68% of nets simulated (the check stops below 95%) | own check `power_ratio` |
 | Flops behind clock gates | >= 90% | 99.65% over the cluster (final netlists) | run T7 with B3 (own check `clock_gated_flops`) |
 | Macro enables low (idle, parked) | >= 99% of cycles | 100% in the idle and partial windows (RTL) | own check `macro_enable_low` |
-| Static IR drop | <= 3% per rail at 1.25 x full load | partition 0.446% on VDD and 0.400% on VSS with ideal supplies on its pins (run B7, sign-off ir, within its 0.8%); top level 1.56% on VDD and 1.10% on VSS from the bump points, within sign-off's 1.6% for it (runs/ir_houstonia_svr.png) | runs B7 and T8b |
+| Static IR drop | <= 3% per rail at 1.25 x full load | partition 0.446% on VDD and 0.409% on VSS with ideal supplies on its pins (run B9, sign-off ir, within its 0.8%); top level 1.56% on VDD and 1.10% on VSS from the bump points, within sign-off's 1.6% for it (runs/ir_houstonia_svr.png) | runs B9 and T8b |
 | SLVT share | <= 25% of cells | 22.08% over the cluster (top level 22.34%, partition 21.99%; final netlists) | run T7 with B3 (own check `slvt_share`) |
 | Coverage | 90% of lines and branches | top level 99.1% / 98.9%, partition 100% / 100% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 (top level, bench of commit ddad599); partition 27 of 30, 17 of 20 | sign-off `mutants` |
@@ -154,10 +158,10 @@ Closed:
   extracted networks, flow/scripts/spef_drop_nets.py), hold repaired
   through the partitions' early views, routed with only the two router
   violations of run T7 left.
-- The partition through two ECO rounds, routed with no violation, to a
-  whole sign-off run whose slack, electrical, drc, lvs, ir, rtl, routing,
-  power and TT clock slew items pass (run B7); only size and port skew
-  are open there.
+- The partition through three ECO rounds, routed with no violation, to a
+  whole sign-off run in which every item but size passes (run B9): slack,
+  clocks (port skew and TT clock slew), electrical, drc, lvs, ir, rtl,
+  equiv, routing, power, coverage and mutants.
 - Early copies of the partition's views (flow/scripts/early_view.py), with
   each output's earliest clock-to-output from the view sessions, for the top
   level's hold repair.
@@ -167,11 +171,11 @@ Closed:
   to the partitions' insertion (run T4).
 
 Open, each listed with its figure in `tb/pending` (the one list of open items):
-- The top level's rebuild on the new synthesis: run T12 reached global
-  route on run B6's views (setup -66.66 ps, hold -12.99 ps after the
-  stage's repair); the tree again on the partition's final views, routing,
-  the two ECO rounds, the final stage and sign-off, about nine hours of
-  runs, are not done.
+- The top level's rebuild on the new synthesis: run T13 reached global
+  route on run B9's views (setup -1.07 ps and hold -21.11 ps after the
+  stage's repair, on global-route parasitics); routing, the two ECO
+  rounds, the final stage and sign-off, about seven hours of runs, are not
+  done.
 - The top level's closure: setup -26.2 ps at SS on 44 endpoints, hold
   -3.1 ps at FF on one scan endpoint, and 5 and 4 data slews after the
   second ECO round (run T10). The worst setup register could move its clock
@@ -195,9 +199,7 @@ Open, each listed with its figure in `tb/pending` (the one list of open items):
   top level's item has not yet been run on a netlist so made. equiv passes.
 - Clock insertion and skew, flat: 693.5 ps and 144.5 ps at SS against 600
   and 100 (run T7 with B3); the top's TT clock slew (376 pins). The
-  partition's clocks item: see the status above for run B7's figures; the
-  registers behind the trunk net clknet_1_0_0_clk_core_regs need a buffer
-  of their own on it, not yet written.
+  partition's clocks item passes (run B9).
 - Cell counts far above the plan (see runs/placement.rst for the cause).
 - Power ratios on final netlists.
 - Mutant survivors. At the top level, the root gate's hold pause (one
