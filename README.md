@@ -46,7 +46,8 @@ placement, the tree and global route on run B9's partition views. Its tree
 stage now splits a long leaf beside its driver, by copies of the driver,
 instead of under it: in run T12 the added level had put the training
 unit's registers up to 722 ps at SS and its clock gate's enable at -106
-ps. Global route has no overflow (32.9%); after the stage's repair the
+ps; in T13 the top level's registers arrive at 555 to 660 ps (placement
+parasitics). Global route has no overflow (32.9%); after the stage's repair the
 flow's timer on global-route parasitics reads setup -1.07 ps (one
 endpoint) and hold -21.11 ps (TNS -73.9 ps), against T12's -66.66 and
 -12.99 ps; on placement parasitics the training gate's enable reads
