@@ -225,9 +225,9 @@ for `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design, bench and coverage checks on both levels and its mutant check, the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It took 1,337 s in a clean clone of commit a0b7049 (beside the flow's jobs), set by synthesis and the mutant check |
+| `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design, bench and coverage checks on both levels and its mutant check, the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It took 1,143 s in a clean clone of commit 10ac02d (beside the top level's tree stage), set by synthesis and the mutant check; it also runs the flow's generators on small inputs (`make ci-flow-scripts`) |
 | `make place` | Both levels through detailed placement, databases under build/ |
-| `make signoff` | Both levels to GDS with their hand-off views, then sign-off of each level and the project's own checks |
+| `make signoff` | Both levels to GDS with their hand-off views, then sign-off of each level and the project's own checks; the partition goes through three ECO rounds (`make eco-part`, `eco2-part`, `eco3-part`), the top level through two |
 | `make own-checks-timing`, `make own-checks-simulation`, `make check-twiddle-sign` | The project's own checks on the final databases (and `...-selftest`, `selftest-twiddle-sign` for their bad inputs); `make own-checks` runs them all |
 | `make pictures` | The layout pictures in runs/ |
 | `signoff run signoff/houstonia_svr.toml` | The full sign-off run of the top level (also `signoff/svr_partition.toml`) |
