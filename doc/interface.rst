@@ -30,6 +30,7 @@ Clocks and resets
    * - ``rst_reg_n``
      - in
      - Register port reset, active low, synchronized inside to ``clk_reg``.
+       Hold it low for at least three ``clk_reg`` cycles.
    * - ``scan_en``
      - in
      - Scan shift enable. Held at 0 in functional mode; every clock gate is open
@@ -47,8 +48,9 @@ Register port below).
 No port accepts a transfer while the logic behind it is in reset.
 ``stokes_ready`` and ``eq_valid`` fall within four ``clk_core`` cycles of
 ``rst_core_n`` going low (two of them in the reset synchronizer) and stay low
-until the stretched reset ends, and ``reg_ack`` is low
-while ``rst_reg_n`` is active. During a core reset alone the register port
+until the stretched reset ends, and ``reg_ack`` falls within three ``clk_reg``
+cycles of ``rst_reg_n`` going low (two of them in the reset synchronizer) and
+stays low until the reset ends. During a core reset alone the register port
 front keeps its state, and an access in flight completes after the reset (see
 Register port).
 
@@ -78,7 +80,8 @@ Stokes input
 A sample is taken at a rising edge of ``clk_core`` at which both
 ``stokes_valid`` and ``stokes_ready`` are high. ``stokes_ready`` falls when the
 partition that should receive the next word cannot take it, while a self-test
-request drains the block, and during reset. The source may hold
+request drains the block, and during reset. With no lane ready, up to 18
+samples are taken and held until a lane is ready. The source may hold
 ``stokes_valid`` high for as long as it likes.
 
 After a core reset (or the end of a self-test) the taken samples are numbered
@@ -152,9 +155,10 @@ All register port signals are sampled and launched on rising edges of
 them until it sees ``reg_ack`` high. It then drops ``reg_req``, and may start
 the next access once ``reg_ack`` is low again. A write is acknowledged when it
 has taken effect, so a tap load is acknowledged only once the master taps and
-every partition hold the new value. A typical access takes 12 to 16
-``clk_reg`` cycles, a tap load about 100 more core cycles, a load that waits
-for a training update up to about 850, and a self-test request about 3,000.
+every partition hold the new value. A plain access takes about 7 ``clk_reg``
+cycles from ``reg_req`` to ``reg_ack``, a tap load about 100 more core cycles,
+a load that waits for a training update up to about 1,200, and a self-test
+request about 3,000.
 
 Register-domain reset alone. The front forgets the access in flight and drops
 ``reg_ack``. If the core was still working on an access, it finishes it, but
@@ -173,8 +177,8 @@ the reset value.
 Registers
 ---------
 
-Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
-Reserved bits read 0.
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes, and
+W registers read 0. Reserved bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -197,18 +201,19 @@ Reserved bits read 0.
    * - 0x002
      - STEP
      - RW
-     - [4:0] step shift s, the update is the gradient times 2\ :sup:`-s`
+     - [4:0] step shift s, the update is the gradient times 2\ :sup:`-s`,
+       s = 0 adds the gradient unrounded
      - 16
    * - 0x003
      - SLICER
      - RW
-     - [15:0] decision spacing a, [16] 16-QAM (0 for 4 points)
+     - [15:0] decision spacing a, unsigned, [16] 16-QAM (0 for 4 points)
      - 0x0000_1000
    * - 0x004
      - STATUS
      - RO
      - [0] self-test done, [1] self-test busy, [2] update busy, [3] lane copy
-       busy, [7:4] lane ready
+       busy, [7:4] lane ready, cleared with the lane enable
      - 0
    * - 0x005
      - BIST
@@ -293,6 +298,9 @@ into the master taps, shifted left by four bits, so that training continues
 from the loaded value. DISP_LOAD is the quick way to load a dispersion response
 bin by bin, and touches no tap.
 
+A write to OFFSET, COMBINE or BEAT also reaches the samples still in the front
+end when it lands, up to 18 taken before it.
+
 Enabling a lane in CONTROL starts a copy of the rounded master taps into that
 partition (about 520 cycles). Its lane-ready bit in STATUS rises when the copy
 is done, and only then does the partition receive blocks. Clearing a lane
@@ -312,6 +320,10 @@ previous update is still reading the errors and spectrum of its own block. That
 read ends about 20 cycles before the previous update is in use, so at full load
 every training block is trained.
 
+An update reads STEP once, at a free moment between its block's last result and
+its first master read. A SLICER write applies from the next result sliced, so
+one training block can be sliced with both values.
+
 Memory self-test
 ----------------
 
@@ -322,9 +334,9 @@ update or tap load to end. The test itself takes 2,560 cycles with every clock
 gate open. At the end every core-domain register is reset, except BIST_FAIL and
 the done bit of STATUS, and the write is acknowledged. Since March C- leaves
 every word at zero, the taps, the dispersion response and the master taps must
-be loaded again, and the lanes enabled again, before traffic resumes. Samples
-that had only reached a half-loaded block when the test was requested are
-lost.
+be loaded again, and the lanes enabled again, before traffic resumes. Blocks
+that are not complete when the test is requested are lost, also where samples
+taken before ``stokes_ready`` falls complete them.
 
 Where requests meet
 -------------------
@@ -335,11 +347,13 @@ Where requests meet
    * - Requests
      - Outcome
    * - Tap load against a training update
-     - The load waits while the update is between its first master read and its
-       last broadcast bin, then runs. An update waits for a load in progress.
-       Neither is lost.
+     - An update takes the tap bus once its spectrum is in and its error
+       transform is within 280 cycles of its end, and holds it to its last
+       broadcast bin. A load that arrives meanwhile waits, then runs. An update
+       waits for a load in progress. Neither is lost.
    * - Master tap read against a training update
-     - The read waits like a load and returns the updated value.
+     - The read waits while the update is between its first master read and its
+       last broadcast bin, and returns the updated value.
    * - Tap update against a bin pass
      - A partition grants the tap memory only between bin passes, and starts no
        bin pass while granted. Every block is equalized with one complete tap
@@ -355,6 +369,8 @@ Where requests meet
      - As in Memory self-test above. The register port stays busy with the
        BIST write until the test has ended.
    * - Training enable changed during an update
-     - The change takes effect when the update is in use.
+     - The update completes. The training enable is read like the lane
+       enables, when the next block's old half starts, and the write is
+       acknowledged at once.
    * - Two writes to one register
      - Accesses are strictly sequential on the port, so the later one wins.

@@ -270,8 +270,9 @@ partition::
     g_yx = Ey * conj(Vx)    g_yy = Ey * conj(Vy)
 
 and each master tap component becomes ``sat16(m + rnd(g, s))`` with the step
-shift s (1 to 31). The broadcast tap is ``sat12(rnd(m, 4))``. A register load
-of a tap writes the master tap as the 12-bit value shifted left by four.
+shift s (0 to 31; ``rnd(g, 0) = g``). The broadcast tap is
+``sat12(rnd(m, 4))``. A register load of a tap writes the master tap as the
+12-bit value shifted left by four.
 
 ========  ======  =========  ======
 Bits      Field   Bits       Field
@@ -360,9 +361,9 @@ the rounded master taps into it (512 cycles), and the dealer deals to it only
 after that. Register loads of taps and dispersion coefficients go to all four
 partitions whatever the lane enables. A register tap load writes the master
 taps first and then goes out as a one-bin broadcast. It waits while an update
-is between its first master read and its last broadcast bin, and an update
-waits for a load in progress. Training is switched on or off only between
-updates.
+holds the tap bus, from the last 280 cycles of its error transform to its last
+broadcast bin, and an update waits for a load in progress. The training enable
+is read when a block's old half starts, and an update in progress completes.
 
 An update is in use once its last bin is written in every enabled partition.
 Counted from the last sample of the training block, with no other block
