@@ -151,17 +151,17 @@ check-floorplan-top:
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/tests/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DATABASE=$(CHECK_TOP)
 
 # Continuous integration: the model's self-check, the four-state check,
-# sign-off's design, bench and coverage checks on both levels and its mutants, the
+# sign-off's design, bench, coverage and mutant checks on both levels, the
 # partition through placement with the flow's own checks, early sign-off on
 # the placed partition and the top's netlist, and the floorplan check. CI
 # places without timing-driven passes and timing repair; the checks it runs
 # do not depend on them.
 SIGNOFF_OUT = $(BUILD)/signoff
-.PHONY: ci ci-checks ci-xcheck ci-bench-top ci-bench-part ci-mutants ci-place
+.PHONY: ci ci-checks ci-xcheck ci-bench-top ci-bench-part ci-mutants ci-mutants-top ci-mutants-part ci-place
 ci:
 	python3 -m pytest -q model/test_model.py
 	$(MAKE) ci-flow-scripts
-	$(MAKE) -j6 ci-xcheck ci-bench-top ci-bench-part ci-coverage ci-mutants ci-place
+	$(MAKE) -j7 ci-xcheck ci-bench-top ci-bench-part ci-coverage ci-mutants-top ci-mutants-part ci-place
 	$(MAKE) ci-checks
 
 # Icarus takes about six minutes to compile the whole top level
@@ -169,9 +169,15 @@ ci-xcheck:
 	XCHECK_TIMEOUT=1200 BUILD=$(BUILD) bash tests/xcheck/run.sh
 
 # The bench and mutant runs are independent of the flow, so they run beside
-# it. The mutants take 20 to 45 minutes, which with synthesis sets CI's length.
-ci-mutants:
+# it. The top level's mutants take 20 to 45 minutes, which with synthesis sets
+# CI's length; the partition's about 6 minutes on 15 cores.
+ci-mutants: ci-mutants-top ci-mutants-part
+
+ci-mutants-top:
 	signoff run signoff/houstonia_svr.toml --only mutants --out $(SIGNOFF_OUT)/houstonia_svr.mutants
+
+ci-mutants-part:
+	signoff run signoff/svr_partition.toml --only mutants --out $(SIGNOFF_OUT)/svr_partition.mutants
 
 ci-bench-top:
 	signoff run signoff/houstonia_svr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/houstonia_svr.bench
