@@ -172,7 +172,13 @@ front keeps its request high, and the core, which comes out of reset ready to
 take a request, carries it out from the start once the reset ends, whether or
 not it had already taken effect before the reset. It is acknowledged once. A
 write therefore lands in the freshly reset register file, and a read returns
-the reset value.
+the reset value. The one exception is an access whose ``reg_ack`` rises at the
+first or second rising edge of ``clk_reg`` after ``rst_core_n`` falls, because
+the front cannot yet know of the reset when it decides. Such an access
+completes as it stood before the reset, so a read returns the value from before
+the reset and a write is then undone by the reset. After a pulse of
+``rst_core_n`` shorter than two ``clk_core`` cycles this can also happen at the
+third edge. A read never returns a value that no register held.
 
 Registers
 ---------
@@ -318,7 +324,10 @@ their lane is enabled again. A training block is skipped as a whole, with no
 update, when its spectrum or its results reach the training unit while the
 previous update is still reading the errors and spectrum of its own block. That
 read ends about 20 cycles before the previous update is in use, so at full load
-every training block is trained.
+every training block is trained. A training block is also skipped when its
+spectrum comes before that of an earlier training block, which can happen
+when lanes are enabled under traffic and the later block finds a shorter
+queue.
 
 An update reads STEP once, at a free moment between its block's last result and
 its first master read. A SLICER write applies from the next result sliced, so

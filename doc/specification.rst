@@ -108,6 +108,9 @@ training block when the first of its two streams arrives (the spectrum from
 the partition or the results from the merge). If the previous update's
 gradient has not yet read the last bin of E0 and E1 by then, the block is
 skipped as a whole, so both of its streams are ignored and no update follows.
+The same holds for a training block whose spectrum arrives while an earlier
+training block still waits for its own, since each spectrum is paired with
+its block by lane and dealing order.
 At full load the spectrum of a training block arrives more than 1,000 cycles
 after the previous update is in use, so every training block is trained.
 

@@ -145,6 +145,7 @@ module houstonia_svr (
   logic [1:0]   queue_lane;
   logic         queue_train;
   logic         train_sample_done;
+  logic [1:0]   train_lane;
   logic         dealer_idle;
   logic [3:0]   dealer_wake;
   logic         result_valid;
@@ -192,6 +193,7 @@ module houstonia_svr (
     .rst_reg_n        (reg_rst_n),
     .clk              (regs_clk),
     .clk_free         (clk_core),
+    .rst_core_n       (rst_core_n),
     .rst_n            (core_rst_n),
     .rst_n_hard       (core_rst_n_hard),
     .clock_request    (regs_request),
@@ -278,8 +280,10 @@ module houstonia_svr (
     .sample_data  (sample_data)
   );
 
-  // The dealer marks every sixteenth block while training is on. svr_train skips a
-  // marked block by itself when the previous update still needs E0 and E1.
+  // The dealer marks every sixteenth block while training is on and reports each
+  // marked block's lane with its last sample. svr_train skips a marked block by
+  // itself when the previous update still needs E0 and E1, or when an earlier
+  // marked block has not yet sent its spectrum.
   svr_dealer u_dealer (
     .clk              (dealer_clk),
     .rst_n            (core_rst_n),
@@ -304,6 +308,7 @@ module houstonia_svr (
     .queue_lane       (queue_lane),
     .queue_train      (queue_train),
     .train_sample_done(train_sample_done),
+    .train_lane       (train_lane),
     .dealer_idle      (dealer_idle),
     .part_wake        (dealer_wake)
   );
@@ -348,6 +353,7 @@ module houstonia_svr (
     .result_valid     (result_valid),
     .result_data      (result_data),
     .train_sample_done(train_sample_done),
+    .train_lane       (train_lane),
     .load_valid       (load_valid),
     .load_bin         (load_bin),
     .load_mask        (load_mask),

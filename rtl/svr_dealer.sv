@@ -4,7 +4,8 @@
 // of the block that starts in the lane picked for it, so no overlap buffer is
 // needed. Lanes are picked round robin over the enabled lanes whose taps are
 // ready, only when a block starts, and each dealt block is reported to the
-// merge in dealing order.
+// merge in dealing order. The training unit gets each training block's lane
+// with its last sample.
 module svr_dealer (
   input  logic           clk,
   input  logic           rst_n,
@@ -34,6 +35,7 @@ module svr_dealer (
   output logic           queue_train,
 
   output logic           train_sample_done,
+  output logic [1:0]     train_lane,
   output logic           dealer_idle,
   output logic [3:0]     part_wake
 );
@@ -245,6 +247,9 @@ module svr_dealer (
     if (block_start) begin
       queue_lane <= next_lane;
       queue_train <= training_block;
+    end
+    if (segment_end) begin
+      train_lane <= new_lane;
     end
   end
 

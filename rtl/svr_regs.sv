@@ -4,6 +4,7 @@ module svr_regs (
   input  logic         rst_reg_n,
   input  logic         clk,
   input  logic         clk_free,
+  input  logic         rst_core_n,
   input  logic         rst_n,
   input  logic         rst_n_hard,
   output logic         clock_request,
@@ -62,9 +63,23 @@ module svr_regs (
   logic        core_ack;
   logic [31:0] core_rdata;
 
+  // core reset as the front sees it
+  // The front watches the pin, the pin synchronized into the core domain, which
+  // falls a cycle ahead of the stretched reset, and the stretched reset itself.
+  // For a pulse of two core cycles or more they leave no gap between the pin
+  // falling and the stretched reset.
+  logic        core_reset_early_n;
+
+  svr_sync u_core_reset_early_sync (
+    .clk(clk_free),
+    .d  (rst_core_n),
+    .q  (core_reset_early_n)
+  );
+
   svr_regs_front u_front (
     .clk          (clk_reg),
     .rst_n        (rst_reg_n),
+    .core_reset_n ({rst_core_n, core_reset_early_n, rst_n_hard}),
     .reg_req      (reg_req),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),

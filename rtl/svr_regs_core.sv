@@ -4,9 +4,10 @@
 // is high and has been seen low since the last acceptance, copies the held word,
 // and performs the access. Slow accesses (tap loads, master reads, BIST) wait
 // for the unit that does the work. The acknowledge is raised only if the
-// request stayed high throughout, and is held until the request falls. Only
-// the request synchronizer runs on the free clock, and the rest stops while no
-// access is in progress.
+// request stayed high throughout, and is held until the request falls. A core
+// reset abandons the access, and the core takes the still raised request again
+// once the reset ends. Only the request synchronizer runs on the free clock, and
+// the rest stops while no access is in progress.
 module svr_regs_core (
   input  logic         clk,
   input  logic         clk_free,
@@ -326,8 +327,6 @@ module svr_regs_core (
     if (!rst_n_hard) begin
       state <= IDLE;
       request_seen_low <= 1'b1;
-      core_ack <= 1'b0;
-      core_rdata <= 32'd0;
       load_valid <= 1'b0;
       load_bin <= 8'd0;
       load_mask <= 5'd0;
@@ -355,10 +354,6 @@ module svr_regs_core (
         end
 
         DECODE: begin
-          if (decode_read) begin
-            core_rdata <= read_value;
-          end
-
           if (decode_write && access_addr == ADDR_TAP_WRITE) begin
             load_valid <= 1'b1;
             load_bin <= tap_bin;
@@ -391,15 +386,8 @@ module svr_regs_core (
           end
         end
 
-        MASTER_WAIT: begin
-          if (master_read_done) begin
-            core_rdata <= master_read_data[master_field * 32 +: 32];
-          end
-        end
-
         ACK: begin
           if (!request_sync) begin
-            core_ack <= 1'b0;
             state <= IDLE;
           end
         end
@@ -413,10 +401,40 @@ module svr_regs_core (
         if (request_seen_low || !request_sync) begin
           state <= IDLE;
         end else begin
-          core_ack <= 1'b1;
           state <= ACK;
         end
       end
+    end
+  end
+
+  // acknowledge and read data
+  // A core reset must not cut the acknowledge to a pulse that the front's
+  // synchronizer can miss, so the acknowledge falls only once the reset has
+  // lasted ACK_HOLD cycles. It is then up for at least seven cycles (6.2 ns), more
+  // than a clk_reg period, and low long before the stretched reset ends. The
+  // front can load the read data on an acknowledge raised just before the
+  // reset, so the data has no reset.
+  localparam int ACK_HOLD = 6;
+
+  logic [ACK_HOLD-1:0] reset_history;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[ACK_HOLD-2:0], rst_n_hard};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n_hard && finish && !request_seen_low && request_sync) begin
+      core_ack <= 1'b1;
+    end else if (rst_n_hard ? (state == ACK && !request_sync) : (reset_history == '0)) begin
+      core_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decode_read) begin
+      core_rdata <= read_value;
+    end else if (state == MASTER_WAIT && master_read_done) begin
+      core_rdata <= master_read_data[master_field * 32 +: 32];
     end
   end
 

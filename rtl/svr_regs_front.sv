@@ -4,9 +4,12 @@
 // as a held word with a request that the core synchronizes. A new request goes
 // out only after the core's acknowledge has been seen low, so an acknowledge
 // left over from before a reset of this domain cannot complete the next access.
+// An acknowledge is taken only while no core reset is seen, so an access that a
+// core reset abandons keeps its request up until the core carries it out again.
 module svr_regs_front (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic [2:0]  core_reset_n,
 
   // pins
   input  logic        reg_req,
@@ -64,6 +67,24 @@ module svr_regs_front (
     .q  (ack_sync)
   );
 
+  // core reset views, sampled at the same edges as the acknowledge
+  // An acknowledge is taken only from a sample in which no view shows a core
+  // reset. One view or another shows the reset from the pin falling until an
+  // acknowledge raised before the reset has fallen, so a taken acknowledge was
+  // sampled before the reset or belongs to the access carried out again.
+  logic [2:0] core_reset_sync;
+  logic       ack_valid;
+
+  svr_sync #(
+    .WIDTH(3)
+  ) u_core_reset_sync (
+    .clk(clk),
+    .d  (core_reset_n),
+    .q  (core_reset_sync)
+  );
+
+  assign ack_valid = ack_sync & (&core_reset_sync);
+
   // handshake
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -91,7 +112,7 @@ module svr_regs_front (
         end
 
         WAIT_ACK: begin
-          if (ack_sync) begin
+          if (ack_valid) begin
             front_request <= 1'b0;
             reg_ack <= 1'b1;
             state <= DONE;
@@ -125,7 +146,7 @@ module svr_regs_front (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_rdata <= '0;
-    end else if (state == WAIT_ACK && ack_sync) begin
+    end else if (state == WAIT_ACK && ack_valid) begin
       reg_rdata <= core_rdata;
     end
   end

@@ -20,6 +20,7 @@ module svr_train #(
   input  logic          result_valid,
   input  logic [63:0]   result_data,
   input  logic          train_sample_done,
+  input  logic [1:0]    train_lane,
 
   // register loads and master reads
   input  logic          load_valid,
@@ -204,11 +205,16 @@ module svr_train #(
   );
 
   // training block streams
-  // Every training block brings one spectrum of 256 beats and one stream of 128 results,
-  // each in block order, and the streams carry no block number. So the blocks are counted
-  // on both streams, and whichever stream of a block starts first decides for the whole
-  // block: it is trained if no earlier block still holds E0 and E1, else both of its
-  // streams are ignored.
+  // Every training block brings one spectrum of 256 beats from its partition and one
+  // stream of 128 results from the merge, and neither stream carries a block number.
+  // Results come in dealing order, but a spectrum comes when its partition's bin pass
+  // runs, which can be ahead of an earlier training block in a lane with a longer queue.
+  // So the blocks are numbered in dealing order as the dealer reports each one's last
+  // sample and lane, a spectrum belongs to the oldest block of its lane still waiting for
+  // one, and the results to the block that the result count names. Whichever stream of a
+  // block starts first decides for the whole block: it is trained if E0 and E1 are free
+  // and no earlier training block still waits for its spectrum, else both of its streams
+  // are ignored.
   logic         result_valid_q;
   logic         error_valid;
   logic [6:0]   error_position;
@@ -217,8 +223,9 @@ module svr_train #(
   logic [63:0]  error_point;
   logic         errors_done;
   logic         spectrum_done;
-  logic         spectrum_beat;
   logic [63:0]  spectrum_point;
+  logic [7:0]   spectrum_address;
+  logic         spectrum_last;
   logic         transform_started;
   logic         transform_busy;
   logic         transform_done;
@@ -226,23 +233,34 @@ module svr_train #(
   logic         transform_complete;
   logic         update_complete;
 
-  logic [7:0]   spectrum_position;
+  logic [7:0]   spectrum_position [4];
   logic [6:0]   result_position;
-  logic [1:0]   spectrum_block;
+  logic [1:0]   spectrum_block [4];
+  logic [1:0]   spectrum_oldest [4];
   logic [1:0]   result_block;
+  logic [1:0]   stamp_block;
+  logic [1:0]   block_lane [4];
+  logic [3:0]   spectrum_due;
   logic [3:0]   block_decided;
   logic [3:0]   block_kept;
-  logic         spectrum_start;
+  logic [3:0]   spectrum_start;
   logic         result_start;
-  logic         spectrum_leads;
+  logic [3:0]   spectrum_earlier;
+  logic [3:0]   spectrum_leads;
   logic         result_leads;
-  logic         spectrum_accept;
+  logic [3:0]   spectrum_accept;
   logic         result_accept;
-  logic         spectrum_keep_now;
+  logic [3:0]   spectrum_keep_now;
   logic         result_keep_now;
-  logic         spectrum_keep;
+  logic [3:0]   spectrum_keep;
   logic         result_keep;
+  logic [3:0]   spectrum_skipped;
+  logic [3:0]   block_spectrum_start;
+  logic [3:0]   block_spectrum_leads;
+  logic [3:0]   block_spectrum_accept;
+  logic [3:0]   spectrum_lane_write;
   logic         spectrum_write;
+  logic         spectrum_idle;
   logic         result_write;
   logic         capture_owned;
   logic [1:0]   capture_block;
@@ -271,59 +289,125 @@ module svr_train #(
     .error         (error_point)
   );
 
+  // block of each lane's next spectrum
+  // Blocks are ranked from the one whose results come next, which is never younger than
+  // a block still waiting for its spectrum. The lookup is registered, since a spectrum
+  // starts hundreds of cycles after its block is numbered and after its lane's last one.
   always_comb begin
-    spectrum_beat = |spec_valid_q;
-    spectrum_point = '0;
     for (int p = 0; p < 4; p++) begin
-      if (spec_valid_q[p]) begin
-        spectrum_point = spectrum_point | spec_data_q[p];
+      spectrum_oldest[p] = spectrum_block[p];
+      for (int rank = 3; rank >= 0; rank--) begin
+        if (spectrum_due[2'(result_block + 2'(rank))] && block_lane[2'(result_block + 2'(rank))] == 2'(p)) begin
+          spectrum_oldest[p] = 2'(result_block + 2'(rank));
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        spectrum_block[p] <= '0;
+      end
+    end else begin
+      spectrum_block <= spectrum_oldest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (train_sample_done) begin
+      block_lane[stamp_block] <= train_lane;
     end
   end
 
   // decision at the first stream of a block
   // Both streams of one block starting in the same cycle share the spectrum's decision.
   // A result stream that would start a second new block in that cycle is ignored.
-  assign spectrum_start = spectrum_beat && (spectrum_position == 8'd0);
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      spectrum_earlier[p] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (spectrum_due[k] && 2'(2'(k) - result_block) < 2'(spectrum_block[p] - result_block)) begin
+          spectrum_earlier[p] = 1'b1;
+        end
+      end
+      spectrum_start[p] = spec_valid_q[p] && (spectrum_position[p] == 8'd0);
+      spectrum_leads[p] = spectrum_start[p] && !block_decided[spectrum_block[p]];
+      spectrum_accept[p] = spectrum_leads[p] && !capture_owned && !spectrum_earlier[p];
+      spectrum_keep_now[p] = spectrum_leads[p] ? spectrum_accept[p] : block_kept[spectrum_block[p]];
+    end
+  end
+
   assign result_start = result_valid_q && (result_position == 7'd0);
-  assign spectrum_leads = spectrum_start && !block_decided[spectrum_block];
   assign result_leads = result_start && !block_decided[result_block];
-  assign spectrum_accept = spectrum_leads && !capture_owned;
-  assign result_accept = result_leads && !spectrum_leads && !capture_owned;
+  assign result_accept = result_leads && !(|spectrum_leads) && !capture_owned;
 
   always_comb begin
-    if (spectrum_leads) begin
-      spectrum_keep_now = spectrum_accept;
-    end else begin
-      spectrum_keep_now = block_kept[spectrum_block];
-    end
-    if (result_leads && spectrum_leads && (result_block == spectrum_block)) begin
-      result_keep_now = spectrum_accept;
-    end else if (result_leads) begin
+    if (result_leads) begin
       result_keep_now = result_accept;
     end else begin
       result_keep_now = block_kept[result_block];
     end
+    for (int p = 0; p < 4; p++) begin
+      if (result_leads && spectrum_leads[p] && (result_block == spectrum_block[p])) begin
+        result_keep_now = spectrum_accept[p];
+      end
+    end
   end
 
-  assign spectrum_write = spectrum_beat && (spectrum_start ? spectrum_keep_now : spectrum_keep);
+  // At most one lane writes E1, that of the block which owns it.
+  always_comb begin
+    spectrum_point = '0;
+    spectrum_address = '0;
+    spectrum_last = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      spectrum_lane_write[p] = spec_valid_q[p] && (spectrum_start[p] ? spectrum_keep_now[p] : spectrum_keep[p]);
+      if (spectrum_lane_write[p]) begin
+        spectrum_point = spectrum_point | spec_data_q[p];
+        spectrum_address = spectrum_address | digit_reverse(spectrum_position[p]);
+        spectrum_last = spectrum_last | (spectrum_position[p] == 8'd255);
+      end
+    end
+  end
+
+  assign spectrum_write = |spectrum_lane_write;
+
+  // the lanes' spectrum events by block
+  always_comb begin
+    spectrum_idle = 1'b1;
+    block_spectrum_start = '0;
+    block_spectrum_leads = '0;
+    block_spectrum_accept = '0;
+    for (int p = 0; p < 4; p++) begin
+      spectrum_idle = spectrum_idle && (spectrum_position[p] == 8'd0);
+      block_spectrum_start[spectrum_block[p]] = block_spectrum_start[spectrum_block[p]] | spectrum_start[p];
+      block_spectrum_leads[spectrum_block[p]] = block_spectrum_leads[spectrum_block[p]] | spectrum_leads[p];
+      block_spectrum_accept[spectrum_block[p]] = block_spectrum_accept[spectrum_block[p]] | spectrum_accept[p];
+    end
+    spectrum_skipped = block_spectrum_leads & ~block_spectrum_accept;
+  end
+
   assign result_write = result_valid_q && (result_start ? result_keep_now : result_keep);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      spectrum_position <= '0;
+      for (int p = 0; p < 4; p++) begin
+        spectrum_position[p] <= '0;
+      end
       result_position <= '0;
-      spectrum_block <= '0;
       result_block <= '0;
+      spectrum_due <= '0;
       block_decided <= '0;
       block_kept <= '0;
-      spectrum_keep <= 1'b0;
+      spectrum_keep <= '0;
       result_keep <= 1'b0;
     end else begin
-      if (spectrum_beat) begin
-        spectrum_position <= spectrum_position + 8'd1;
-        if (spectrum_position == 8'd255) begin
-          spectrum_block <= spectrum_block + 2'd1;
+      for (int p = 0; p < 4; p++) begin
+        if (spec_valid_q[p]) begin
+          spectrum_position[p] <= spectrum_position[p] + 8'd1;
+        end
+        if (spectrum_start[p]) begin
+          spectrum_keep[p] <= spectrum_keep_now[p];
         end
       end
       if (result_valid_q) begin
@@ -332,19 +416,22 @@ module svr_train #(
           result_block <= result_block + 2'd1;
         end
       end
-      if (spectrum_start) begin
-        spectrum_keep <= spectrum_keep_now;
-      end
       if (result_start) begin
         result_keep <= result_keep_now;
       end
 
       for (int k = 0; k < 4; k++) begin
-        if ((spectrum_start && spectrum_block == 2'(k)) || (result_start && result_block == 2'(k))) begin
-          if (spectrum_leads && spectrum_block == 2'(k) && !(result_start && result_block == 2'(k))) begin
+        if (train_sample_done && stamp_block == 2'(k)) begin
+          spectrum_due[k] <= 1'b1;
+        end else if (block_spectrum_start[k]) begin
+          spectrum_due[k] <= 1'b0;
+        end
+
+        if (block_spectrum_start[k] || (result_start && result_block == 2'(k))) begin
+          if (block_spectrum_leads[k] && !(result_start && result_block == 2'(k))) begin
             block_decided[k] <= 1'b1;
-            block_kept[k] <= spectrum_accept;
-          end else if (result_leads && result_block == 2'(k) && !(spectrum_start && spectrum_block == 2'(k))) begin
+            block_kept[k] <= block_spectrum_accept[k];
+          end else if (result_leads && result_block == 2'(k) && !block_spectrum_start[k]) begin
             block_decided[k] <= 1'b1;
             block_kept[k] <= result_accept;
           end else begin
@@ -359,7 +446,7 @@ module svr_train #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_owned <= 1'b0;
-    end else if (spectrum_accept || result_accept) begin
+    end else if ((|spectrum_accept) || result_accept) begin
       capture_owned <= 1'b1;
     end else if (capture_release) begin
       capture_owned <= 1'b0;
@@ -367,8 +454,12 @@ module svr_train #(
   end
 
   always_ff @(posedge clk) begin
-    if (spectrum_accept) begin
-      capture_block <= spectrum_block;
+    if (|spectrum_accept) begin
+      for (int p = 0; p < 4; p++) begin
+        if (spectrum_accept[p]) begin
+          capture_block <= spectrum_block[p];
+        end
+      end
     end else if (result_accept) begin
       capture_block <= result_block;
     end
@@ -405,7 +496,7 @@ module svr_train #(
       if (error_valid && error_position == 7'd127) begin
         errors_done <= 1'b1;
       end
-      if (spectrum_write && spectrum_position == 8'd255) begin
+      if (spectrum_write && spectrum_last) begin
         spectrum_done <= 1'b1;
       end
       if (errors_done && !transform_started) begin
@@ -956,7 +1047,7 @@ module svr_train #(
     if (gradient_issue) begin
       e1_addr_q <= gradient_bin;
     end else if (spectrum_write) begin
-      e1_addr_q <= digit_reverse(spectrum_position);
+      e1_addr_q <= spectrum_address;
       e1_wdata_q <= spectrum_point;
     end
   end
@@ -1034,7 +1125,7 @@ module svr_train #(
         lane_ready <= lane_ready & lane_enable;
       end
 
-      update_busy <= capture_owned || spectrum_accept || result_accept
+      update_busy <= capture_owned || (|spectrum_accept) || result_accept
                    || ((job == JOB_UPDATE) && !update_complete);
       if (update_complete) begin
         update_count <= update_count + 16'd1;
@@ -1044,12 +1135,11 @@ module svr_train #(
 
   // training latency
   // Each training block's last sample is stamped from a cycle counter, since the next
-  // block can be on its way before the previous update is in use. The stamps are
-  // numbered like the block streams. A stamp stays pending until its block is skipped or
-  // its update is in use, and the counter and the unit clock run only meanwhile.
+  // block can be on its way before the previous update is in use. A stamp takes its
+  // block's number and stays pending until the block is skipped or its update is in use,
+  // and the counter and the unit clock run only meanwhile.
   logic [15:0] cycle_count;
   logic [15:0] block_stamp [4];
-  logic [1:0]  stamp_block;
   logic [3:0]  stamp_pending;
   logic [1:0]  update_block;
 
@@ -1078,7 +1168,7 @@ module svr_train #(
       for (int k = 0; k < 4; k++) begin
         if (train_sample_done && stamp_block == 2'(k)) begin
           stamp_pending[k] <= 1'b1;
-        end else if (spectrum_leads && !spectrum_accept && spectrum_block == 2'(k)) begin
+        end else if (spectrum_skipped[k]) begin
           stamp_pending[k] <= 1'b0;
         end else if (result_leads && !result_keep_now && result_block == 2'(k)) begin
           stamp_pending[k] <= 1'b0;
@@ -1097,7 +1187,7 @@ module svr_train #(
   assign train_idle = (job == JOB_NONE) && !update_busy && !load_pending && !read_pending
                     && !(|read_stage_valid)
                     && !(|copy_lanes) && !transform_busy && !(|stamp_pending)
-                    && (spectrum_position == 8'd0) && (result_position == 7'd0);
+                    && spectrum_idle && (result_position == 7'd0);
 
   // Unit clock request
   // The gate must already be open when another unit's pulse arrives, since it is

@@ -115,6 +115,7 @@ module svr_mbist_tb;
     .rst_reg_n        (reg_rst_n),
     .clk              (regs_clk),
     .clk_free         (clk_core),
+    .rst_core_n       (rst_core_n),
     .rst_n            (core_rst_n),
     .rst_n_hard       (core_rst_n_hard),
     .clock_request    (regs_request),

@@ -15,6 +15,7 @@ module svr_train_tb;
   logic          result_valid = 1'b0;
   logic [63:0]   result_data = '0;
   logic          train_sample_done = 1'b0;
+  logic [1:0]    train_lane = 2'd0;
   logic          load_valid = 1'b0;
   logic [7:0]    load_bin = '0;
   logic [4:0]    load_mask = '0;
@@ -56,6 +57,7 @@ module svr_train_tb;
     .result_valid     (result_valid),
     .result_data      (result_data),
     .train_sample_done(train_sample_done),
+    .train_lane       (train_lane),
     .load_valid       (load_valid),
     .load_bin         (load_bin),
     .load_mask        (load_mask),
@@ -281,7 +283,8 @@ module svr_train_tb;
   int copy_beats_parked;
 
   // block streams: the dealer's mark, a spectrum from one partition, the results
-  task automatic mark_block();
+  task automatic mark_block(input int lane = 0);
+    train_lane = 2'(lane);
     train_sample_done = 1'b1;
     @(negedge clk);
     train_sample_done = 1'b0;
@@ -574,7 +577,7 @@ module svr_train_tb;
     train_enable = 1'b1;
 
     // A, trained
-    mark_block();
+    mark_block(0);
     repeat (30) @(negedge clk);
     send_spectrum(0, spectrum_a);
     repeat (200) @(negedge clk);
@@ -582,13 +585,13 @@ module svr_train_tb;
 
     // C, spectrum while update 1 reads E1
     while (update_beats < 1) @(negedge clk);
-    mark_block();
+    mark_block(1);
     send_spectrum(1, spectrum_c);
     if (update_beats >= 250 || update_count != 16'd0) begin
       $display("ERROR block C's spectrum ended after update 1 had read E1");
       errors++;
     end
-    mark_block();
+    mark_block(2);
 
     // B's spectrum and C's results from the first cycle after update 1's last read
     while (!dut.capture_release) @(negedge clk);
@@ -604,7 +607,7 @@ module svr_train_tb;
     send_results(results_b);
 
     // D, results first while update 2 reads its last bin, spectrum once update 2 is in use
-    mark_block();
+    mark_block(3);
     while (!(dut.gradient_active && dut.gradient_phase && dut.gradient_bin == 8'd254)) @(negedge clk);
     expect_updates(1, "when block D's results start");
     send_results(results_d);
@@ -620,7 +623,7 @@ module svr_train_tb;
 
     // E, trained
     repeat (50) @(negedge clk);
-    mark_block();
+    mark_block(0);
     repeat (30) @(negedge clk);
     send_spectrum(0, spectrum_e);
     repeat (100) @(negedge clk);
