@@ -18,7 +18,8 @@ if {[info exists ::asynchronous_inputs]} {
         if {[string match BUF* [[$inst getMaster] getName]]} {
           lappend nets [[$inst findITerm Y] getNet]
         } else {
-          dict set excused "[$inst getName]/[[$iterm getMTerm] getName]" 1
+          # The database escapes a bus bit's brackets in a name, the timer does not
+          dict set excused [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"] 1
         }
       }
     }
