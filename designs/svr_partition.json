@@ -64,9 +64,9 @@
       "+test=partial",
       "+test=idle",
       "+test=registers",
-      "+test=reset_core",
+      "+test=reset_core +then=reset_core_ack",
       "+test=reset_reg",
-      "+test=parking",
+      "+test=parking +then=train_pairing",
       "+test=bist +memory_fault=ffffff",
       "+test=model +case=basic",
       "+test=model +case=disp",

@@ -1,11 +1,11 @@
 name,figure,value
 houstonia_svr,bench_bist_cycles,2627
-houstonia_svr,bench_cycles_per_512_samples,993
+houstonia_svr,bench_cycles_per_512_samples,1024
 houstonia_svr,bench_full_load_end_ns,17371
 houstonia_svr,bench_full_load_start_ns,16045
 houstonia_svr,bench_idle_end_ns,3744
 houstonia_svr,bench_idle_start_ns,1524
-houstonia_svr,bench_partial_cycles_per_512_samples,1937
+houstonia_svr,bench_partial_cycles_per_512_samples,1936
 houstonia_svr,bench_partial_load_end_ns,9826
 houstonia_svr,bench_partial_load_start_ns,4238
 houstonia_svr,bench_training_latency_cycles,4287
@@ -23,12 +23,12 @@ houstonia_svr,synth_cells,134320
 houstonia_svr,timed_endpoints,71172
 houstonia_svr,wire_length_um,1.1294e+06
 svr_partition,bench_bist_cycles,2627
-svr_partition,bench_cycles_per_512_samples,993
+svr_partition,bench_cycles_per_512_samples,1024
 svr_partition,bench_full_load_end_ns,17371
 svr_partition,bench_full_load_start_ns,16045
 svr_partition,bench_idle_end_ns,3744
 svr_partition,bench_idle_start_ns,1524
-svr_partition,bench_partial_cycles_per_512_samples,1937
+svr_partition,bench_partial_cycles_per_512_samples,1936
 svr_partition,bench_partial_load_end_ns,9826
 svr_partition,bench_partial_load_start_ns,4238
 svr_partition,bench_training_latency_cycles,4287

@@ -40,10 +40,13 @@ module houstonia_svr_tb;
 
   // Limits
   localparam int SEGMENT = 128;
-  localparam int MAX_SAMPLES = 16384;
+  localparam int MAX_SAMPLES = 40960;
   localparam int MAX_ERRORS_SHOWN = 20;
   localparam real REG_TIMEOUT_NS = 40000.0;
   localparam real WATCHDOG_NS = 150000.0;
+  localparam int MAX_UPDATES = 32;
+  localparam int MAX_TAP_SETS = 8;
+  localparam int MASTER_BINS = 8;
   localparam int STALL_CYCLES = 30000;
   localparam int TOLERANCE = 2;
   localparam real LINE_RATE = 512.0 / 1100.0;
@@ -63,6 +66,7 @@ module houstonia_svr_tb;
   localparam int RULE_SWAP_NEGATE = 1;
   localparam int RULE_ZERO = 2;
   localparam int RULE_MODEL = 3;
+  localparam int RULE_TRAINED = 4;
 
   // Ports
   logic clk_core;
@@ -117,8 +121,10 @@ module houstonia_svr_tb;
     .scan_out(scan_out)
   );
 
-  // Run selection
+  // Run selection. A run can hold a second test after fresh resets (+then=NAME), so that more tests fit the runs.
   string test_name = "";
+  string then_name = "";
+  real watchdog_ns = 0.0;
   string case_name = "";
   int lane_override = 0;
   logic [23:0] memory_fault = '0;
@@ -162,6 +168,7 @@ module houstonia_svr_tb;
   realtime accept_time [0:MAX_SAMPLES-1];
   int outputs = 0;
   realtime output_time [0:MAX_SAMPLES-1];
+  logic [39:0] output_value [0:MAX_SAMPLES-1];
   int rule_start [0:3];
   int rule_kind [0:3];
   int rule_count = 1;
@@ -191,10 +198,11 @@ module houstonia_svr_tb;
     end
   end
 
-  // Watchdog
+  // Watchdog, sized by the run's tests
   initial begin
-    #(WATCHDOG_NS);
-    $display("BENCH FAIL watchdog: no verdict after %0.0f ns (test %s)", WATCHDOG_NS, test_name);
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    $display("BENCH FAIL watchdog: no verdict after %0.0f ns (test %s)", watchdog_ns, test_name);
     $finish;
   end
 
@@ -287,135 +295,295 @@ module houstonia_svr_tb;
     end
   endfunction
 
-  // Reference arithmetic of the datapath for the front end at its reset values and one tap set for every bin:
-  // forward transform, dispersion and MIMO, inverse transform and output rounding, as the specification's
-  // number formats give them. Runs without training compare exactly against it.
-  int twiddle_re [0:255];
-  int twiddle_im [0:255];
-  longint point_re [0:1][0:255];
-  longint point_im [0:1][0:255];
+  // Arithmetic of one block of both polarizations, as the specification's number formats give it: transforms,
+  // bin pass, output rounding, slicer errors, error transform and master update. Arrays are by storage position
+  // p, which holds bin digrev4(p). The simulator inlines module functions at every call, so the arithmetic lives
+  // in a class, which keeps one copy of it.
+  class block_points;
+    longint re [0:1][0:255];
+    longint im [0:1][0:255];
+    logic [127:0] taps [0:255];
+    longint spectrum_re [0:1][0:255];
+    longint spectrum_im [0:1][0:255];
+    longint paired_re [0:1][0:255];
+    longint paired_im [0:1][0:255];
+    longint error_re [0:1][0:255];
+    longint error_im [0:1][0:255];
+    int twiddle_re [0:255];
+    int twiddle_im [0:255];
+
+    function new();
+      real angle;
+      for (int e = 0; e < 256; e++) begin
+        angle = 6.283185307179586 * real'(e) / 256.0;
+        twiddle_re[e] = int'($floor(16384.0 * $cos(angle) + 0.5));
+        twiddle_im[e] = int'($floor(-16384.0 * $sin(angle) + 0.5));
+      end
+    endfunction
+
+    static function longint round_shift(input longint value, input int shift);
+      return (value + (longint'(1) <<< (shift - 1))) >>> shift;
+    endfunction
+
+    static function longint saturate(input longint value, input int bits);
+      longint top;
+      top = (longint'(1) <<< (bits - 1)) - 1;
+      if (value > top) begin
+        return top;
+      end
+      if (value < -top - 1) begin
+        return -top - 1;
+      end
+      return value;
+    endfunction
+
+    static function int bin_of(input int p);
+      logic [7:0] k;
+      k = 8'(p);
+      return int'({k[1:0], k[3:2], k[5:4], k[7:6]});
+    endfunction
+
+    // Broadcast taps of a master word: each component sat12(rnd(m, 4))
+    static function logic [95:0] rounded_taps(input logic [127:0] master);
+      logic [95:0] rounded;
+      for (int c = 0; c < 8; c++) begin
+        rounded[12 * c +: 12] = 12'(saturate(round_shift(longint'($signed(master[16 * c +: 16])), 4), 12));
+      end
+      return rounded;
+    endfunction
+
+    function void forward(input int pol);
+      int span;
+      int quarter;
+      int position [0:3];
+      longint a_re, a_im, b_re, b_im, c_re, c_im, d_re, d_im;
+      longint y_re [0:3];
+      longint y_im [0:3];
+      longint w_re, w_im;
+      for (int stage = 0; stage < 4; stage++) begin
+        span = 256 >> (2 * stage);
+        quarter = span / 4;
+        for (int group = 0; group < 256; group += span) begin
+          for (int n = 0; n < quarter; n++) begin
+            for (int m = 0; m < 4; m++) begin
+              position[m] = group + n + m * quarter;
+            end
+            a_re = re[pol][position[0]] + re[pol][position[2]];
+            a_im = im[pol][position[0]] + im[pol][position[2]];
+            b_re = re[pol][position[0]] - re[pol][position[2]];
+            b_im = im[pol][position[0]] - im[pol][position[2]];
+            c_re = re[pol][position[1]] + re[pol][position[3]];
+            c_im = im[pol][position[1]] + im[pol][position[3]];
+            d_re = re[pol][position[1]] - re[pol][position[3]];
+            d_im = im[pol][position[1]] - im[pol][position[3]];
+            y_re[0] = a_re + c_re;
+            y_im[0] = a_im + c_im;
+            y_re[2] = a_re - c_re;
+            y_im[2] = a_im - c_im;
+            y_re[1] = b_re + d_im;
+            y_im[1] = b_im - d_re;
+            y_re[3] = b_re - d_im;
+            y_im[3] = b_im + d_re;
+            for (int m = 0; m < 4; m++) begin
+              w_re = twiddle_re[(m * n * (256 / span)) % 256];
+              w_im = twiddle_im[(m * n * (256 / span)) % 256];
+              re[pol][position[m]] = saturate(round_shift(y_re[m] * w_re - y_im[m] * w_im, 15), 16);
+              im[pol][position[m]] = saturate(round_shift(y_re[m] * w_im + y_im[m] * w_re, 15), 16);
+            end
+          end
+        end
+      end
+    endfunction
+
+    function void inverse(input int pol);
+      int span;
+      int quarter;
+      int position [0:3];
+      longint v_re [0:3];
+      longint v_im [0:3];
+      longint t0_re, t0_im, t1_re, t1_im, t2_re, t2_im, t3_re, t3_im;
+      longint w_re, w_im;
+      for (int stage = 0; stage < 4; stage++) begin
+        span = 4 << (2 * stage);
+        quarter = span / 4;
+        for (int group = 0; group < 256; group += span) begin
+          for (int n = 0; n < quarter; n++) begin
+            for (int m = 0; m < 4; m++) begin
+              position[m] = group + n + m * quarter;
+              v_re[m] = re[pol][position[m]];
+              v_im[m] = im[pol][position[m]];
+              if (m > 0) begin
+                w_re = twiddle_re[(m * n * (256 / span)) % 256];
+                w_im = twiddle_im[(m * n * (256 / span)) % 256];
+                v_re[m] = round_shift(re[pol][position[m]] * w_re + im[pol][position[m]] * w_im, 14);
+                v_im[m] = round_shift(im[pol][position[m]] * w_re - re[pol][position[m]] * w_im, 14);
+              end
+            end
+            t0_re = v_re[0] + v_re[2];
+            t0_im = v_im[0] + v_im[2];
+            t1_re = v_re[0] - v_re[2];
+            t1_im = v_im[0] - v_im[2];
+            t2_re = v_re[1] + v_re[3];
+            t2_im = v_im[1] + v_im[3];
+            t3_re = v_re[1] - v_re[3];
+            t3_im = v_im[1] - v_im[3];
+            re[pol][position[0]] = saturate(round_shift(t0_re + t2_re, 1), 16);
+            im[pol][position[0]] = saturate(round_shift(t0_im + t2_im, 1), 16);
+            re[pol][position[2]] = saturate(round_shift(t0_re - t2_re, 1), 16);
+            im[pol][position[2]] = saturate(round_shift(t0_im - t2_im, 1), 16);
+            re[pol][position[1]] = saturate(round_shift(t1_re - t3_im, 1), 16);
+            im[pol][position[1]] = saturate(round_shift(t1_im + t3_re, 1), 16);
+            re[pol][position[3]] = saturate(round_shift(t1_re + t3_im, 1), 16);
+            im[pol][position[3]] = saturate(round_shift(t1_im - t3_re, 1), 16);
+          end
+        end
+      end
+    endfunction
+
+    // Forward transforms, bin pass with the tap words of every bin (V kept), inverse transforms
+    function void equalize();
+      logic [127:0] word;
+      longint x_re, x_im, y_re, y_im, d_re, d_im;
+      longint vx_re, vx_im, vy_re, vy_im;
+      longint h_re [0:3];
+      longint h_im [0:3];
+      forward(0);
+      forward(1);
+      for (int p = 0; p < 256; p++) begin
+        word = taps[bin_of(p)];
+        for (int t = 0; t < 4; t++) begin
+          h_re[t] = longint'($signed(word[24 * t +: 12]));
+          h_im[t] = longint'($signed(word[24 * t + 12 +: 12]));
+        end
+        d_re = longint'($signed(word[111:96]));
+        d_im = longint'($signed(word[127:112]));
+        x_re = re[0][p];
+        x_im = im[0][p];
+        y_re = re[1][p];
+        y_im = im[1][p];
+        vx_re = saturate(round_shift(d_re * x_re - d_im * x_im, 14), 16);
+        vx_im = saturate(round_shift(d_re * x_im + d_im * x_re, 14), 16);
+        vy_re = saturate(round_shift(d_re * y_re - d_im * y_im, 14), 16);
+        vy_im = saturate(round_shift(d_re * y_im + d_im * y_re, 14), 16);
+        spectrum_re[0][p] = vx_re;
+        spectrum_im[0][p] = vx_im;
+        spectrum_re[1][p] = vy_re;
+        spectrum_im[1][p] = vy_im;
+        re[0][p] = saturate(round_shift(h_re[0] * vx_re - h_im[0] * vx_im + h_re[1] * vy_re - h_im[1] * vy_im, 10), 16);
+        im[0][p] = saturate(round_shift(h_re[0] * vx_im + h_im[0] * vx_re + h_re[1] * vy_im + h_im[1] * vy_re, 10), 16);
+        re[1][p] = saturate(round_shift(h_re[2] * vx_re - h_im[2] * vx_im + h_re[3] * vy_re - h_im[3] * vy_im, 10), 16);
+        im[1][p] = saturate(round_shift(h_re[2] * vx_im + h_im[2] * vx_re + h_re[3] * vy_im + h_im[3] * vy_re, 10), 16);
+      end
+      inverse(0);
+      inverse(1);
+    endfunction
+
+    // Kept-half sample i rounded to 10 bits, {Y.im, Y.re, X.im, X.re}
+    function logic [39:0] output_sample(input int i);
+      return {10'(saturate(round_shift(im[1][128 + i], 4), 10)), 10'(saturate(round_shift(re[1][128 + i], 4), 10)),
+              10'(saturate(round_shift(im[0][128 + i], 4), 10)), 10'(saturate(round_shift(re[0][128 + i], 4), 10))};
+    endfunction
+
+    // Slicer errors on the 16-bit results of the kept half, then the forward transform of 128 zeros and the
+    // 128 errors
+    function void error_spectrum(input logic [16:0] slicer);
+      longint spacing;
+      longint result;
+      longint decision;
+      longint errors [0:1][0:1][0:127];
+      spacing = longint'(slicer[15:0]);
+      for (int pol = 0; pol < 2; pol++) begin
+        for (int i = 0; i < 128; i++) begin
+          for (int part = 0; part < 2; part++) begin
+            result = part == 0 ? re[pol][128 + i] : im[pol][128 + i];
+            if (!slicer[16]) begin
+              decision = result >= 0 ? spacing : -spacing;
+            end else if (result >= 2 * spacing) begin
+              decision = 3 * spacing;
+            end else if (result >= 0) begin
+              decision = spacing;
+            end else if (result >= -2 * spacing) begin
+              decision = -spacing;
+            end else begin
+              decision = -3 * spacing;
+            end
+            errors[pol][part][i] = saturate(decision - result, 16);
+          end
+        end
+      end
+      for (int pol = 0; pol < 2; pol++) begin
+        for (int p = 0; p < 256; p++) begin
+          re[pol][p] = p < 128 ? 0 : errors[pol][0][p - 128];
+          im[pol][p] = p < 128 ? 0 : errors[pol][1][p - 128];
+        end
+        forward(pol);
+      end
+      error_re = re;
+      error_im = im;
+    endfunction
+
+    // The spectrum that the next updates pair with the error spectrum
+    function void pair_spectrum();
+      paired_re = spectrum_re;
+      paired_im = spectrum_im;
+    endfunction
+
+    // Master word of the bin at position p after one update: sat16(m + rnd(E x conj(V), s)) per component, taps
+    // xx, xy, yx, yy from Ex Vx, Ex Vy, Ey Vx, Ey Vy
+    function logic [127:0] updated_master(input logic [127:0] master, input int p, input int step);
+      logic [127:0] word;
+      longint gradient [0:1];
+      int e_pol;
+      int v_pol;
+      for (int t = 0; t < 4; t++) begin
+        e_pol = t / 2;
+        v_pol = t % 2;
+        gradient[0] = error_re[e_pol][p] * paired_re[v_pol][p] + error_im[e_pol][p] * paired_im[v_pol][p];
+        gradient[1] = error_im[e_pol][p] * paired_re[v_pol][p] - error_re[e_pol][p] * paired_im[v_pol][p];
+        for (int part = 0; part < 2; part++) begin
+          word[32 * t + 16 * part +: 16] = 16'(saturate(longint'($signed(master[32 * t + 16 * part +: 16])) +
+                                                        (step == 0 ? gradient[part] : round_shift(gradient[part], step)), 16));
+        end
+      end
+      return word;
+    endfunction
+  endclass
+
+  block_points points = new();
+
+  // Reference output of one block, kept for the block, stream, rule and tap set it was computed for. Runs
+  // without training compare exactly against it.
   logic [39:0] reference_block [0:SEGMENT-1];
   int reference_number = -1;
   int reference_epoch = -1;
   int reference_kind = -1;
+  int reference_set = -1;
   bit exact = 0;
 
-  function automatic void make_twiddles();
-    real angle;
-    for (int e = 0; e < 256; e++) begin
-      angle = 6.283185307179586 * real'(e) / 256.0;
-      twiddle_re[e] = int'($floor(16384.0 * $cos(angle) + 0.5));
-      twiddle_im[e] = int'($floor(-16384.0 * $sin(angle) + 0.5));
-    end
-  endfunction
+  // Carrier offsets, the one front-end setting that the reference follows (with the identity combination and no
+  // beat weights a field is 16 times the offset-free component)
+  int front_offset [0:3] = '{0, 0, 0, 0};
+
+  // Training reference: master tap sets (0 the loaded taps, u after update u), whose rounded taps equalize
+  // blocks of RULE_TRAINED
+  logic [127:0] master_model [0:MAX_TAP_SETS-1][0:255];
+  int model_sets = 0;
+  int trained_set = 0;
+  logic [31:0] trained_disp = DISP_ONE;
 
   function automatic longint round_shift(input longint value, input int shift);
-    return (value + (longint'(1) <<< (shift - 1))) >>> shift;
+    return block_points::round_shift(value, shift);
   endfunction
 
   function automatic longint saturate(input longint value, input int bits);
-    longint top;
-    top = (longint'(1) <<< (bits - 1)) - 1;
-    if (value > top) begin
-      return top;
-    end
-    if (value < -top - 1) begin
-      return -top - 1;
-    end
-    return value;
-  endfunction
-
-  function automatic void forward_transform(input int pol);
-    int span;
-    int quarter;
-    int position [0:3];
-    longint a_re, a_im, b_re, b_im, c_re, c_im, d_re, d_im;
-    longint y_re [0:3];
-    longint y_im [0:3];
-    longint w_re, w_im;
-    for (int stage = 0; stage < 4; stage++) begin
-      span = 256 >> (2 * stage);
-      quarter = span / 4;
-      for (int group = 0; group < 256; group += span) begin
-        for (int n = 0; n < quarter; n++) begin
-          for (int m = 0; m < 4; m++) begin
-            position[m] = group + n + m * quarter;
-          end
-          a_re = point_re[pol][position[0]] + point_re[pol][position[2]];
-          a_im = point_im[pol][position[0]] + point_im[pol][position[2]];
-          b_re = point_re[pol][position[0]] - point_re[pol][position[2]];
-          b_im = point_im[pol][position[0]] - point_im[pol][position[2]];
-          c_re = point_re[pol][position[1]] + point_re[pol][position[3]];
-          c_im = point_im[pol][position[1]] + point_im[pol][position[3]];
-          d_re = point_re[pol][position[1]] - point_re[pol][position[3]];
-          d_im = point_im[pol][position[1]] - point_im[pol][position[3]];
-          y_re[0] = a_re + c_re;
-          y_im[0] = a_im + c_im;
-          y_re[2] = a_re - c_re;
-          y_im[2] = a_im - c_im;
-          y_re[1] = b_re + d_im;
-          y_im[1] = b_im - d_re;
-          y_re[3] = b_re - d_im;
-          y_im[3] = b_im + d_re;
-          for (int m = 0; m < 4; m++) begin
-            w_re = twiddle_re[(m * n * (256 / span)) % 256];
-            w_im = twiddle_im[(m * n * (256 / span)) % 256];
-            point_re[pol][position[m]] = saturate(round_shift(y_re[m] * w_re - y_im[m] * w_im, 15), 16);
-            point_im[pol][position[m]] = saturate(round_shift(y_re[m] * w_im + y_im[m] * w_re, 15), 16);
-          end
-        end
-      end
-    end
-  endfunction
-
-  function automatic void inverse_transform(input int pol);
-    int span;
-    int quarter;
-    int position [0:3];
-    longint v_re [0:3];
-    longint v_im [0:3];
-    longint t0_re, t0_im, t1_re, t1_im, t2_re, t2_im, t3_re, t3_im;
-    longint w_re, w_im;
-    for (int stage = 0; stage < 4; stage++) begin
-      span = 4 << (2 * stage);
-      quarter = span / 4;
-      for (int group = 0; group < 256; group += span) begin
-        for (int n = 0; n < quarter; n++) begin
-          for (int m = 0; m < 4; m++) begin
-            position[m] = group + n + m * quarter;
-            v_re[m] = point_re[pol][position[m]];
-            v_im[m] = point_im[pol][position[m]];
-            if (m > 0) begin
-              w_re = twiddle_re[(m * n * (256 / span)) % 256];
-              w_im = twiddle_im[(m * n * (256 / span)) % 256];
-              v_re[m] = round_shift(point_re[pol][position[m]] * w_re + point_im[pol][position[m]] * w_im, 14);
-              v_im[m] = round_shift(point_im[pol][position[m]] * w_re - point_re[pol][position[m]] * w_im, 14);
-            end
-          end
-          t0_re = v_re[0] + v_re[2];
-          t0_im = v_im[0] + v_im[2];
-          t1_re = v_re[0] - v_re[2];
-          t1_im = v_im[0] - v_im[2];
-          t2_re = v_re[1] + v_re[3];
-          t2_im = v_im[1] + v_im[3];
-          t3_re = v_re[1] - v_re[3];
-          t3_im = v_im[1] - v_im[3];
-          point_re[pol][position[0]] = saturate(round_shift(t0_re + t2_re, 1), 16);
-          point_im[pol][position[0]] = saturate(round_shift(t0_im + t2_im, 1), 16);
-          point_re[pol][position[2]] = saturate(round_shift(t0_re - t2_re, 1), 16);
-          point_im[pol][position[2]] = saturate(round_shift(t0_im - t2_im, 1), 16);
-          point_re[pol][position[1]] = saturate(round_shift(t1_re - t3_im, 1), 16);
-          point_im[pol][position[1]] = saturate(round_shift(t1_im + t3_re, 1), 16);
-          point_re[pol][position[3]] = saturate(round_shift(t1_re + t3_im, 1), 16);
-          point_im[pol][position[3]] = saturate(round_shift(t1_im - t3_re, 1), 16);
-        end
-      end
-    end
+    return block_points::saturate(value, bits);
   endfunction
 
   // Tap word of one bin: taps {hyy, hyx, hxy, hxx} of {im, re} 12 bits, then D {im, re} 16 bits
   function automatic logic [127:0] tap_word(input int kind, input int bin);
-    if (kind == RULE_MODEL) begin
+    if (kind == RULE_TRAINED) begin
+      return {trained_disp, block_points::rounded_taps(master_model[trained_set][bin])};
+    end else if (kind == RULE_MODEL) begin
       return {case_disp[bin], case_taps[bin]};
     end else if (kind == RULE_SWAP_NEGATE) begin
       return {DISP_MINUS_ONE, 24'h0, 24'h000400, 24'h000400, 24'h0};
@@ -425,72 +593,56 @@ module houstonia_svr_tb;
     return {DISP_ONE, 24'h000400, 24'h0, 24'h0, 24'h000400};
   endfunction
 
+  // Block number through the datapath with the taps of rule kind, its output in reference_block
   function automatic void compute_block(input int number, input int kind);
     logic [39:0] sample;
-    logic [127:0] word;
-    int bin;
-    longint x_re, x_im, y_re, y_im, d_re, d_im;
-    longint vx_re, vx_im, vy_re, vy_im;
-    longint h_re [0:3];
-    longint h_im [0:3];
 
-    // front end at its reset values: each component times 16
+    // front end with the identity combination and no beat weights: each component less its offset, times 16
     for (int p = 0; p < 256; p++) begin
       sample = traffic_from_case ? case_stokes[SEGMENT * number + p][39:0] : stimulus(epoch, SEGMENT * number + p);
-      for (int c = 0; c < 4; c++) begin
-        if (c % 2 == 0) begin
-          point_re[c / 2][p] = longint'($signed(sample[10 * c +: 10])) * 16;
-        end else begin
-          point_im[c / 2][p] = longint'($signed(sample[10 * c +: 10])) * 16;
-        end
+      for (int pol = 0; pol < 2; pol++) begin
+        points.re[pol][p] = (longint'($signed(sample[20 * pol +: 10])) - front_offset[2 * pol]) * 16;
+        points.im[pol][p] = (longint'($signed(sample[20 * pol + 10 +: 10])) - front_offset[2 * pol + 1]) * 16;
       end
     end
-    forward_transform(0);
-    forward_transform(1);
-
-    // position p holds bin digrev4(p)
-    for (int p = 0; p < 256; p++) begin
-      bin = {p[1:0], p[3:2], p[5:4], p[7:6]};
-      word = tap_word(kind, bin);
-      for (int t = 0; t < 4; t++) begin
-        h_re[t] = longint'($signed(word[24 * t +: 12]));
-        h_im[t] = longint'($signed(word[24 * t + 12 +: 12]));
-      end
-      d_re = longint'($signed(word[111:96]));
-      d_im = longint'($signed(word[127:112]));
-      x_re = point_re[0][p];
-      x_im = point_im[0][p];
-      y_re = point_re[1][p];
-      y_im = point_im[1][p];
-      vx_re = saturate(round_shift(d_re * x_re - d_im * x_im, 14), 16);
-      vx_im = saturate(round_shift(d_re * x_im + d_im * x_re, 14), 16);
-      vy_re = saturate(round_shift(d_re * y_re - d_im * y_im, 14), 16);
-      vy_im = saturate(round_shift(d_re * y_im + d_im * y_re, 14), 16);
-      point_re[0][p] = saturate(round_shift(h_re[0] * vx_re - h_im[0] * vx_im + h_re[1] * vy_re - h_im[1] * vy_im, 10), 16);
-      point_im[0][p] = saturate(round_shift(h_re[0] * vx_im + h_im[0] * vx_re + h_re[1] * vy_im + h_im[1] * vy_re, 10), 16);
-      point_re[1][p] = saturate(round_shift(h_re[2] * vx_re - h_im[2] * vx_im + h_re[3] * vy_re - h_im[3] * vy_im, 10), 16);
-      point_im[1][p] = saturate(round_shift(h_re[2] * vx_im + h_im[2] * vx_re + h_re[3] * vy_im + h_im[3] * vy_re, 10), 16);
+    for (int bin = 0; bin < 256; bin++) begin
+      points.taps[bin] = tap_word(kind, bin);
     end
-    inverse_transform(0);
-    inverse_transform(1);
+    points.equalize();
 
-    // kept half, rounded to 10 bits
     for (int i = 0; i < SEGMENT; i++) begin
-      reference_block[i] = {10'(saturate(round_shift(point_im[1][SEGMENT + i], 4), 10)),
-                            10'(saturate(round_shift(point_re[1][SEGMENT + i], 4), 10)),
-                            10'(saturate(round_shift(point_im[0][SEGMENT + i], 4), 10)),
-                            10'(saturate(round_shift(point_re[0][SEGMENT + i], 4), 10))};
+      reference_block[i] = points.output_sample(i);
     end
     reference_number = number;
     reference_epoch = epoch;
     reference_kind = kind;
+    reference_set = trained_set;
   endfunction
 
   function automatic logic [39:0] reference_sample(input int index, input int kind);
-    if (reference_number != index / SEGMENT || reference_epoch != epoch || reference_kind != kind) begin
+    if (reference_number != index / SEGMENT || reference_epoch != epoch || reference_kind != kind ||
+        (kind == RULE_TRAINED && reference_set != trained_set)) begin
       compute_block(index / SEGMENT, kind);
     end
     return reference_block[index % SEGMENT];
+  endfunction
+
+  // Training block number equalized with the taps of rule kind: its spectrum kept for pairing, its error
+  // spectrum, or both
+  function automatic void training_spectra(input int number, input int kind, input logic [16:0] slicer,
+                                           input bit spectrum, input bit errors);
+    compute_block(number, kind);
+    if (spectrum) begin
+      points.pair_spectrum();
+    end
+    if (errors) begin
+      points.error_spectrum(slicer);
+    end
+    reference_number = -1;
+  endfunction
+
+  function automatic int position_of_bin(input int bin);
+    return block_points::bin_of(bin);
   endfunction
 
   function automatic void check_output(input logic [39:0] got);
@@ -498,7 +650,10 @@ module houstonia_svr_tb;
     int kind;
     if (outputs < MAX_SAMPLES) begin
       output_time[outputs] = $realtime;
+      output_value[outputs] = got;
     end
+
+    // blocks of trained taps are compared once the run knows every tap set
     kind = rule_of(outputs);
     if (kind == RULE_MODEL) begin
       if (outputs >= case_outputs) begin
@@ -508,7 +663,7 @@ module houstonia_svr_tb;
       end else if (got != case_expected[outputs][39:0]) begin
         fail($sformatf("output %0d is %010h, model %010h", outputs, got, case_expected[outputs][39:0]));
       end
-    end else begin
+    end else if (kind != RULE_TRAINED) begin
       want = reference_sample(outputs, kind);
       if (exact || kind == RULE_ZERO ? got != want : !close(got, want)) begin
         fail($sformatf("output %0d (epoch %0d) is %010h, expected %010h (input sample %0d, rule %0d)",
@@ -618,6 +773,33 @@ module houstonia_svr_tb;
     end
     ack_before <= reg_ack;
     req_before <= reg_req;
+  end
+
+  // Rises of reg_ack around a core reset, each at the clk_reg edge that launched it, counted from rst_core_n
+  // falling (0 for one before the fall)
+  bit ack_watch = 0;
+  bit ack_watch_before = 0;
+  bit cut_fallen = 0;
+  int cut_edges = 0;
+  int ack_rises = 0;
+  int ack_edge = -1;
+  realtime ack_time = 0.0;
+
+  always @(posedge clk_reg) begin
+    if (ack_watch && cut_fallen) begin
+      cut_edges = cut_edges + 1;
+    end
+  end
+
+  always @(negedge clk_reg) begin
+    if (ack_watch && reg_ack && !ack_watch_before) begin
+      ack_rises = ack_rises + 1;
+      if (ack_rises == 1) begin
+        ack_edge = cut_fallen ? cut_edges : 0;
+        ack_time = $realtime;
+      end
+    end
+    ack_watch_before = reg_ack;
   end
 
   // Four-phase register access, started at once when now is set, else at the next falling edge
@@ -803,21 +985,53 @@ module houstonia_svr_tb;
   endtask
 
   // Output rate over a stretch in which every lane holds a backlog
-  function automatic longint cycles_per_512(input int first, input int last);
-    return longint'((output_time[last] - output_time[first]) / core_period * 512.0 / real'(last - first) + 0.5);
+  function automatic real cycles_per_512(input int first, input int last);
+    return (output_time[last] - output_time[first]) / core_period * 512.0 / real'(last - first);
+  endfunction
+
+  // Casts of real to integer round to the nearest
+  function automatic longint block_span(input int first, input int blocks);
+    return longint'((output_time[SEGMENT * (first + blocks)] - output_time[SEGMENT * first]) / core_period);
+  endfunction
+
+  // First output block, from block first on, of a steady state: every span of 16 blocks (one training interval,
+  // four block periods of each lane) that starts in the 17 blocks from it takes the same cycles within two
+  // cycles, so the schedule repeats. The rate is then read over the 32 blocks from it. Before that the spans
+  // wander for over a hundred blocks after the input speeds up, while the lanes fall into step, and a stretch
+  // soon after the speed-up reads faster than the cluster sustains.
+  function automatic int steady_block(input int first);
+    int last;
+    int found;
+    last = outputs / SEGMENT - 33;
+    for (int j = first; j <= last; j++) begin
+      found = j;
+      for (int k = j + 1; k <= j + 16; k++) begin
+        if (block_span(k, 16) > block_span(j, 16) + 2 || block_span(k, 16) < block_span(j, 16) - 2) begin
+          found = -1;
+          break;
+        end
+      end
+      if (found >= 0) begin
+        return found;
+      end
+    end
+    return -1;
   endfunction
 
   // Sustained full load with training. The input first runs at the line rate (512 samples per 1,100 cycles),
   // so that training blocks 0, 16 and 32 meet no other block waiting, and then as fast as the cluster takes
-  // it, so that every lane holds a backlog while block 48 is trained.
+  // it, so that every lane holds a backlog while block 48 is trained. The input ends two segments after the
+  // output shows a steady state.
   task automatic run_workload();
     localparam int SWITCH = 50 * SEGMENT;
-    localparam int SAMPLES = 98 * SEGMENT;
     logic [31:0] value;
+    int samples;
+    int steady;
+    int blocks_out;
     int updates_seen;
-    int latency [0:7];
-    int block_of [0:7];
-    longint seen_cycle [0:7];
+    int latency [0:MAX_UPDATES-1];
+    int block_of [0:MAX_UPDATES-1];
+    longint seen_cycle [0:MAX_UPDATES-1];
     longint drained;
     longint previous_done;
     int own;
@@ -828,18 +1042,21 @@ module houstonia_svr_tb;
     realtime window_start;
     realtime window_end;
 
-    // a small step keeps the taps within TOLERANCE of identity over seven updates of noise
+    // a small step keeps the taps within TOLERANCE of identity over the run's updates of noise
     reg_wr(ADDR_STEP, 32'd22);
     load_identity(MASK_ALL);
     enable_lanes(4'hF, 1);
     line_rate = 1;
     line_credit = 0.0;
-    traffic_to(SAMPLES);
+    samples = MAX_SAMPLES;
+    steady = -1;
+    blocks_out = 0;
+    traffic_to(samples);
 
     // poll for updates until the stream has drained and the last update had time to finish
     updates_seen = 0;
     drained = 0;
-    while (updates_seen < 8 && errors < MAX_ERRORS_SHOWN) begin
+    while (updates_seen < MAX_UPDATES && errors < MAX_ERRORS_SHOWN) begin
       reg_rd(ADDR_UPDATES, value);
       if (value[15:0] > 16'(updates_seen)) begin
         seen_cycle[updates_seen] = core_cycle;
@@ -853,13 +1070,21 @@ module houstonia_svr_tb;
       if (line_rate && accepted >= SWITCH) begin
         line_rate = 0;
       end
-      if (drained == 0 && accepted >= SAMPLES && outputs >= SAMPLES - SEGMENT) begin
+      if (steady < 0 && !line_rate && outputs / SEGMENT != blocks_out) begin
+        blocks_out = outputs / SEGMENT;
+        steady = steady_block(SWITCH / SEGMENT);
+        if (steady >= 0) begin
+          samples = (accepted / SEGMENT + 2) * SEGMENT;
+          traffic_to(samples);
+        end
+      end
+      if (drained == 0 && accepted >= samples && outputs >= samples - SEGMENT) begin
         drained = core_cycle;
       end
       if (drained != 0 && core_cycle > drained + 6000) begin
         break;
       end
-      if (accepted < SAMPLES && core_cycle - last_progress > STALL_CYCLES) begin
+      if (accepted < samples && core_cycle - last_progress > STALL_CYCLES) begin
         break;
       end
     end
@@ -873,7 +1098,7 @@ module houstonia_svr_tb;
     // each update's training block, from TRAIN_LATENCY and our own polling
     for (int u = 0; u < updates_seen; u++) begin
       found = -1;
-      for (int b = 0; b < SAMPLES / SEGMENT - 1; b += 16) begin
+      for (int b = 0; b < samples / SEGMENT - 1; b += 16) begin
         own = int'(seen_cycle[u] - accept_cycle[SEGMENT * (b + 2) - 1]);
         if (own - latency[u] >= -16 && own - latency[u] <= 250) begin
           found = b;
@@ -904,15 +1129,21 @@ module houstonia_svr_tb;
       previous_done = accept_cycle[SEGMENT * (block_of[u] + 2) - 1] + latency[u];
       expected_block = block_of[u] + 16;
     end
-    while (SEGMENT * (expected_block + 2) <= SAMPLES && accept_cycle[SEGMENT * expected_block] < previous_done - 50) begin
+    while (SEGMENT * (expected_block + 2) <= samples && accept_cycle[SEGMENT * expected_block] < previous_done - 50) begin
       expected_block += 16;
     end
-    if (SEGMENT * (expected_block + 2) <= SAMPLES && accept_cycle[SEGMENT * expected_block] > previous_done + 50) begin
+    if (SEGMENT * (expected_block + 2) <= samples && accept_cycle[SEGMENT * expected_block] > previous_done + 50) begin
       fail($sformatf("block %0d was dealt after the last update and never trained", expected_block));
     end
 
-    // capacity from the output rate once every lane holds a backlog
-    print_figure("cycles_per_512_samples", cycles_per_512(SWITCH + 16 * SEGMENT, SAMPLES - 8 * SEGMENT));
+    // capacity from the output rate in the steady state, over whole block periods of every lane
+    if (steady < 0) begin
+      fail($sformatf("no steady state in the output within %0d input samples", accepted));
+    end else begin
+      $display("note: steady output from block %0d, %0d cycles per 16 blocks, %0.2f cycles per 512 samples over 32",
+               steady, block_span(steady, 16), cycles_per_512(SEGMENT * steady, SEGMENT * (steady + 32)));
+      print_figure("cycles_per_512_samples", longint'(cycles_per_512(SEGMENT * steady, SEGMENT * (steady + 32))));
+    end
 
     // updates that were in use before the input sped up met no other block waiting
     worst = 0;
@@ -952,7 +1183,7 @@ module houstonia_svr_tb;
     enable_lanes(4'b0011, 0);
     traffic_to(20 * SEGMENT);
     finish_stream(0);
-    print_figure("partial_cycles_per_512_samples", cycles_per_512(2 * SEGMENT, outputs - 4 * SEGMENT));
+    print_figure("partial_cycles_per_512_samples", longint'(cycles_per_512(2 * SEGMENT, outputs - 4 * SEGMENT)));
     print_figure("partial_load_start_ns", longint'(output_time[2 * SEGMENT]));
     print_figure("partial_load_end_ns", longint'(output_time[outputs - 4 * SEGMENT]));
   endtask
@@ -1302,6 +1533,94 @@ module houstonia_svr_tb;
     finish_stream(0);
   endtask
 
+  // One STEP access cut by a core reset that starts delay core cycles after reg_req rises and lasts length cycles.
+  // The access is carried out again after the reset, so a read returns the reset value and a write lands. Only
+  // an access whose reg_ack rises at one of the first two clk_reg edges after rst_core_n falls (or before) may
+  // end as it stood before the reset: a read with the old value, a write that the reset undoes.
+  task automatic cut_access(input bit write, input int delay, input int length, input int point, output bit good);
+    logic [31:0] held;
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] after;
+    bit done;
+    bit early;
+    realtime release_time;
+    string what;
+    string kind;
+
+    held = 32'(1 + point % 9);
+    written = 32'(20 + point % 10);
+    reg_wr(ADDR_STEP, held);
+    ack_rises = 0;
+    ack_edge = -1;
+    cut_fallen = 0;
+    cut_edges = 0;
+    ack_watch = 1;
+    fork
+      begin
+        reg_access(write, ADDR_STEP, write ? written : 32'h5AC3_96E1, 0, value, done);
+      end
+      begin
+        @(posedge reg_req);
+        wait_core(delay);
+        rst_core_n = 0;
+        cut_fallen = 1;
+        new_epoch();
+        wait_core(length);
+        rst_core_n = 1;
+        release_time = $realtime;
+      end
+    join
+
+    // any second acknowledge would come once the core is out of reset
+    wait_core(60);
+    repeat (4) @(negedge clk_reg);
+    ack_watch = 0;
+
+    good = 1;
+    early = ack_edge >= 0 && ack_edge <= 2;
+    kind = write ? "write" : "read";
+    what = $sformatf("%s of STEP with rst_core_n low %0d core cycles after reg_req rose, for %0d cycles", kind, delay,
+                     length);
+    if (!done || ack_rises != 1) begin
+      fail($sformatf("%s: reg_ack rose %0d times", what, ack_rises));
+      good = 0;
+    end else if (!early && ack_time < release_time) begin
+      fail($sformatf("%s: reg_ack rose at clk_reg edge %0d after the fall, while rst_core_n was low", what, ack_edge));
+      good = 0;
+    end
+    if (done && !write && value !== 32'd16 && !(early && value === held)) begin
+      fail($sformatf("%s: reg_ack rose at clk_reg edge %0d after the fall, read %08h (STEP held %0d before, resets to 16)",
+                     what, ack_edge, value, held));
+      good = 0;
+    end
+    if (done && write) begin
+      reg_rd(ADDR_STEP, after);
+      if (after !== written && !(early && after === 32'd16)) begin
+        fail($sformatf("%s: reg_ack rose at clk_reg edge %0d after the fall, then STEP reads %08h, written %0d",
+                       what, ack_edge, after, written));
+        good = 0;
+      end
+    end
+  endtask
+
+  // Core resets alone that land while a register access is acknowledged, over the reset's start and length
+  task automatic run_reset_core_ack();
+    localparam int DELAYS = 21;
+    localparam int LENGTHS = 20;
+    bit good;
+    int wrong [0:1];
+    wrong = '{0, 0};
+
+    // starts of 15 to 35 core cycles after reg_req, lengths of 2 to 21 cycles, a read and a write at each
+    for (int point = 0; point < 2 * DELAYS * LENGTHS; point++) begin
+      cut_access(point[0], 15 + point / (2 * LENGTHS), 2 + point / 2 % LENGTHS, point, good);
+      wrong[point % 2] += good ? 0 : 1;
+    end
+    $display("note: accesses cut by a core reset: %0d of %0d reads and %0d of %0d writes wrong", wrong[0],
+             DELAYS * LENGTHS, wrong[1], DELAYS * LENGTHS);
+  endtask
+
   // Register-domain reset alone during a slow tap load, with traffic flowing
   task automatic run_reset_reg();
     logic [31:0] value;
@@ -1348,6 +1667,241 @@ module houstonia_svr_tb;
     reg_wr(ADDR_STEP, 32'd16);
     wait_accepted(traffic_target);
     finish_stream(0);
+  endtask
+
+  // Master words after one update of tap set base from training block number, its errors taken with the taps of
+  // tap set errors_from and its spectrum from block spectrum_of, into next_words: in the chosen bins, or in every
+  // bin. Whole arrays of wide words are copied element by element in the simulator's code, so they are filled
+  // and copied by loops.
+  logic [127:0] next_words [0:255];
+
+  function automatic void next_master(input int base, input int number, input int errors_from, input int spectrum_of,
+                                      input logic [16:0] slicer, input int step, input bit every_bin,
+                                      input int chosen [0:MASTER_BINS-1]);
+    trained_set = errors_from;
+    for (int pass = 0; pass < (spectrum_of == number ? 1 : 2); pass++) begin
+      training_spectra(pass == 0 ? spectrum_of : number, RULE_TRAINED, slicer, pass == 0, spectrum_of == number || pass == 1);
+    end
+    for (int k = 0; k < (every_bin ? 256 : MASTER_BINS); k++) begin
+      int bin;
+      bin = every_bin ? k : chosen[k];
+      next_words[bin] = points.updated_master(master_model[base][bin], position_of_bin(bin), step);
+    end
+  endfunction
+
+  // Master taps once UPDATES has risen, read in eight bins, against the reference. Each new update must be that
+  // of one training block after the last one trained, from its own errors and its own spectrum. Its errors may
+  // come from any of the last three tap sets, since the block's bin pass can fall before or after an update is
+  // in use. Two updates can land between the bench's reads, which are then explained together.
+  task automatic check_updates(inout int updates, input logic [16:0] slicer, input int step, inout int last_block,
+                               output bit matched);
+    int read_bins [0:MASTER_BINS-1];
+    logic [127:0] master [0:MASTER_BINS-1];
+    logic [31:0] value;
+    int known;
+    int blocks [0:3];
+    int count;
+    int tries;
+    bit same;
+
+    // a new spread of bins each time, read until no update lands during the reads
+    matched = 0;
+    tries = 0;
+    do begin
+      for (int k = 0; k < MASTER_BINS; k++) begin
+        read_bins[k] = (updates * 89 + 32 * k + 7 * k * k) % 256;
+        reg_wr(ADDR_MASTER_BIN, read_bins[k]);
+        for (int t = 0; t < 4; t++) begin
+          reg_rd(ADDR_MASTER_XX + 12'(t), value);
+          master[k][32 * t +: 32] = value;
+        end
+      end
+      reg_rd(ADDR_UPDATES, value);
+      same = value[15:0] == 16'(updates);
+      updates = int'(value[15:0]);
+      tries++;
+    end while (!same && tries < 3);
+    known = model_sets - 1;
+    if (updates >= MAX_TAP_SETS) begin
+      fail($sformatf("UPDATES reads %0d, more updates than the bench keeps tap sets for", updates));
+      return;
+    end else if (!same || updates - known > 2) begin
+      fail($sformatf("UPDATES went from %0d to %0d while the bench read the master taps", known, updates));
+      return;
+    end
+
+    // training blocks after the last one trained, all of whose samples have been taken
+    count = 0;
+    for (int b = last_block + 16; count < 4 && SEGMENT * (b + 2) <= accepted; b += 16) begin
+      blocks[count] = b;
+      count++;
+    end
+
+    // one new update
+    for (int c = 0; c < count && updates == known + 1 && !matched; c++) begin
+      for (int set = known; set >= 0 && set >= known - 2 && !matched; set--) begin
+        next_master(known, blocks[c], set, blocks[c], slicer, step, 0, read_bins);
+        matched = 1;
+        for (int k = 0; k < MASTER_BINS; k++) begin
+          matched = matched && next_words[read_bins[k]] === master[k];
+        end
+        if (matched) begin
+          next_master(known, blocks[c], set, blocks[c], slicer, step, 1, read_bins);
+          for (int k = 0; k < 256; k++) begin
+            master_model[updates][k] = next_words[k];
+          end
+          last_block = blocks[c];
+          $display("note: update %0d is block %0d's, its errors from tap set %0d", updates, blocks[c], set);
+        end
+      end
+    end
+
+    // two new updates, the second from a later block
+    for (int c = 0; c < count && updates == known + 2 && !matched; c++) begin
+      for (int set = known; set >= 0 && set >= known - 2 && !matched; set--) begin
+        next_master(known, blocks[c], set, blocks[c], slicer, step, 1, read_bins);
+        for (int k = 0; k < 256; k++) begin
+          master_model[known + 1][k] = next_words[k];
+        end
+        for (int d = c + 1; d < count && !matched; d++) begin
+          for (int later = known + 1; later >= 0 && later >= known - 1 && !matched; later--) begin
+            next_master(known + 1, blocks[d], later, blocks[d], slicer, step, 0, read_bins);
+            matched = 1;
+            for (int k = 0; k < MASTER_BINS; k++) begin
+              matched = matched && next_words[read_bins[k]] === master[k];
+            end
+            if (matched) begin
+              next_master(known + 1, blocks[d], later, blocks[d], slicer, step, 1, read_bins);
+              for (int k = 0; k < 256; k++) begin
+                master_model[updates][k] = next_words[k];
+              end
+              last_block = blocks[d];
+              $display("note: updates %0d and %0d are blocks %0d's and %0d's, their errors from tap sets %0d and %0d",
+                       known + 1, updates, blocks[c], blocks[d], set, later);
+            end
+          end
+        end
+      end
+    end
+    if (matched) begin
+      model_sets = updates + 1;
+      return;
+    end
+    same = 0;
+
+    // name the mix, if one update pairs a block's errors with another block's spectrum
+    for (int cv = 0; cv < count && updates == known + 1 && !same; cv++) begin
+      for (int ce = 0; ce < count && !same; ce++) begin
+        for (int set = known; set >= 0 && set >= known - 2 && ce != cv && !same; set--) begin
+          next_master(known, blocks[ce], set, blocks[cv], slicer, step, 0, read_bins);
+          same = 1;
+          for (int k = 0; k < MASTER_BINS; k++) begin
+            same = same && next_words[read_bins[k]] === master[k];
+          end
+          if (same) begin
+            fail($sformatf("update %0d pairs block %0d's errors (tap set %0d) with block %0d's spectrum", updates,
+                           blocks[ce], set, blocks[cv]));
+          end
+        end
+      end
+    end
+    if (!same) begin
+      next_master(known, last_block + 16, known, last_block + 16, slicer, step, 0, read_bins);
+      fail($sformatf("UPDATES %0d is no training block's update: master bin %0d reads %032h, block %0d's update gives %032h",
+                     updates, read_bins[0], master[0], last_block + 16, next_words[read_bins[0]]));
+    end
+  endtask
+
+  // Each output block against the outputs of the known tap sets: it must equal one of them exactly
+  task automatic check_trained_outputs();
+    int used;
+    string text;
+    text = "";
+    for (int block = 0; block < outputs / SEGMENT; block++) begin
+      used = -1;
+      for (int set = model_sets - 1; set >= 0 && used < 0; set--) begin
+        trained_set = set;
+        used = set;
+        for (int i = SEGMENT * block; i < SEGMENT * (block + 1); i++) begin
+          if (output_value[i] != reference_sample(i, RULE_TRAINED)) begin
+            used = -1;
+            break;
+          end
+        end
+      end
+      if (used < 0) begin
+        fail($sformatf("output block %0d equals the output of none of tap sets 0 to %0d", block, model_sets - 1));
+      end
+      text = {text, used < 0 ? "-" : $sformatf("%0d", used)};
+    end
+    $display("note: tap set of each output block: %s", text);
+  endtask
+
+  // Lanes added to running traffic with training on. Lane 0 alone holds a queue of blocks when lanes 1 to 3 take
+  // over as it takes the old half of training block 16, so training block 32 goes to a lane with a short queue
+  // and its spectrum can come out before block 16's.
+  task automatic run_train_pairing();
+    localparam int STEP = 13;
+    localparam logic [16:0] SLICER = 17'h0_0800;
+    logic [23:0] taps [0:3];
+    logic [31:0] value;
+    int updates_seen;
+    int last_block;
+    bit matched;
+    longint drained;
+
+    // identity-like taps and a dispersion response of unit magnitude (0.6 + 0.8j) in every bin
+    taps[0] = 24'h010_3F8;
+    taps[1] = 24'hFF8_00C;
+    taps[2] = 24'h006_FF4;
+    taps[3] = 24'hFF0_404;
+    trained_disp = 32'h3333_2666;
+    for (int k = 0; k < 256; k++) begin
+      for (int c = 0; c < 8; c++) begin
+        master_model[0][k][16 * c +: 16] = {taps[c / 2][12 * (c % 2) +: 12], 4'b0};
+      end
+    end
+    model_sets = 1;
+    load_taps(32'(taps[0]), 32'(taps[1]), 32'(taps[2]), 32'(taps[3]), trained_disp, MASK_ALL);
+    reg_wr(ADDR_STEP, STEP);
+    reg_wr(ADDR_SLICER, 32'(SLICER));
+    rule_kind[0] = RULE_TRAINED;
+    enable_lanes(4'b0001, 1);
+    traffic_to(40 * SEGMENT);
+    wait_accepted(16 * SEGMENT + 32);
+    reg_wr(ADDR_CONTROL, 32'h0000_001E);
+    $display("note: lanes 1 to 3 replace lane 0 after %0d input samples", accepted);
+
+    // poll for updates until the stream has drained and the last update had time to finish. The master taps of
+    // an update stay until the next, which needs a training block taken after the lane change.
+    updates_seen = 0;
+    last_block = -16;
+    matched = 1;
+    drained = 0;
+    while (errors < MAX_ERRORS_SHOWN) begin
+      reg_rd(ADDR_UPDATES, value);
+      if (matched && value[15:0] > 16'(updates_seen)) begin
+        updates_seen = int'(value[15:0]);
+        check_updates(updates_seen, SLICER, STEP, last_block, matched);
+      end
+      if (drained == 0 && accepted >= traffic_target && outputs >= traffic_target - SEGMENT) begin
+        drained = core_cycle;
+      end
+      if (drained != 0 && core_cycle > drained + 6000) begin
+        break;
+      end
+      if (accepted < traffic_target && core_cycle - last_progress > STALL_CYCLES) begin
+        break;
+      end
+    end
+    finish_stream(0);
+
+    if (matched && last_block < 16) begin
+      fail($sformatf("%0d updates, none from block 16 or later", updates_seen));
+    end
+    if (matched) begin
+      check_trained_outputs();
+    end
   endtask
 
   // Lanes parked and enabled again in mid-traffic, with loads while parked
@@ -1585,6 +2139,12 @@ module houstonia_svr_tb;
   task automatic run_model();
     logic [31:0] control;
     logic [31:0] value;
+    logic [11:0] address;
+    logic [16:0] slicer;
+    logic [127:0] word;
+    logic [39:0] sample;
+    int step;
+    bit plain_front;
     bit uniform_taps;
     bit uniform_disp;
     longint start;
@@ -1601,9 +2161,10 @@ module houstonia_svr_tb;
     // the basic case leaves the front end at its reset values, so the bench's own reference must agree
     if (case_name == "basic") begin
       for (int i = 0; i < case_outputs; i++) begin
-        if (reference_sample(i, RULE_MODEL) != case_expected[i][39:0]) begin
-          fail($sformatf("bench reference gives %010h for output %0d of the basic case, model %010h",
-                         reference_sample(i, RULE_MODEL), i, case_expected[i][39:0]));
+        sample = reference_sample(i, RULE_MODEL);
+        if (sample != case_expected[i][39:0]) begin
+          fail($sformatf("bench reference gives %010h for output %0d of the basic case, model %010h", sample, i,
+                         case_expected[i][39:0]));
         end
       end
     end
@@ -1638,12 +2199,50 @@ module houstonia_svr_tb;
 
     // register list, CONTROL last
     control = 32'h0000_000F;
+    step = 16;
+    slicer = 17'h0_1000;
+    plain_front = 1;
     for (int i = 0; i < 256 && case_regs[i] !== '1; i++) begin
-      if (case_regs[i][43:32] == ADDR_CONTROL) begin
+      address = case_regs[i][43:32];
+      if (address == ADDR_CONTROL) begin
         control = case_regs[i][31:0];
       end else begin
-        reg_wr(case_regs[i][43:32], case_regs[i][31:0]);
+        reg_wr(address, case_regs[i][31:0]);
       end
+      if (address == ADDR_STEP) begin
+        step = int'(case_regs[i][4:0]);
+      end else if (address == ADDR_SLICER) begin
+        slicer = case_regs[i][16:0];
+      end else if (address >= ADDR_OFFSET && address < ADDR_OFFSET + 4) begin
+        front_offset[address - ADDR_OFFSET] = int'($signed(case_regs[i][9:0]));
+      end else if (address >= ADDR_COMBINE && address < ADDR_BEAT + 16) begin
+        plain_front = plain_front && case_regs[i][11:0] == (address == ADDR_COMBINE + 5 * ((address - ADDR_COMBINE) / 5) &&
+                                                             address < ADDR_BEAT ? 12'd1024 : 12'd0);
+      end
+    end
+
+    // the bench's own training reference must give the model's update of training block 0
+    if (case_has_update && plain_front) begin
+      for (int k = 0; k < 256; k++) begin
+        for (int c = 0; c < 8; c++) begin
+          master_model[0][k][16 * c +: 16] = {case_taps[k][12 * c +: 12], 4'b0};
+        end
+      end
+      training_spectra(0, RULE_MODEL, slicer, 1, 1);
+      checked = 0;
+      for (int k = 0; k < 256; k++) begin
+        word = points.updated_master(master_model[0][k], position_of_bin(k), step);
+        if (word !== case_master[k]) begin
+          checked++;
+          if (checked <= 4) begin
+            fail($sformatf("bench training reference gives %032h for bin %0d of the %s case, model %032h", word, k,
+                           case_name, case_master[k]));
+          end
+        end
+      end
+      $display("note: bench training reference against the model's update: %0d of 256 bins differ", checked);
+    end else if (case_has_update) begin
+      $display("note: the %s case's front end is not plain, so the bench's training reference is not compared", case_name);
     end
     if (lane_override != 0) begin
       control[3:0] = 4'(lane_override);
@@ -1707,43 +2306,68 @@ module houstonia_svr_tb;
     scan_in = '0;
     rule_start[0] = 0;
     rule_kind[0] = RULE_IDENTITY;
-    make_twiddles();
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("lanes=%d", lane_override));
     void'($value$plusargs("memory_fault=%h", memory_fault));
     void'($value$plusargs("period_ns=%f", core_period));
-    $display("note: test %s, core period %0.3f ns, register period %0.1f ns", test_name, core_period, reg_period);
+    $display("note: core period %0.3f ns, register period %0.1f ns", core_period, reg_period);
 
-    power_up();
-    // training moves the taps a little, so those runs compare within TOLERANCE
-    exact = test_name != "workload" && test_name != "parking";
-    case (test_name)
-      "workload": run_workload();
-      "partial": run_partial();
-      "idle": run_idle();
-      "registers": run_registers();
-      "reset_core": run_reset_core();
-      "reset_reg": run_reset_reg();
-      "parking": run_parking();
-      "bist": run_bist();
-      "model": run_model();
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    watchdog_ns = test_time(test_name) + (then_name != "" ? test_time(then_name) : 0.0);
 
-    // registers still read back at the end of every run
-    if (errors == 0) begin
-      reg_expect(ADDR_ID, ID_VALUE, "ID at the end");
-      reg_expect(ADDR_CONTROL, expected_control, "CONTROL at the end");
+    // one call of each test's task, since the simulator copies a task's code at every call
+    for (int run = 0; run < (then_name != "" ? 2 : 1); run++) begin
+      traffic_from_case = 0;
+      qam16_stimulus = 0;
+      front_offset = '{0, 0, 0, 0};
+      power_up();
+      run_test(run == 0 ? test_name : then_name);
     end
 
     $display("note: %0d core cycles, %0.0f ns", core_cycle, $realtime);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+      $display("BENCH FAIL %0d errors in test %s%s", errors, test_name, then_name != "" ? {" then ", then_name} : "");
     end
     $finish;
   end
+
+  // Watchdog time of a test
+  function automatic real test_time(input string name);
+    if (name == "workload") begin
+      return 2.0 * WATCHDOG_NS;
+    end else if (name == "reset_core_ack") begin
+      return 2.0 * WATCHDOG_NS;
+    end
+    return WATCHDOG_NS;
+  endfunction
+
+  task automatic run_test(input string name);
+    $display("note: test %s", name);
+    // training moves the taps a little, so those runs compare within TOLERANCE
+    exact = name != "workload" && name != "parking";
+    case (name)
+      "workload": run_workload();
+      "partial": run_partial();
+      "idle": run_idle();
+      "registers": run_registers();
+      "reset_core": run_reset_core();
+      "reset_core_ack": run_reset_core_ack();
+      "reset_reg": run_reset_reg();
+      "parking": run_parking();
+      "train_pairing": run_train_pairing();
+      "bist": run_bist();
+      "model": run_model();
+      default: fail($sformatf("unknown test '%s'", name));
+    endcase
+
+    // registers still read back at the end of every test
+    if (errors == 0) begin
+      reg_expect(ADDR_ID, ID_VALUE, "ID at the end");
+      reg_expect(ADDR_CONTROL, expected_control, "CONTROL at the end");
+    end
+  endtask
 
 endmodule
