@@ -18,9 +18,10 @@ macros in all.
 
 ![Partition after detailed route (run B7): SRAMs in blue, cells shaded by unit](runs/svr_partition_routed.png)
 
-The design is **not signed off**. Figures below come from the flow of
-commit 94f1d75 (runs B9 and T13) unless they name an earlier run; the
-run records are in runs/signoff-partition.rst.
+The design is **not signed off**. Layout figures below come from runs B9
+and T13 (flow of commit 94f1d75) unless they name another run, and bench
+figures from the bench of commit 5825294; the run records are in
+runs/signoff-partition.rst.
 
 Partition. Run B9 is run B7's placement, tree and routing with three ECO
 rounds. The second round now also counts the scan ports' registers among
@@ -39,9 +40,27 @@ rtl, equiv, drc, lvs, power, mutants; 25 items in all. Open is size
 the clocks item's pending row, which had nothing left under it and is
 removed.
 
-Top level. Its figures in the table are still run T10's (flow of commit
+Rebuild. The machine was replaced, and every database with it, B9's and
+T13's too. Run B10 builds the partition again from synthesis on the
+committed flow (its RTL and scripts as at commit e830cf0): 93,222 cells
+placed, global route with no overflow, detailed route with 0 violations in
+1 h 59 min on eleven threads, and the first ECO round routed with 0
+violations (setup +15.26 ps and hold +5.03 ps in its repair session). Its
+second and third ECO rounds, final stage, views and sign-off run had not
+finished when this state was recorded, so the partition's figures are
+still B9's.
+
+Top level. Two faults of its RTL are mended (commit 1d765cb): training
+paired a training block's errors with a later block's spectrum when lanes
+were enabled under traffic, since it took spectra in arrival order, and a
+core reset that met a register acknowledge on its way to the port lost
+the access. Run T14 synthesized the mended RTL (134,676 cells) and placed
+it on B10's abstract (142,469 cells, SLVT 24.1%; with ideal clocks one
+output port's path misses by 17.66 ps after legalization). Its tree,
+routing, ECO rounds and sign-off need B10's final views and are not done.
+Its figures in the table are still run T10's (flow of commit
 b0f288e, on older partition views; its databases were lost with an earlier
-machine). Run T13 took the new synthesis through
+machine). Run T13, on the RTL before the mends, went through
 placement, the tree and global route on run B9's partition views. Its tree
 stage now splits a long leaf beside its driver, by copies of the driver,
 instead of under it: in run T12 the added level had put the training
@@ -55,8 +74,9 @@ endpoint) and hold -21.11 ps (TNS -73.9 ps), against T12's -66.66 and
 u_train. Its detailed route (about 3.5 hours alone on the machine), ECO
 rounds, final stage and sign-off are not done.
 
-CI passed in a clean clone of commit 10ac02d with an empty HOME in 1,143
-s, run beside the top level's tree stage.
+CI passed in a clean clone of commit 5825294 with an empty HOME in 2,158
+s, run beside the partition's second ECO round on eleven threads; with
+both levels' mutant checks it is longer than the 20 minutes aimed at.
 
 Earlier runs, in short (all in runs/): run B4 (commit 9ca0e5a) was the
 first partition to meet setup and hold at every corner after two ECO
@@ -100,7 +120,7 @@ so every slack is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput, 512 new samples per polarization | at most 1,100 cycles | 993 cycles (training on) | bench `+test=workload` |
+| Throughput, 512 new samples per polarization | at most 1,100 cycles | 1,024 cycles, four lanes, training on, input always offered, over 32 blocks in steady state | bench `+test=workload` |
 | Training block to taps in use | at most 4,400 cycles | 4,287 cycles | bench `+test=workload` |
 | Setup at SS, partition | slack >= 0 at 888 ps | +3.26 ps, met at every corner and mode (whole sign-off run); run B7 +8.41 ps | run B9 |
 | Hold, partition | slack >= 0 | +7.35 ps at FF, met at every corner and mode (whole sign-off run); run B8 had -1.20 ps at FF on 2 endpoints | run B9 |
@@ -114,8 +134,8 @@ so every slack is an estimate.
 | Macro enables low (idle, parked) | >= 99% of cycles | 100% in the idle and partial windows (RTL) | own check `macro_enable_low` |
 | Static IR drop | <= 3% per rail at 1.25 x full load | partition 0.446% on VDD and 0.409% on VSS with ideal supplies on its pins (run B9, sign-off ir, within its 0.8%); top level 1.56% on VDD and 1.10% on VSS from the bump points, within sign-off's 1.6% for it (runs/ir_houstonia_svr.png) | runs B9 and T8b |
 | SLVT share | <= 25% of cells | 22.08% over the cluster (top level 22.34%, partition 21.99%; final netlists) | run T7 with B3 (own check `slvt_share`) |
-| Coverage | 90% of lines and branches | top level 99.1% / 98.9%, partition 100% / 100% | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 (top level, bench of commit ddad599); partition 27 of 30, 17 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | top level 99.2% / 99.0%, partition 100% / 100% | sign-off `coverage` in CI, commit 5825294 |
+| Mutants | 85% of 30, 70% of 20 in control | top level 30 of 30, 15 of 20; partition 27 of 30, 19 of 20 | sign-off `mutants` in CI, commit 5825294 |
 | Planned size, partition | 52,000 cells (1.5 x allowed) | 93,959 cells | RTL freeze |
 | Planned size, top level | 36,000 cells (1.5 x allowed) | 134,543 cells | RTL freeze |
 
@@ -125,12 +145,16 @@ Closed:
 - Specification, interface and design review documents (doc/).
 - Bit-exact reference model with its self-check (model/), and the vectors it
   writes (tests/cases/).
-- Full RTL of both levels, frozen at commit b956dec. One change since, in
-  commit 5218e10, for a timing report (run T4): every unit gate's enable
-  comes from top-level registers. The top-level testbench
-  passes all twelve runs on the RTL, its model runs compare the output stream
+- Full RTL of both levels, frozen at commit b956dec. Two changes since:
+  in commit 5218e10, for a timing report (run T4), every unit gate's enable
+  comes from top-level registers; in commit 1d765cb, training pairs each
+  spectrum with its own block by lane and dealing order, and a register
+  access that a core reset overtakes is carried out again after it. The
+  top-level testbench passes all twelve runs on the RTL (fourteen tests,
+  among them train_pairing and reset_core_ack, which fail on the RTL
+  before commit 1d765cb), its model runs compare the output stream
   bit for bit, and it passes on the partition's synthesized netlist.
-- Coverage and mutants meet sign-off's bars and run in CI.
+- Coverage and mutants run in CI at both levels.
 - Four-state check that no control output is unknown after reset
   (tests/xcheck/), on the RTL.
 - Constraints by mode for both levels, synthesis, fixed outlines, floorplan,
@@ -172,11 +196,16 @@ Closed:
   to the partitions' insertion (run T4).
 
 Open, each listed with its figure in `tb/pending` (the one list of open items):
-- The top level's rebuild on the new synthesis: run T13 reached global
-  route on run B9's views (setup -1.07 ps and hold -21.11 ps after the
-  stage's repair, on global-route parasitics); routing, the two ECO
-  rounds, the final stage and sign-off, about seven hours of runs, are not
-  done.
+- The layout of the mended top-level RTL (commit 1d765cb) and a whole
+  sign-off run at each level on it: run T14 is placed; its tree, global
+  and detailed route (about 3.5 hours alone on the machine), two ECO
+  rounds, final stage and sign-off are not done, and wait for run B10's
+  second and third ECO rounds, final stage and views. The crossings item
+  has not run on the new synchronizers of the core reset in the register
+  port (their entries are in the sign-off configuration). Run T13, on the
+  RTL before the mends, reached global route on run B9's views (setup
+  -1.07 ps and hold -21.11 ps after the stage's repair, on global-route
+  parasitics).
 - The top level's closure: setup -26.2 ps at SS on 44 endpoints, hold
   -3.1 ps at FF on one scan endpoint, and 5 and 4 data slews after the
   second ECO round (run T10). The worst setup register could move its clock
@@ -203,14 +232,38 @@ Open, each listed with its figure in `tb/pending` (the one list of open items):
   partition's clocks item passes (run B9).
 - Cell counts far above the plan (see runs/placement.rst for the cause).
 - Power ratios on final netlists.
-- Mutant survivors. At the top level, the root gate's hold pause (one
+- A register access overtaken by a core pulse shorter than two clk_core
+  cycles can complete as it stood before the reset when its reg_ack rises
+  at the third clk_reg edge after rst_core_n falls, one edge later than
+  for longer pulses (17 of 20,160 points of a scratch sweep of reset start
+  and length). The interface states it; reset_core_ack sweeps pulses of 2
+  to 21 cycles only.
+- TRAIN_LATENCY read 3 cycles under a scratch bench's own count of the
+  training latency in 249 of 255 updates and 8 under in the other 6, the
+  same before and after commit 1d765cb: the fixed front-end latency that it
+  adds does not hold while the input stalls.
+- The workload run is now about 255 segments (98 before), which makes the
+  gate-level runs of gatesim and the power_ratio check about 2.5 times
+  longer; neither has run on it.
+- Mutant survivors. Two of the top level's five control survivors in CI
+  (commit 5825294) are in the mended training pairing: spectrum_last
+  inverted where a lane writes (the spectrum's end flagged at every beat
+  but its last), and a bit of spectrum_block inverted in the index of
+  block_kept. The bench's runs do not see either, and a test that does is
+  not yet written. Read from the RTL, both act only where a block's
+  results would start before its spectrum has ended, which a partition's
+  order of bin pass and inverse transform does not produce; that reading
+  is not proved. The other three are the twiddle register's enable stuck
+  on, a unit gate's hold count one longer and the training transform's
+  start guard stuck open, which leave every port trace unchanged. The
+  partition's survivors in the same CI run are one control mutant (the
+  read-modify-write mask's condition inverted) and three others (a unit
+  gate's enable stuck on, a reset term inverted, a bank's self-test flag
+  stuck on). At the top level, the root gate's hold pause (one
   partition's bank schedule a cycle late) is caught since commit ddad599:
   the idle run enables one lane at a time and requires every lane to take
-  and return samples in the same cycles as lane 0. Three control mutants
-  of the top level (the twiddle register's enable stuck on, a unit gate's
-  hold count one longer, the training transform's start guard stuck open)
-  and four of the partition's leave every port trace unchanged in the
-  bench's runs. Two more of the partition's change only a lone block's
+  and return samples in the same cycles as lane 0. In earlier samples two
+  of the partition's mutants changed only a lone block's
   latency (about 100 cycles slower, or some blocks faster) and act on all
   four partitions alike, so the lane comparison cannot see them; the
   specification gives no exact block latency that a test could hold.
@@ -225,7 +278,7 @@ for `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design, bench and coverage checks on both levels and its mutant check, the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It took 1,143 s in a clean clone of commit 10ac02d (beside the top level's tree stage), set by synthesis and the mutant check; it also runs the flow's generators on small inputs (`make ci-flow-scripts`) |
+| `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design, bench, coverage and mutant checks on both levels, the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It took 2,158 s in a clean clone of commit 5825294 (beside the partition's second ECO round), set by synthesis and the mutant checks; it also runs the flow's generators on small inputs (`make ci-flow-scripts`) |
 | `make place` | Both levels through detailed placement, databases under build/ |
 | `make signoff` | Both levels to GDS with their hand-off views, then sign-off of each level and the project's own checks; the partition goes through three ECO rounds (`make eco-part`, `eco2-part`, `eco3-part`), the top level through two |
 | `make own-checks-timing`, `make own-checks-simulation`, `make check-twiddle-sign` | The project's own checks on the final databases (and `...-selftest`, `selftest-twiddle-sign` for their bad inputs); `make own-checks` runs them all |
