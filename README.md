@@ -19,59 +19,50 @@ macros in all.
 ![Partition after detailed route (run B10): SRAMs in blue, cells shaded by unit](runs/svr_partition_routed.png)
 
 The design is **not signed off**. Partition figures below come from run
-B10 (flow of commit e830cf0, flow checks of commit 522e3ab) and its whole
-sign-off run at commit df54fd4, top-level layout figures from runs T14
-(commits 522e3ab, 56cb35e, bec007b, dab3871 and 788ca11) and T10, each named, and bench figures from
-the bench of commit 5825294; the run records are in
-runs/signoff-partition.rst.
+B11 (flow of commit 6c9f934, which builds the partition as runs B10 and B9
+did) and its whole sign-off run, top-level layout figures from runs T15
+(flow of commit 6c9f934), T14 (flow of commit dab3871) and T10, each
+named, and bench figures from the bench of commit 5825294; the run
+records are in runs/signoff-partition.rst.
 
-Partition. Run B10 builds the partition from synthesis on a new machine,
-from committed files only: placement, tree, global and detailed route
-(0 violations in 1 h 59 min on eleven threads) and three ECO rounds, each
-routed with 0 violations. The second round counts the scan ports'
-registers among the port registers and gives the late registers below the
-121 um trunk clknet_1_0_0_clk_core_regs a clock buffer of their own on it;
-a third round, which moves no clock pin, sizes up those buffers and the
-trunk's driver and repairs hold to 10 ps. Its whole sign-off run (48
-minutes) passes every item but size: slack (setup +3.26 ps at SS, hold
-+7.35 ps at FF), clocks (port skew and TT clock slew), electrical, ir,
-rtl, equiv, drc, lvs, gatesim and power on the bench of commit 5825294,
-mutants; 26 items in all. Open is size (82,863 cells against 78,000).
-Every figure of its record equals run B9's, and the abstract that its
-views write is B9's byte for byte: the flow repeats at its thread counts.
+Partition. Run B11 builds the partition from synthesis from committed
+files only, in 4 h 22 min: placement, tree, global and detailed route
+(0 violations on eleven threads) and three ECO rounds, each routed with 0
+violations. The second round counts the scan ports' registers among the
+port registers and gives the late registers below the 121 um trunk
+clknet_1_0_0_clk_core_regs a clock buffer of their own on it; a third
+round, which moves no clock pin, sizes up those buffers and the trunk's
+driver and repairs hold to 10 ps. Its whole sign-off run passes every
+item but size: slack (setup +3.26 ps at SS, hold +7.35 ps at FF), clocks
+(port skew and TT clock slew), electrical, ir, rtl, equiv, drc, lvs,
+gatesim and power on the bench of commit 5825294, mutants; 26 items in
+all. Open is size (82,863 cells against 78,000). Its stage figures, its
+two abstracts and its sign-off figures equal runs B10's and B9's: the flow
+repeats at its thread counts.
 
 Top level. Two faults of its RTL are mended (commit 1d765cb): training
 paired a training block's errors with a later block's spectrum when lanes
-were enabled under traffic, since it took spectra in arrival order, and a
-core reset that met a register acknowledge on its way to the port lost
-the access. Run T14 synthesized the mended RTL (134,676 cells), placed it
-(142,469 cells, SLVT 24.1%), was relinked to B10's final abstract and ran
-the tree stage on B10's views. The tree stage gives the split copies of
-long clock leaves repeaters on their feed wires (commit 56cb35e) and
-leaves setup -14.09 ps and hold -65.94 ps after its repair, on placement
-parasitics. On that tree the stock global router put clock leaves and
-long data nets on detours through M2 and M3 (a 16-sink leaf within 30 x
-11 um routed over 32 x 71 um, 239 ps of slew at FF): before repair setup
-read -409.42 ps and hold -214.28 ps, and the stage's hold repair had not
-ended after 68 minutes. The top level's global route is resistance-aware
-since commit 0667350 (flow/houstonia_svr/global_route.tcl; M6 and M7
-carry 19% and 16% of their capacity against 14% and 12%): on the same tree, before
-repair, setup -21.23 ps and hold -39.25 ps, with no overflow. After its
-repair (1,932 hold buffers) and a resistance-aware incremental route
-(commit bec007b) the stage reads setup +0.16 ps and hold -2.71 ps on two
-scan inputs (TNS -3.37 ps), global-route parasitics, no overflow (34.2%
-of M2 to M7); with the incremental route in the stock mode it had read
-setup -63.50 ps.
-Its detailed route on eight threads ran 4 h 22 min through three
-iterations (56,149, then 11,680, then 9,526 violations; run T7 2 h 21
-min for the same three) and was stopped without a database, since it
-would not have ended within the session. It runs on twelve threads since
-commit 788ca11: a trial of its first iteration took 49 min 50 s against
-59 min 44 s, with the same violations, at a peak of 43.4 GB of the
-machine's 47; the whole stage is about 5 hours alone on the machine. ECO
-rounds, final stage and sign-off of the top level are not done, so its
-figures in the table are still run T10's (flow of commit b0f288e, on the
-RTL before the mends, its databases lost with an earlier machine).
+were enabled under traffic, and a core reset that met a register
+acknowledge on its way to the port lost the access. The layout of the
+mended RTL is not finished, so the delivered top-level layout is still
+run T10's (flow of commit b0f288e), of the RTL before commit 1d765cb, and
+has both faults; its figures stand in the table below, and its databases
+were lost with an earlier machine. Run T15 lays out the mended RTL with
+the flow of commit 6c9f934: synthesis (134,676 cells), placement (142,469
+cells, SLVT 24.1%) on the partition's abstract from its placed database,
+relinked to the final abstract once the partition's views exist, the tree
+stage (setup -14.09 ps and hold -65.94 ps after its repair, placement
+parasitics), in which the split copies of long clock leaves get
+repeaters on their feed wires, and a global route that is
+resistance-aware in every call (flow/houstonia_svr/global_route.tcl),
+which on run T14 read setup +0.16 ps and hold -2.71 ps on global-route
+parasitics, with no overflow. T15's global route read the same before
+its repair (setup -21.23 ps, hold -39.25 ps) and was stopped in its hold
+repair at the end of the session, without a database. Every figure of T15 so far equals run T14's.
+The detailed route (twelve threads, alone on the machine; run T14's first
+iteration put it at about 5 hours on that machine), the two ECO rounds,
+the final stage, the whole sign-off run and the flat own checks have not
+run on the mended RTL.
 
 The input list of an earlier layout's ECO routing that the current
 layout does not need, run T8's instances without pin access, is kept
@@ -126,17 +117,17 @@ so every slack is an estimate.
 |---|---|---|---|
 | Throughput, 512 new samples per polarization | at most 1,100 cycles | 1,024 cycles, four lanes, training on, input always offered, over 32 blocks in steady state | bench `+test=workload` |
 | Training block to taps in use | at most 4,400 cycles | 4,287 cycles | bench `+test=workload` |
-| Setup at SS, partition | slack >= 0 at 888 ps | +3.26 ps, met at every corner and mode (whole sign-off run, the same in run B9) | run B10 |
-| Hold, partition | slack >= 0 | +7.35 ps at FF, met at every corner and mode (whole sign-off run, the same in run B9); run B8 had -1.20 ps at FF on 2 endpoints | run B10 |
+| Setup at SS, partition | slack >= 0 at 888 ps | +3.26 ps, met at every corner and mode (whole sign-off run, the same in runs B9 and B10) | run B11 |
+| Hold, partition | slack >= 0 | +7.35 ps at FF, met at every corner and mode (whole sign-off run, the same in runs B9 and B10); run B8 had -1.20 ps at FF on 2 endpoints | run B11 |
 | Setup at SS, top level | slack >= 0 at 888 ps | -26.2 ps after the second ECO round (44 endpoints, TNS -0.33 ns), in the training unit's multipliers (run T10, whole sign-off run); after the first round -52.6 ps (run T9), without ECO -62.5 ps (run T8b) | runs T10, T9 and T8b |
 | Hold, top level | slack >= 0 | -3.1 ps at FF on one scan endpoint (u_front/mix_sum[0][37] SI) in both modes (run T10, whole sign-off run, with the partitions' views derated once); flat -8.7 ps at FF on 22 paths and -9.4 ps at SS on 4, from the partitions' output registers (own check flat_timing, run T10) | run T10 |
 | Clock insertion / skew | <= 600 ps / <= 100 ps | flat at SS: 693.5 ps and 144.5 ps (means: top 568 ps, partitions 560 to 569 ps); TT 561 ps and 132 ps; FF 489 ps and 126 ps | run T7 with B3 (own check `clock_insertion`) |
-| Detailed routing, partition | no violation | 0 after the route (1 h 59 min on eleven threads) and after each of three ECO rounds; sign-off routing, DRC and LVS pass | run B10 |
+| Detailed routing, partition | no violation | 0 after the route (62 min on eleven threads) and after each of three ECO rounds; sign-off routing, DRC and LVS pass | run B11 |
 | Detailed routing, top level | no violation | 2 M4 spacing violations at two SRAM read-data pins, the same after the ECO rounds (run T10: 2,331 nets rerouted in 2 h 41 min, 41.5 GB peak); sign-off DRC (sampled windows) and LVS pass | runs T7 and T10 |
 | Idle / partial-load power | <= 15% / <= 60% of full load | estimates 1.7% / 39.2% on the placed netlists without parasitics, with 68% of nets simulated (the check stops below 95%) | own check `power_ratio` |
 | Flops behind clock gates | >= 90% | 99.65% over the cluster (final netlists) | run T7 with B3 (own check `clock_gated_flops`) |
 | Macro enables low (idle, parked) | >= 99% of cycles | 100% in the idle and partial windows (RTL) | own check `macro_enable_low` |
-| Static IR drop | <= 3% per rail at 1.25 x full load | partition 0.446% on VDD and 0.409% on VSS with ideal supplies on its pins (run B10, sign-off ir, within its 0.8%); top level 1.56% on VDD and 1.10% on VSS from the bump points, within sign-off's 1.6% for it (runs/ir_houstonia_svr.png) | runs B10 and T8b |
+| Static IR drop | <= 3% per rail at 1.25 x full load | partition 0.446% on VDD and 0.409% on VSS with ideal supplies on its pins (run B11, sign-off ir, within its 0.8%); top level 1.56% on VDD and 1.10% on VSS from the bump points, within sign-off's 1.6% for it (runs/ir_houstonia_svr.png) | runs B11 and T8b |
 | SLVT share | <= 25% of cells | 22.08% over the cluster (top level 22.34%, partition 21.99%; final netlists) | run T7 with B3 (own check `slvt_share`) |
 | Coverage | 90% of lines and branches | top level 99.2% / 99.0%, partition 100% / 100% | sign-off `coverage` in CI, commit 5825294 |
 | Mutants | 85% of 30, 70% of 20 in control | top level 30 of 30, 15 of 20; partition 27 of 30, 19 of 20 | sign-off `mutants` in CI, commit 5825294 |
@@ -212,17 +203,15 @@ Closed:
 
 Open, each listed with its figure in `tb/pending` (the one list of open items):
 - The layout of the mended top-level RTL (commit 1d765cb) and a whole
-  sign-off run at the top level on it. Run T14 is placed and went through
-  the tree stage and a resistance-aware global route on run B10's views
-  (see above), setup +0.16 ps and hold -2.71 ps there; its detailed
-  route on eight threads was stopped in its fourth iteration after 4 h
-  22 min (9,526 violations after the third). The detailed route (about 5
-  hours alone on the machine on twelve threads), two ECO rounds, final
-  stage and sign-off are not done. The
-  crossings item has not run on the new synchronizers of the core reset
-  in the register port (their entries are in the sign-off
-  configuration): it reads the top level's final database, which does
-  not exist yet.
+  sign-off run at the top level on it. Run T15 stands after its tree
+  stage; its global route was stopped in its repair (run T14 read setup
+  +0.16 ps and hold -2.71 ps after it, no overflow). Its detailed
+  route, two ECO rounds, final stage, sign-off and the flat own checks
+  have not run. Until they have, the delivered layout is run T10's, of the RTL
+  before that commit, with both faults. The crossings item has not run on
+  the register port's new core-reset synchronizers (their entries are in
+  the sign-off configuration), since it reads the top level's final
+  database.
 - The top level's closure: setup -26.2 ps at SS on 44 endpoints, hold
   -3.1 ps at FF on one scan endpoint, and 5 and 4 data slews after the
   second ECO round (run T10). The worst setup register could move its clock
