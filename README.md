@@ -55,10 +55,8 @@ stage (setup -14.09 ps and hold -65.94 ps after its repair, placement
 parasitics), in which the split copies of long clock leaves get
 repeaters on their feed wires, and a global route that is
 resistance-aware in every call (flow/houstonia_svr/global_route.tcl),
-which on run T14 read setup +0.16 ps and hold -2.71 ps on global-route
-parasitics, with no overflow. T15's global route read the same before
-its repair (setup -21.23 ps, hold -39.25 ps) and was stopped in its hold
-repair at the end of the session, without a database. Every figure of T15 so far equals run T14's.
+which reads setup +0.16 ps and hold -2.71 ps (TNS -3.37 ps, 1,932 hold buffers) on global-route parasitics,
+with no overflow. Every figure of T15 so far equals run T14's.
 The detailed route (twelve threads, alone on the machine; run T14's first
 iteration put it at about 5 hours on that machine), the two ECO rounds,
 the final stage, the whole sign-off run and the flat own checks have not
@@ -203,9 +201,8 @@ Closed:
 
 Open, each listed with its figure in `tb/pending` (the one list of open items):
 - The layout of the mended top-level RTL (commit 1d765cb) and a whole
-  sign-off run at the top level on it. Run T15 stands after its tree
-  stage; its global route was stopped in its repair (run T14 read setup
-  +0.16 ps and hold -2.71 ps after it, no overflow). Its detailed
+  sign-off run at the top level on it. Run T15 stands after its global
+  route (setup +0.16 ps and hold -2.71 ps (TNS -3.37 ps, 1,932 hold buffers), no overflow). Its detailed
   route, two ECO rounds, final stage, sign-off and the flat own checks
   have not run. Until they have, the delivered layout is run T10's, of the RTL
   before that commit, with both faults. The crossings item has not run on
