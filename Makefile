@@ -33,6 +33,13 @@ TOP_RTL ?= $(shell python3 flow/scripts/rtl_files.py design.json)
 
 ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)" REPAIR_TIMING=$(REPAIR_TIMING) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
+# Thread counts of the levels' stages, since placement and repair depend on
+# them: eight for the partition, four for the top level's synthesis through
+# placement (beside the partition's route), eight for its later stages.
+# Detailed routing and ECO routing have their own (mk/backend.mk).
+PART_CORES ?= 8
+TOP_PLACE_CORES ?= 4
+TOP_CORES ?= 8
 ORFS_RESULTS = orfs/results/asap7
 
 # Partition
@@ -40,7 +47,8 @@ PART := $(BUILD)/svr_partition
 TOP := $(BUILD)/houstonia_svr
 PART_CHAINS := clk_core {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
 PART_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/svr_partition/config.mk \
-  WORK_HOME=$(PART)/orfs RTL_FILES="$(PART_RTL)" LEVEL_DIR=$(PART) SCAN_CHAINS="$(PART_CHAINS)"
+  WORK_HOME=$(PART)/orfs RTL_FILES="$(PART_RTL)" LEVEL_DIR=$(PART) SCAN_CHAINS="$(PART_CHAINS)" \
+  NUM_CORES=$(PART_CORES)
 PART_STAGE = flow/scripts/common.tcl flow/svr_partition/svr_partition.sdc
 
 # ORFS judges its synthesis results by their dates, not by the synthesis
@@ -76,58 +84,69 @@ $(PART)/placed.odb: $(PART)/stitched.odb flow/scripts/detail_place.tcl flow/scri
 	$(stage_guard)
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_place.tcl RUN_LOG_NAME_STEM=7_detail_place
 
-$(PART)/svr_partition.lef: $(PART)/placed.odb flow/svr_partition/abstract.tcl $(PART_STAGE)
+# Early views of the placed partition, abstract and slow timing model, on
+# which the top level is placed while the partition is routed
+$(PART)/svr_partition_placed.lef: $(PART)/placed.odb flow/svr_partition/abstract.tcl flow/scripts/abstract_pins.py $(PART_STAGE)
 	$(stage_guard)
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/svr_partition/abstract.tcl RUN_LOG_NAME_STEM=8_abstract
+
+$(PART)/svr_partition_placed.lib: $(PART)/svr_partition_placed.lef ;
 
 # Top level
 TOP_CHAINS := clk_core {scan_in[16] scan_out[16] scan_in[17] scan_out[17] scan_in[18] scan_out[18] scan_in[19] scan_out[19]} clk_reg {scan_in[20] scan_out[20]}
 # Every scan port has a flop of its own beside it
 CORE_SCAN_BITS := 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19
 TOP_SCAN_STAGES := clk_core {$(foreach bit,$(CORE_SCAN_BITS),scan_in[$(bit)] scan_out[$(bit)])} clk_reg {scan_in[20] scan_out[20]}
+# The top level's stages from the link stage on read the partition's final
+# abstract (and, from TOP_VIEW_LIBS, its final timing views); synthesis
+# through placement read the early views of the placed partition
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/houstonia_svr/config.mk \
   WORK_HOME=$(TOP)/orfs RTL_FILES="$(TOP_RTL)" LEVEL_DIR=$(TOP) SCAN_CHAINS="$(TOP_CHAINS)" \
-  SCAN_PORT_STAGES="$(TOP_SCAN_STAGES)" PARTITION_DIR=$(PART) EXTRA_LIBS=$(PART)/svr_partition.lib
+  SCAN_PORT_STAGES="$(TOP_SCAN_STAGES)" PARTITION_LEF=$(PART)/svr_partition.lef NUM_CORES=$(TOP_CORES)
+TOP_EARLY_VIEWS = $(PART)/svr_partition_placed.lef $(PART)/svr_partition_placed.lib
+TOP_PLACE_ORFS = $(TOP_ORFS) PARTITION_LEF=$(PART)/svr_partition_placed.lef EXTRA_LIBS=$(PART)/svr_partition_placed.lib \
+  NUM_CORES=$(TOP_PLACE_CORES)
 TOP_RESULTS = $(TOP)/$(ORFS_RESULTS)/houstonia_svr/base
 TOP_STAGE = flow/scripts/common.tcl flow/houstonia_svr/houstonia_svr.sdc
+TOP_PLACE_STAGE = $(TOP_STAGE) $(TOP_EARLY_VIEWS)
 
-# The netlist alone needs no partition views; the database links the partition's abstract
+# The netlist alone needs no partition views; the database links the placed partition's abstract
 $(TOP)/synth.v: $(TOP_RTL) flow/houstonia_svr/config.mk flow/houstonia_svr/houstonia_svr.sdc flow/scripts/synth.tcl
 	$(stage_guard)
 	rm -f $(TOP_RESULTS)/1_*
-	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_PLACE_ORFS) $(TOP_RESULTS)/1_2_yosys.v
 	sed -n "s/.*Chip area for top module.*: //p" $(TOP)/orfs/reports/asap7/houstonia_svr/base/synth_stat.txt > $(TOP)/synth_area.txt
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 
-$(TOP)/synth.odb: $(TOP)/synth.v $(PART)/svr_partition.lef
+$(TOP)/synth.odb: $(TOP)/synth.v $(TOP_EARLY_VIEWS)
 	$(stage_guard)
-	$(TOP_ORFS) do-1_synth
+	$(TOP_PLACE_ORFS) do-1_synth
 	cp $(TOP_RESULTS)/1_synth.odb $@
 
-$(TOP)/floorplan.odb: $(TOP)/synth.odb flow/houstonia_svr/floorplan.tcl $(TOP_STAGE)
+$(TOP)/floorplan.odb: $(TOP)/synth.odb flow/houstonia_svr/floorplan.tcl $(TOP_PLACE_STAGE)
 	$(stage_guard)
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan
+	$(TOP_PLACE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan
 
-$(TOP)/pdn.odb: $(TOP)/floorplan.odb flow/houstonia_svr/pdn.tcl $(TOP_STAGE)
+$(TOP)/pdn.odb: $(TOP)/floorplan.odb flow/houstonia_svr/pdn.tcl $(TOP_PLACE_STAGE)
 	$(stage_guard)
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/pdn.tcl RUN_LOG_NAME_STEM=3_pdn
+	$(TOP_PLACE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/pdn.tcl RUN_LOG_NAME_STEM=3_pdn
 
-$(TOP)/scan.odb: $(TOP)/pdn.odb flow/scripts/scan.tcl $(TOP_STAGE)
+$(TOP)/scan.odb: $(TOP)/pdn.odb flow/scripts/scan.tcl $(TOP_PLACE_STAGE)
 	$(stage_guard)
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/scan.tcl RUN_LOG_NAME_STEM=4_scan
+	$(TOP_PLACE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/scan.tcl RUN_LOG_NAME_STEM=4_scan
 
-$(TOP)/global_place.odb: $(TOP)/scan.odb flow/scripts/global_place.tcl $(TOP_STAGE)
+$(TOP)/global_place.odb: $(TOP)/scan.odb flow/scripts/global_place.tcl $(TOP_PLACE_STAGE)
 	$(stage_guard)
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/global_place.tcl RUN_LOG_NAME_STEM=5_global_place
+	$(TOP_PLACE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/global_place.tcl RUN_LOG_NAME_STEM=5_global_place
 
-$(TOP)/stitched.odb: $(TOP)/global_place.odb flow/scripts/stitch.tcl flow/houstonia_svr/scan_stages.tcl $(TOP_STAGE)
+$(TOP)/stitched.odb: $(TOP)/global_place.odb flow/scripts/stitch.tcl flow/houstonia_svr/scan_stages.tcl $(TOP_PLACE_STAGE)
 	$(stage_guard)
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/stitch.tcl RUN_LOG_NAME_STEM=6_stitch
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/scan_stages.tcl RUN_LOG_NAME_STEM=6_scan_stages
+	$(TOP_PLACE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/stitch.tcl RUN_LOG_NAME_STEM=6_stitch
+	$(TOP_PLACE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/scan_stages.tcl RUN_LOG_NAME_STEM=6_scan_stages
 
-$(TOP)/placed.odb: $(TOP)/stitched.odb flow/scripts/detail_place.tcl flow/scripts/flow_checks.tcl $(TOP_STAGE)
+$(TOP)/placed.odb: $(TOP)/stitched.odb flow/scripts/detail_place.tcl flow/scripts/flow_checks.tcl $(TOP_PLACE_STAGE)
 	$(stage_guard)
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_place.tcl RUN_LOG_NAME_STEM=7_detail_place
+	$(TOP_PLACE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/detail_place.tcl RUN_LOG_NAME_STEM=7_detail_place
 
 .PHONY: synth-part floorplan-part global-place-part place-part abstract-part
 .PHONY: synth-top floorplan-top place-top place
@@ -135,7 +154,7 @@ synth-part: $(PART)/synth.odb
 floorplan-part: $(PART)/pdn.odb
 global-place-part: $(PART)/global_place.odb
 place-part: $(PART)/placed.odb
-abstract-part: $(PART)/svr_partition.lef
+abstract-part: $(PART)/svr_partition_placed.lef
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/pdn.odb
 place-top: $(TOP)/placed.odb
@@ -148,7 +167,7 @@ CHECK_TOP ?= $(TOP)/placed.odb
 check-floorplan-part:
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT)/tests/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DATABASE=$(CHECK_PART)
 check-floorplan-top:
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/tests/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DATABASE=$(CHECK_TOP)
+	$(TOP_PLACE_ORFS) run RUN_SCRIPT=$(PROJECT)/tests/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DATABASE=$(CHECK_TOP)
 
 # Continuous integration: the model's self-check, the four-state check,
 # sign-off's design, bench, coverage and mutant checks on both levels, the
@@ -193,7 +212,7 @@ ci-formal:
 	bash tests/formal/run_streams.sh $(BUILD)/formal/streams
 
 ci-place:
-	$(MAKE) -j2 REPAIR_TIMING=0 PLACE_TIMING_DRIVEN=0 $(PART)/placed.odb $(TOP)/synth.v
+	$(MAKE) -j2 REPAIR_TIMING=0 PLACE_TIMING_DRIVEN=0 PART_CORES=4 $(PART)/placed.odb $(TOP)/synth.v
 
 # The flow's own generators on small inputs (tests/cases/flow): the early
 # view of a one-pin model takes the listed earliest arrival at the listed

@@ -155,10 +155,21 @@ $(PART)/svr_partition_%.lib: $(PART)/final.odb $(PART)/final.spef flow/svr_parti
 
 $(PART)/svr_partition_%_early.lib: $(PART)/svr_partition_%.lib ;
 
+# The final abstract comes from the slow corner's session
+$(PART)/svr_partition.lef: $(PART)/svr_partition_slow.lib ;
+
 # Top level
-$(TOP)/cts.odb: $(TOP)/placed.odb flow/houstonia_svr/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/cts.tcl $(TOP_STAGE) $(PART_VIEWS)
+# The placed database, placed on the placed partition's abstract, is linked
+# to the final abstract (flow/houstonia_svr/relink.tcl); the tree stage
+# starts from the linked database.
+$(TOP)/linked.odb: $(TOP)/placed.odb $(PART)/svr_partition.lef flow/houstonia_svr/relink.tcl
 	$(stage_guard)
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/cts.tcl RUN_LOG_NAME_STEM=8_cts $(TOP_VIEW_LIBS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/relink.tcl RUN_LOG_NAME_STEM=8_link_write RELINK_PHASE=write
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/relink.tcl RUN_LOG_NAME_STEM=8_link_read RELINK_PHASE=read
+
+$(TOP)/cts.odb: $(TOP)/linked.odb flow/houstonia_svr/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/cts.tcl $(TOP_STAGE) $(PART_VIEWS)
+	$(stage_guard)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/cts.tcl RUN_LOG_NAME_STEM=8_cts CTS_INPUT=linked $(TOP_VIEW_LIBS)
 
 $(TOP)/global_route.odb: $(TOP)/cts.odb flow/houstonia_svr/global_route.tcl flow/scripts/global_route.tcl $(TOP_STAGE)
 	$(stage_guard)
@@ -217,7 +228,7 @@ $(TOP)/final.gds: $(TOP)/final.def $(PART)/final.gds
 TOP_VIEW_LIBS = EXTRA_LIBS_SLOW=$(PART)/svr_partition_slow.lib EXTRA_LIBS_FAST=$(PART)/svr_partition_fast.lib \
   EXTRA_LIBS_TYPICAL=$(PART)/svr_partition_typical.lib
 
-.PHONY: cts-part route-part eco-part eco2-part eco3-part final-part views-part gds-part cts-top route-top eco-top eco2-top final-top gds-top
+.PHONY: cts-part route-part eco-part eco2-part eco3-part final-part views-part gds-part link-top cts-top route-top eco-top eco2-top final-top gds-top
 cts-part: $(PART)/cts.odb
 route-part: $(PART)/route.odb
 eco-part: $(PART)/eco.odb
@@ -226,6 +237,7 @@ eco3-part: $(PART)/eco3.odb
 final-part: $(PART)/final.odb
 gds-part: $(PART)/final.gds
 views-part: $(PART_VIEWS)
+link-top: $(TOP)/linked.odb
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
 eco-top: $(TOP)/eco.odb
@@ -243,10 +255,10 @@ signoff-part: $(PART)/final.gds $(PART_VIEWS)
 signoff-top: $(TOP)/final.gds
 	signoff run signoff/houstonia_svr.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/houstonia_svr.$(SIGNOFF_RUN)
 
-# Every level to GDS, then sign-off of each level and the project's own checks
+# Every level to GDS and its sign-off, then the project's own checks. Each
+# runs even when one before it failed, so a top level that can't be built
+# leaves the partition's sign-off standing; the target fails if any did.
 signoff:
-	$(MAKE) $(PART)/final.gds $(PART_VIEWS)
-	$(MAKE) $(TOP)/final.gds
 	status=0
 	$(MAKE) signoff-part || status=1
 	$(MAKE) signoff-top || status=1
@@ -256,14 +268,6 @@ signoff:
 # Picture of the routed partition, before fill so that density shows
 runs/svr_partition_routed.png: $(PART)/route.odb flow/scripts/picture.py
 	PICTURE_DATABASE=$< PICTURE_OUTPUT=$@ PICTURE_WIDTH=620 openroad -python -exit flow/scripts/picture.py
-
-# Relink a top-level stage database to the partition abstract the flow reads
-# today (flow/houstonia_svr/relink.tcl): make relink-top RELINK_STAGE=cts
-RELINK_STAGE ?= cts
-.PHONY: relink-top
-relink-top:
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/relink.tcl RUN_LOG_NAME_STEM=8_relink_write RELINK_PHASE=write RELINK_STAGE=$(RELINK_STAGE) $(TOP_VIEW_LIBS)
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/houstonia_svr/relink.tcl RUN_LOG_NAME_STEM=8_relink_read RELINK_PHASE=read RELINK_STAGE=$(RELINK_STAGE) $(TOP_VIEW_LIBS)
 
 # Picture of the top level after global route (cells shaded by density)
 runs/houstonia_svr_global_route.png: $(TOP)/global_route.odb flow/scripts/picture.py

@@ -3,7 +3,7 @@ export PLATFORM = asap7
 export DESIGN_NAME = houstonia_svr
 export DESIGN_NICKNAME = houstonia_svr
 
-# Sources and constraints (PROJECT, RTL_FILES and PARTITION_DIR come from the top Makefile)
+# Sources and constraints (PROJECT, RTL_FILES and PARTITION_LEF come from the top Makefile)
 export VERILOG_FILES = $(RTL_FILES)
 export SDC_FILE = $(PROJECT)/flow/houstonia_svr/houstonia_svr.sdc
 # ABC maps each stage only until its own estimate, without derates, input
@@ -13,10 +13,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 700
 # The partition is hardened on its own and enters as a macro from its abstract
 export SYNTH_BLACKBOXES = svr_partition
 
-# Kit macros and the partition
+# Kit macros and the partition: its early abstract through placement, its
+# final abstract from the link stage on (PARTITION_LEF, top Makefile)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-  $(PARTITION_DIR)/svr_partition.lef
+  $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 

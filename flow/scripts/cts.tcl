@@ -6,7 +6,13 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $::env(LEVEL_DIR)/placed.odb
+# The stage's input is the placed database, or the one CTS_INPUT names (the
+# top level's, linked to the partition's final abstract)
+set cts_input placed
+if {[env_var_exists_and_non_empty CTS_INPUT]} {
+  set cts_input $::env(CTS_INPUT)
+}
+read_db $::env(LEVEL_DIR)/$cts_input.odb
 strict_read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]

@@ -50,7 +50,7 @@ has both faults; its figures stand in the table below, and its databases
 were lost with an earlier machine. Run T15 lays out the mended RTL with
 the flow of commit 6c9f934: synthesis (134,676 cells), placement (142,469
 cells, SLVT 24.1%) on the partition's abstract from its placed database,
-relinked to the final abstract once the partition's views exist, the tree
+linked to the final abstract once the partition's views exist, the tree
 stage (setup -14.09 ps and hold -65.94 ps after its repair, placement
 parasitics), in which the split copies of long clock leaves get
 repeaters on their feed wires, and a global route that is
@@ -293,7 +293,7 @@ for `make ci`.
 |---|---|
 | `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design, bench, coverage and mutant checks on both levels, the training stream order in every bench run and the proofs on it (`make ci-formal`), the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It took 1,590 s in a clean clone of commit 45506ff (beside the top level's global route), set by synthesis and the mutant checks; it also runs the flow's generators on small inputs (`make ci-flow-scripts`) |
 | `make place` | Both levels through detailed placement, databases under build/ |
-| `make signoff` | Both levels to GDS with their hand-off views, then sign-off of each level and the project's own checks; the partition goes through three ECO rounds (`make eco-part`, `eco2-part`, `eco3-part`), the top level through two |
+| `make signoff` | Each level to GDS with its hand-off views and its sign-off run, then the project's own checks; each of the three runs even when one before it failed, and the target fails if any did. The partition goes through three ECO rounds (`make eco-part`, `eco2-part`, `eco3-part`). The top level is synthesized and placed on the early abstract and slow timing model of the placed partition (`make abstract-part`: svr_partition_placed.lef and .lib), linked to the partition's final abstract once its views exist (`make link-top`: linked.odb), and goes from there through its tree, routes and two ECO rounds on the final views. Each stage's thread count is set in the Makefile and mk/backend.mk (PART_CORES 8, TOP_PLACE_CORES 4, TOP_CORES 8, ROUTE_CORES 11, TOP_DRT_CORES 12, TOP_ROUTE_CORES 8), since placement, repair and routing depend on it. The top level's detailed route needs the machine alone (43.4 GB at the peak of a twelve-thread trial of run T14's first iteration) |
 | `make own-checks-timing`, `make own-checks-simulation`, `make check-twiddle-sign` | The project's own checks on the final databases (and `...-selftest`, `selftest-twiddle-sign` for their bad inputs); `make own-checks` runs them all |
 | `make pictures` | The layout pictures in runs/ |
 | `signoff run signoff/houstonia_svr.toml` | The full sign-off run of the top level (also `signoff/svr_partition.toml`) |
