@@ -173,8 +173,8 @@ check-floorplan-top:
 # sign-off's design, bench, coverage and mutant checks on both levels, the
 # partition through placement with the flow's own checks, early sign-off on
 # the placed partition and the top's netlist, and the floorplan check. CI
-# places without timing-driven passes and timing repair; the checks it runs
-# do not depend on them.
+# places without timing-driven passes and timing repair, on the thread count
+# it is given (NUM_CORES); the checks it runs do not depend on them.
 SIGNOFF_OUT = $(BUILD)/signoff
 .PHONY: ci ci-checks ci-xcheck ci-bench-top ci-bench-part ci-mutants ci-mutants-top ci-mutants-part ci-place
 ci:
@@ -212,7 +212,7 @@ ci-formal:
 	bash tests/formal/run_streams.sh $(BUILD)/formal/streams
 
 ci-place:
-	$(MAKE) -j2 REPAIR_TIMING=0 PLACE_TIMING_DRIVEN=0 PART_CORES=4 $(PART)/placed.odb $(TOP)/synth.v
+	$(MAKE) -j2 REPAIR_TIMING=0 PLACE_TIMING_DRIVEN=0 PART_CORES=$(NUM_CORES) TOP_PLACE_CORES=$(NUM_CORES) $(PART)/placed.odb $(TOP)/synth.v
 
 # The flow's own generators on small inputs (tests/cases/flow): the early
 # view of a one-pin model takes the listed earliest arrival at the listed
