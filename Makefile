@@ -100,21 +100,24 @@ TOP_SCAN_STAGES := clk_core {$(foreach bit,$(CORE_SCAN_BITS),scan_in[$(bit)] sca
 # The top level's stages from the link stage on read the partition's final
 # abstract (and, from TOP_VIEW_LIBS, its final timing views); synthesis
 # through placement read the early views of the placed partition
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/houstonia_svr/config.mk \
+TOP_ORFS_LEVEL = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/houstonia_svr/config.mk \
   WORK_HOME=$(TOP)/orfs RTL_FILES="$(TOP_RTL)" LEVEL_DIR=$(TOP) SCAN_CHAINS="$(TOP_CHAINS)" \
-  SCAN_PORT_STAGES="$(TOP_SCAN_STAGES)" PARTITION_LEF=$(PART)/svr_partition.lef NUM_CORES=$(TOP_CORES)
+  SCAN_PORT_STAGES="$(TOP_SCAN_STAGES)"
+TOP_SYNTH_ORFS = $(TOP_ORFS_LEVEL) NUM_CORES=$(TOP_PLACE_CORES)
 TOP_EARLY_VIEWS = $(PART)/svr_partition_placed.lef $(PART)/svr_partition_placed.lib
-TOP_PLACE_ORFS = $(TOP_ORFS) PARTITION_LEF=$(PART)/svr_partition_placed.lef EXTRA_LIBS=$(PART)/svr_partition_placed.lib \
+TOP_PLACE_ORFS = $(TOP_ORFS_LEVEL) PARTITION_LEF=$(PART)/svr_partition_placed.lef EXTRA_LIBS=$(PART)/svr_partition_placed.lib \
   NUM_CORES=$(TOP_PLACE_CORES)
+TOP_ORFS = $(TOP_ORFS_LEVEL) PARTITION_LEF=$(PART)/svr_partition.lef NUM_CORES=$(TOP_CORES)
 TOP_RESULTS = $(TOP)/$(ORFS_RESULTS)/houstonia_svr/base
 TOP_STAGE = flow/scripts/common.tcl flow/houstonia_svr/houstonia_svr.sdc
 TOP_PLACE_STAGE = $(TOP_STAGE) $(TOP_EARLY_VIEWS)
 
-# The netlist alone needs no partition views; the database links the placed partition's abstract
+# The netlist alone needs no partition views (the partition is a black box);
+# the database links the placed partition's abstract
 $(TOP)/synth.v: $(TOP_RTL) flow/houstonia_svr/config.mk flow/houstonia_svr/houstonia_svr.sdc flow/scripts/synth.tcl
 	$(stage_guard)
 	rm -f $(TOP_RESULTS)/1_*
-	$(TOP_PLACE_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_SYNTH_ORFS) $(TOP_RESULTS)/1_2_yosys.v
 	sed -n "s/.*Chip area for top module.*: //p" $(TOP)/orfs/reports/asap7/houstonia_svr/base/synth_stat.txt > $(TOP)/synth_area.txt
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 
@@ -218,7 +221,9 @@ ci-place:
 # view of a one-pin model takes the listed earliest arrival at the listed
 # load, and the SPEF copy leaves out the named nets (one with a hierarchy
 # dot, which the SPEF escapes and the database does not); each fails on a
-# bad input
+# bad input. The plan of 'make signoff' from an empty build and after the
+# partition reads only views that are on disk or made before the command
+# that reads them (tests/flow_order.sh; order_bad.mk is its bad input).
 FLOW_CASES = tests/cases/flow
 .PHONY: ci-flow-scripts
 ci-flow-scripts:
@@ -236,6 +241,7 @@ ci-flow-scripts:
 	! grep -q 'D_NET \*3 ' $$out/small.spef
 	if python3 flow/scripts/spef_drop_nets.py $(FLOW_CASES)/small.spef $(FLOW_CASES)/drop_unknown.txt $$out/bad.spef; then \
 	  echo "spef_drop_nets.py passed the bad input drop_unknown.txt"; exit 1; fi
+	bash tests/flow_order.sh $$out/flow_order
 	echo "ci-flow-scripts PASS"
 
 ci-checks:

@@ -291,7 +291,7 @@ for `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design, bench, coverage and mutant checks on both levels, the training stream order in every bench run and the proofs on it (`make ci-formal`), the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It took 1,590 s in a clean clone of commit 45506ff (beside the top level's global route), set by synthesis and the mutant checks; it also runs the flow's generators on small inputs (`make ci-flow-scripts`) |
+| `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design, bench, coverage and mutant checks on both levels, the training stream order in every bench run and the proofs on it (`make ci-formal`), the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It took 1,590 s in a clean clone of commit 45506ff (beside the top level's global route), set by synthesis and the mutant checks; it also runs the flow's generators on small inputs and the check that the plan of `make signoff`, from an empty build and after the partition, reads only views made before the command that reads them (`make ci-flow-scripts`, tests/flow_order.sh) |
 | `make place` | Both levels through detailed placement, databases under build/ |
 | `make signoff` | Each level to GDS with its hand-off views and its sign-off run, then the project's own checks; each of the three runs even when one before it failed, and the target fails if any did. The partition goes through three ECO rounds (`make eco-part`, `eco2-part`, `eco3-part`). The top level is synthesized and placed on the early abstract and slow timing model of the placed partition (`make abstract-part`: svr_partition_placed.lef and .lib), linked to the partition's final abstract once its views exist (`make link-top`: linked.odb), and goes from there through its tree, routes and two ECO rounds on the final views. Each stage's thread count is set in the Makefile and mk/backend.mk (PART_CORES 8, TOP_PLACE_CORES 4, TOP_CORES 8, ROUTE_CORES 11, TOP_DRT_CORES 12, TOP_ROUTE_CORES 8), since placement, repair and routing depend on it. The top level's detailed route needs the machine alone (43.4 GB at the peak of a twelve-thread trial of run T14's first iteration) |
 | `make own-checks-timing`, `make own-checks-simulation`, `make check-twiddle-sign` | The project's own checks on the final databases (and `...-selftest`, `selftest-twiddle-sign` for their bad inputs); `make own-checks` runs them all |
