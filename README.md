@@ -22,8 +22,9 @@ The design is **not signed off**. Partition figures below come from run
 B11 (flow of commit 6c9f934, which builds the partition as runs B10 and B9
 did) and its whole sign-off run, top-level layout figures from runs T15
 (flow of commit 6c9f934), T14 (flow of commit dab3871) and T10, each
-named, and bench figures from the bench of commit 5825294; the run
-records are in runs/signoff-partition.rst.
+named, and bench figures from the bench of commit 5825294; runs B12 and
+T16 (flow of commit 9b3300a, from an empty build) repeat B11 and T15 as
+far as they have run. The run records are in runs/signoff-partition.rst.
 
 Partition. Run B11 builds the partition from synthesis from committed
 files only, in 4 h 22 min: placement, tree, global and detailed route
@@ -56,20 +57,40 @@ parasitics), in which the split copies of long clock leaves get
 repeaters on their feed wires, and a global route that is
 resistance-aware in every call (flow/houstonia_svr/global_route.tcl),
 which reads setup +0.16 ps and hold -2.71 ps (TNS -3.37 ps, 1,932 hold buffers) on global-route parasitics,
-with no overflow. Every figure of T15 so far equals run T14's.
-The detailed route (twelve threads, alone on the machine; run T14's first
-iteration put it at about 5 hours on that machine), the two ECO rounds,
-the final stage, the whole sign-off run and the flat own checks have not
-run on the mended RTL.
+with no overflow. Every figure of T15 equals run T14's. T15's databases
+were lost with the machine. Run T16 (flow of commit 9b3300a) builds the
+top level again from an empty build, beside the partition's run B12: its
+netlist and placement equal T15's (142,469 cells, SLVT 24.1%), and it
+stands after placement, since its link stage needs the final views of
+B12, which stood in its second ECO round. The link, tree stage and global
+route of T16, its detailed route (twelve threads, alone on the machine;
+run T14's first iteration put it at about 5 hours on an earlier, faster
+machine), the two ECO rounds, the final stage, the whole sign-off run
+and the flat own checks have not run on the mended RTL.
+
+`make signoff` from an empty build. The top level is placed on the
+abstract and slow timing model of the placed partition, written under
+names of their own (svr_partition_placed.lef and .lib, both declared
+prerequisites), and a link stage (linked.odb) brings its placed database
+onto the final abstract, which only the slow view session writes, before
+the tree stage. The target signs off each level and runs the own checks
+even when one of them failed, and each stage's thread count is set in
+the Makefile. `make ci` checks its plan, from an empty build and after a
+finished partition: every view that a planned command reads is on disk
+or made before it (tests/flow_order.sh, which fails on the flow of
+commit 23ca161). The target itself has not run to its end since: runs B12
+and T16 are its stages (the top level's placement beside the partition's
+route), as far as they have gone.
 
 The input list of an earlier layout's ECO routing that the current
 layout does not need, run T8's instances without pin access, is kept
 outside the build and CI in flow/retired/; it runs at commit b0f288e
 (runs T9 and T10), where it stands at flow/houstonia_svr/.
 
-CI passed in a clean clone of commit 45506ff with an empty HOME in 1,590
-s, beside the top level's global route; with both levels' mutant checks
-it is longer than the 20 minutes aimed at.
+CI passed in a clean clone of commit becf5dd with an empty HOME in 2,235
+s, beside the partition's first ECO round on eleven threads; with both
+levels' mutant checks it is longer than the 20 minutes aimed at, and on
+this machine's slower cores longer than before.
 
 Earlier runs, in short (all in runs/): run B4 (commit 9ca0e5a) was the
 first partition to meet setup and hold at every corner after two ECO
@@ -193,6 +214,13 @@ Closed:
   clock port, stronger clock gates, the tree builder's padding measured and
   trimmed (flow/scripts/clock_balance.tcl), and the top's own tree delayed
   to the partitions' insertion (run T4).
+- The order of `make signoff`'s stages from an empty build: the placed
+  partition's views that the top level is placed on have names of their own and are declared,
+  the link to the final abstract is a stage, and each level's sign-off
+  runs even when the other failed; `make ci` checks the plan from an
+  empty build and after a finished partition (tests/flow_order.sh).
+  Runs B12 and T16 ran its stages as far as B12's second ECO round and
+  T16's placement, with the figures of B11 and T15.
 - The top level's global route, resistance-aware in every call
   (flow/houstonia_svr/global_route.tcl): no overflow, and on run T14's
   tree setup +0.16 ps and hold -2.71 ps after its repair (global-route
@@ -201,10 +229,15 @@ Closed:
 
 Open, each listed with its figure in `tb/pending` (the one list of open items):
 - The layout of the mended top-level RTL (commit 1d765cb) and a whole
-  sign-off run at the top level on it. Run T15 stands after its global
-  route (setup +0.16 ps and hold -2.71 ps (TNS -3.37 ps, 1,932 hold buffers), no overflow). Its detailed
-  route, two ECO rounds, final stage, sign-off and the flat own checks
-  have not run. Until they have, the delivered layout is run T10's, of the RTL
+  sign-off run at the top level on it. Run T15 reached its global route
+  (setup +0.16 ps and hold -2.71 ps (TNS -3.37 ps, 1,932 hold buffers), no
+  overflow), and its databases were lost with the machine; run T16, from
+  an empty build, stands after placement with T15's figures, waiting for
+  the partition's run B12 (in its second ECO round) to write its final
+  views. The link, tree stage, global and detailed route, two ECO rounds,
+  final stage, sign-off and the flat own checks have not run on the
+  mended RTL, and `make signoff` has not run to its end from an empty
+  build. Until they have, the delivered layout is run T10's, of the RTL
   before that commit, with both faults. The crossings item has not run on
   the register port's new core-reset synchronizers (their entries are in
   the sign-off configuration), since it reads the top level's final
@@ -291,7 +324,7 @@ for `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design, bench, coverage and mutant checks on both levels, the training stream order in every bench run and the proofs on it (`make ci-formal`), the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It took 1,590 s in a clean clone of commit 45506ff (beside the top level's global route), set by synthesis and the mutant checks; it also runs the flow's generators on small inputs and the check that the plan of `make signoff`, from an empty build and after the partition, reads only views made before the command that reads them (`make ci-flow-scripts`, tests/flow_order.sh) |
+| `make ci` | The test command (`.ci/run` calls it): the model self-check, the four-state check, sign-off's design, bench, coverage and mutant checks on both levels, the training stream order in every bench run and the proofs on it (`make ci-formal`), the partition through placement with the flow's checks, early sign-off on both levels and the floorplan check. It took 2,235 s in a clean clone of commit becf5dd (beside the partition's first ECO round), set by synthesis and the mutant checks; it also runs the flow's generators on small inputs and the check that the plan of `make signoff`, from an empty build and after the partition, reads only views made before the command that reads them (`make ci-flow-scripts`, tests/flow_order.sh) |
 | `make place` | Both levels through detailed placement, databases under build/ |
 | `make signoff` | Each level to GDS with its hand-off views and its sign-off run, then the project's own checks; each of the three runs even when one before it failed, and the target fails if any did. The partition goes through three ECO rounds (`make eco-part`, `eco2-part`, `eco3-part`). The top level is synthesized and placed on the early abstract and slow timing model of the placed partition (`make abstract-part`: svr_partition_placed.lef and .lib), linked to the partition's final abstract once its views exist (`make link-top`: linked.odb), and goes from there through its tree, routes and two ECO rounds on the final views. Each stage's thread count is set in the Makefile and mk/backend.mk (PART_CORES 8, TOP_PLACE_CORES 4, TOP_CORES 8, ROUTE_CORES 11, TOP_DRT_CORES 12, TOP_ROUTE_CORES 8), since placement, repair and routing depend on it. The top level's detailed route needs the machine alone (43.4 GB at the peak of a twelve-thread trial of run T14's first iteration) |
 | `make own-checks-timing`, `make own-checks-simulation`, `make check-twiddle-sign` | The project's own checks on the final databases (and `...-selftest`, `selftest-twiddle-sign` for their bad inputs); `make own-checks` runs them all |
