@@ -22,9 +22,11 @@ The design is **not signed off**. Partition figures below come from run
 B11 (flow of commit 6c9f934, which builds the partition as runs B10 and B9
 did) and its whole sign-off run, top-level layout figures from runs T15
 (flow of commit 6c9f934), T14 (flow of commit dab3871) and T10, each
-named, and bench figures from the bench of commit 5825294; runs B12 and
-T16 (flow of commit 9b3300a, from an empty build) repeat B11 and T15 as
-far as they have run. The run records are in runs/signoff-partition.rst.
+named, and bench figures from the bench of commit 5825294; run B12
+(flow of commit 9b3300a, from an empty build; its last stages and its
+whole sign-off run at commit 56308d3 under `make signoff`) repeats B11 to
+the end, and run T16 (the same flow) repeats T15 as far as it has run.
+The run records are in runs/signoff-partition.rst.
 
 Partition. Run B11 builds the partition from synthesis from committed
 files only, in 4 h 22 min: placement, tree, global and detailed route
@@ -39,7 +41,11 @@ item but size: slack (setup +3.26 ps at SS, hold +7.35 ps at FF), clocks
 gatesim and power on the bench of commit 5825294, mutants; 26 items in
 all. Open is size (82,863 cells against 78,000). Its stage figures, its
 two abstracts and its sign-off figures equal runs B10's and B9's: the flow
-repeats at its thread counts.
+repeats at its thread counts. Run B12, built from an empty build folder on
+another machine, repeats them all, and its whole sign-off run, called by
+`make signoff`, gives the same result: 27 items pass, among them the
+record item, whose 22 figures equal those in runs/signoff.csv to the last
+digit; open is size.
 
 Top level. Two faults of its RTL are mended (commit 1d765cb): training
 paired a training block's errors with a later block's spectrum when lanes
@@ -59,14 +65,15 @@ resistance-aware in every call (flow/houstonia_svr/global_route.tcl),
 which reads setup +0.16 ps and hold -2.71 ps (TNS -3.37 ps, 1,932 hold buffers) on global-route parasitics,
 with no overflow. Every figure of T15 equals run T14's. T15's databases
 were lost with the machine. Run T16 (flow of commit 9b3300a) builds the
-top level again from an empty build, beside the partition's run B12: its
-netlist and placement equal T15's (142,469 cells, SLVT 24.1%), and it
-stands after placement, since its link stage needs the final views of
-B12, which stood in its second ECO round. The link, tree stage and global
-route of T16, its detailed route (twelve threads, alone on the machine;
-run T14's first iteration put it at about 5 hours on an earlier, faster
-machine), the two ECO rounds, the final stage, the whole sign-off run
-and the flat own checks have not run on the mended RTL.
+top level again from an empty build: its netlist and placement, its link
+to run B12's final abstract, its tree stage and its global route equal
+T15's (142,469 placed cells, SLVT 24.1%; setup +0.16 ps and hold -2.71 ps,
+TNS -3.37 ps, 1,932 hold buffers, no overflow, at global route), and it
+stands after its global route. Its detailed route (twelve threads, alone
+on the machine; run T14's first iteration put it at about 5 hours on an
+earlier, faster machine, and detailed routes on this machine take about
+twice as long), the two ECO rounds, the final stage, the whole sign-off
+run and the flat own checks have not run on the mended RTL.
 
 `make signoff` from an empty build. The top level is placed on the
 abstract and slow timing model of the placed partition, written under
@@ -78,9 +85,15 @@ even when one of them failed, and each stage's thread count is set in
 the Makefile. `make ci` checks its plan, from an empty build and after a
 finished partition: every view that a planned command reads is on disk
 or made before it (tests/flow_order.sh, which fails on the flow of
-commit 23ca161). The target itself has not run to its end since: runs B12
-and T16 are its stages (the top level's placement beside the partition's
-route), as far as they have gone.
+commit 23ca161). The target has not yet run to its end from an empty
+build. Runs B12 and T16 are its stages, as far as they have gone: from an
+empty build folder, B12 through GDS and its views, under `make signoff`
+from its second ECO round on, and B12's whole sign-off run called by
+`make signoff`; T16 through placement beside B12's route, and its link,
+tree stage and global route beside B12's sign-off run (the target's own
+recipe was stopped once that run had started, so that `make signoff`
+exited with 2 there, and the top level ran as
+`make build/houstonia_svr/global_route.odb`).
 
 The input list of an earlier layout's ECO routing that the current
 layout does not need, run T8's instances without pin access, is kept
@@ -219,8 +232,9 @@ Closed:
   the link to the final abstract is a stage, and each level's sign-off
   runs even when the other failed; `make ci` checks the plan from an
   empty build and after a finished partition (tests/flow_order.sh).
-  Runs B12 and T16 ran its stages as far as B12's second ECO round and
-  T16's placement, with the figures of B11 and T15.
+  Runs B12 and T16 ran its stages through B12's GDS, views and whole
+  sign-off run and through T16's global route, with the figures of B11
+  and T15.
 - The top level's global route, resistance-aware in every call
   (flow/houstonia_svr/global_route.tcl): no overflow, and on run T14's
   tree setup +0.16 ps and hold -2.71 ps after its repair (global-route
@@ -232,12 +246,10 @@ Open, each listed with its figure in `tb/pending` (the one list of open items):
   sign-off run at the top level on it. Run T15 reached its global route
   (setup +0.16 ps and hold -2.71 ps (TNS -3.37 ps, 1,932 hold buffers), no
   overflow), and its databases were lost with the machine; run T16, from
-  an empty build, stands after placement with T15's figures, waiting for
-  the partition's run B12 (in its second ECO round) to write its final
-  views. The link, tree stage, global and detailed route, two ECO rounds,
-  final stage, sign-off and the flat own checks have not run on the
-  mended RTL, and `make signoff` has not run to its end from an empty
-  build. Until they have, the delivered layout is run T10's, of the RTL
+  an empty build, stands after its global route with T15's figures. The
+  detailed route, two ECO rounds, final stage, sign-off and the flat own
+  checks have not run on the mended RTL, and `make signoff` has not run to
+  its end from an empty build. Until they have, the delivered layout is run T10's, of the RTL
   before that commit, with both faults. The crossings item has not run on
   the register port's new core-reset synchronizers (their entries are in
   the sign-off configuration), since it reads the top level's final
