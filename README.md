@@ -100,10 +100,10 @@ layout does not need, run T8's instances without pin access, is kept
 outside the build and CI in flow/retired/; it runs at commit b0f288e
 (runs T9 and T10), where it stands at flow/houstonia_svr/.
 
-CI passed in a clean clone of commit becf5dd with an empty HOME in 2,235
-s, beside the partition's first ECO round on eleven threads; with both
-levels' mutant checks it is longer than the 20 minutes aimed at, and on
-this machine's slower cores longer than before.
+CI passed in a clean clone of commit 56308d3 (whose files differ from
+those of commit 87e8eb6 only in the docs) with an empty HOME in 1,816 s,
+alone on the machine; with both levels' mutant checks it is longer than
+the 20 minutes aimed at.
 
 Earlier runs, in short (all in runs/): run B4 (commit 9ca0e5a) was the
 first partition to meet setup and hold at every corner after two ECO
